@@ -1,0 +1,207 @@
+==============================================================================
+Sourwood-XSE interface
+==============================================================================
+
+1 Ports
+=======
+
+Every port is registered at the boundary: inputs go straight into a flip-flop
+and outputs come straight from one. The exceptions are the ready and valid
+outputs, which are ANDed after their flip-flop with their domain's synchronized
+reset, and ``m_axis_tready``, which also steers the output skid buffer. The
+ports are listed below.
+
+.. table:: Ports
+
+   =====================  =====  ======  ========  ====  =========================
+   Port                   Dir    Width   Clock     Edge  Function
+   =====================  =====  ======  ========  ====  =========================
+   ``clk``                in     1               west  core clock, 900 MHz
+   ``rst_n``              in     1       async     west  core reset, active low
+   ``axil_clk``           in     1               north register clock, 450 MHz
+   ``axil_rst_n``         in     1       async     north register reset, active low
+   ``coef_valid``         in     1       clk       west  coefficient beat valid
+   ``coef_ready``         out    1       clk       west  coefficient beat accepted
+   ``coef_data``          in     256     clk       west  four groups of four
+                                                         coefficients
+   ``coef_side``          in     24      clk       west  sideband
+   ``m_axis_tvalid``      out    1       clk       east  stream beat valid
+   ``m_axis_tready``      in     1       clk       east  stream beat accepted
+   ``m_axis_tdata``       out    128     clk       east  stream bytes
+   ``m_axis_tkeep``       out    16      clk       east  byte enables
+   ``m_axis_tlast``       out    1       clk       east  last beat of a packet
+   ``m_axis_tdest``       out    3       clk       east  stream number
+   ``s_axil_awvalid``     in     1       axil_clk  north write address valid
+   ``s_axil_awready``     out    1       axil_clk  north write address accepted
+   ``s_axil_awaddr``      in     12      axil_clk  north write byte address
+   ``s_axil_wvalid``      in     1       axil_clk  north write data valid
+   ``s_axil_wready``      out    1       axil_clk  north write data accepted
+   ``s_axil_wdata``       in     32      axil_clk  north write data
+   ``s_axil_wstrb``       in     4       axil_clk  north write byte strobes
+   ``s_axil_bvalid``      out    1       axil_clk  north write response valid
+   ``s_axil_bready``      in     1       axil_clk  north write response accepted
+   ``s_axil_bresp``       out    2       axil_clk  north write response
+   ``s_axil_arvalid``     in     1       axil_clk  north read address valid
+   ``s_axil_arready``     out    1       axil_clk  north read address accepted
+   ``s_axil_araddr``      in     12      axil_clk  north read byte address
+   ``s_axil_rvalid``      out    1       axil_clk  north read data valid
+   ``s_axil_rready``      in     1       axil_clk  north read data accepted
+   ``s_axil_rdata``       out    32      axil_clk  north read data
+   ``s_axil_rresp``       out    2       axil_clk  north read response
+   ``irq``                out    1       axil_clk  north interrupt, level, high
+   ``scan_en``            in     1       both      west  scan shift enable
+   ``test_mode``          in     1       both      west  test mode, bypasses the
+                                                         reset synchronizers
+   ``scan_in``            in     8       both      west  scan chain inputs
+   ``scan_out``           out    8       both      east  scan chain outputs
+   =====================  =====  ======  ========  ====  =========================
+
+In functional operation ``scan_en`` and ``test_mode`` are held at 0. Chain 7
+holds the ``axil_clk`` registers and chains 0 to 6 the ``clk`` registers.
+
+2 Coefficient link
+==================
+
+The link is a valid/ready interface on ``clk``. A beat is transferred at a
+rising edge of ``clk`` where ``coef_valid`` and ``coef_ready`` are both 1. The
+quantizer holds a beat and its sideband until it is transferred. ``coef_ready``
+comes from a flip-flop, and the input stage holds a skid buffer behind it, so
+``coef_ready`` may stay high for one cycle after the core has stopped taking
+beats.
+
+The beat format, the sideband and the framing rules are those of the
+specification (Sourwood-XSE specification, section 2). Within a packet, and
+while a half is free, ``coef_ready`` is high in every cycle. When a packet
+cannot start (no free half, ``CTRL.enable`` 0, or a pending write-back of its
+slot-table entry) at most one beat of it is accepted, and ``coef_ready`` is low
+until it can start.
+
+``coef_ready`` is 0 while ``rst_n`` is asserted and during the two cycles of
+the synchronizer, and rises in the first cycle after the synchronized reset is
+released. A beat offered in that cycle is accepted.
+
+3 Output stream
+===============
+
+The stream is AXI4-Stream on ``clk`` with ``tdata``, ``tkeep``, ``tlast`` and
+``tdest``. A beat is transferred at a rising edge where ``m_axis_tvalid`` and
+``m_axis_tready`` are both 1. Once ``m_axis_tvalid`` is 1 the beat stays
+unchanged until it is transferred, except that ``m_axis_tvalid`` falls when
+``rst_n`` is asserted. Every beat carries 16 bytes except the last beat of a
+packet, which has ``m_axis_tlast`` set and ``m_axis_tkeep`` with its low 1 to 16
+bits set. ``m_axis_tdest`` is constant over a packet. The packet layout is that
+of the specification (Sourwood-XSE specification, section 4).
+
+After ``rst_n``, if a packet was open on the stream, the first beat is a
+closing beat: ``m_axis_tlast`` 1, ``m_axis_tkeep`` and ``m_axis_tdata`` 0, on
+the open packet's ``m_axis_tdest``. ``m_axis_tvalid`` rises with it in the first
+cycle after the synchronized reset is released.
+
+4 Register bank
+===============
+
+4.1 Access rules
+----------------
+
+The register bank is an AXI4-Lite slave on ``axil_clk`` with a 12-bit byte
+address and 32-bit data. Address bits 1:0 are ignored. ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` are high while the bank can take the
+channel's request. It holds one write address, one write data and one read
+address at a time, and answers in the order given below. Requests that meet on
+one address or resource have the outcomes listed in section 4.3.
+
+- A write is performed in the ``axil_clk`` cycle after both its address and
+  its data are held, whether the address or the data came first or both came
+  together. ``s_axil_bvalid`` rises in the cycle after the write is performed.
+- A read is performed in the cycle after its address is held, and
+  ``s_axil_rvalid`` rises in the next cycle with the data as of the performing
+  edge.
+- ``s_axil_wstrb`` selects the bytes written to a read-write register. A write
+  to a counter with any strobe bit set clears it; a write with no strobe bit set
+  changes nothing.
+- Writes to read-only registers are ignored. An address that is not in the map
+  reads 0, ignores writes, and answers with SLVERR (2'b10); every other access
+  answers OKAY (2'b00).
+- While ``axil_rst_n`` is asserted, every ready and valid output is 0, and an
+  access whose address arrives in the first cycle after the synchronized reset
+  is released is completed.
+
+4.2 Register map
+----------------
+
+The registers are listed below; they form the block's memory map.
+
+.. table:: Register map
+
+   ======  ===============  ====  ===========  ===============================
+   Offset  Name             Type  Reset        Contents
+   ======  ===============  ====  ===========  ===============================
+   0x000   ``ID``           RO    0x58534531   block identifier
+   0x004   ``CTRL``         RW    0x00000002   bit 0 enable, bit 1 pred_enable
+   0x008   ``STATUS``       RO    see below    core state
+   0x00C   ``IRQ_ENABLE``   RW    0x00000000   bits 3:0, one per error counter
+   0x010   ``IRQ_STATUS``   RO    0x00000000   bits 3:0, error counter not zero
+   0x020   ``FRAME_ERR``    RC    0            bits 15:0, framing errors
+   0x024   ``NOSLOT_ERR``   RC    0            bits 15:0, predictions without
+                                               a slot
+   0x028   ``RESET_LOST``   RC    0            bits 15:0, packets lost to
+                                               ``rst_n``
+   0x02C   ``RESET_CLOSE``  RC    0            bits 15:0, closing beats
+   0x030   ``PACKETS``      RC    0            bits 15:0, packets sent
+   0x100   ``SLOT[i]``      RW    0x00000000   bits 4:0 first slot, bit 8 valid;
+   + 4i                                        i = 6 x stream + 2 x component +
+                                               line, 0 to 47
+   ======  ===============  ====  ===========  ===============================
+
+RC registers are read-only counters that a write clears. The unused bits of
+every register read 0.
+
+``IRQ_ENABLE`` and ``IRQ_STATUS`` bits 0 to 3 stand for ``FRAME_ERR``,
+``NOSLOT_ERR``, ``RESET_LOST`` and ``RESET_CLOSE``. ``irq`` is a flip-flop on
+``axil_clk`` that is 1 while ``IRQ_ENABLE & IRQ_STATUS`` is not zero; it follows a
+counter within two ``axil_clk`` cycles.
+
+.. table:: STATUS bits
+
+   ====  ===============  =====================================================
+   Bit   Name             Meaning
+   ====  ===============  =====================================================
+   0     core_reset       the core's synchronized reset is asserted
+   1     busy             a packet is held in the core, from the acceptance of
+                          its first beat until its last byte is sent
+   2     stream_open      a packet is open on the stream
+   ====  ===============  =====================================================
+
+4.3 Requests that meet
+----------------------
+
+The outcome of each case in which requests meet on one address or resource is
+given below.
+
+.. table:: Concurrent requests
+
+   ================================  ===========================================
+   Case                              Outcome
+   ================================  ===========================================
+   Write address before write data   The address is held and ``awready`` is 0
+                                     until the data arrives; the write is then
+                                     performed as usual.
+   Write data before write address   The data is held and ``wready`` is 0 until
+                                     the address arrives.
+   Write and read of one register    When a write and a read are both ready to
+   in one cycle                      be performed, the write is performed first
+                                     and the read in the next cycle, so the read
+                                     returns the new value.
+   Counter clear and increment in    The counter takes the cycle's increment, so
+   one ``clk`` cycle                 an event in the clearing cycle is counted.
+   Counter read and increment        The read returns the value at the
+                                     performing ``axil_clk`` edge, which leaves
+                                     out an increment at that same edge.
+   Write to ``CTRL`` or a slot       The packet in progress keeps the values it
+   entry during a packet             sampled; the next packet's first beat takes
+                                     the new ones. A slot-table write clears
+                                     every primed flag.
+   Response not yet taken            While ``bvalid`` or ``rvalid`` waits for its
+                                     ready, no further write or read of that
+                                     kind is performed.
+   ================================  ===========================================

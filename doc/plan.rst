@@ -1,0 +1,519 @@
+==============================================================================
+Sourwood-XSE specification
+==============================================================================
+
+1 Design
+========
+
+Sourwood-XSE is the JPEG XS entropy encoder slice of a broadcast IP video
+gateway. It takes quantized wavelet coefficients from the quantizer, codes
+bit-plane counts, magnitudes and signs, and sends byte-aligned packets to the
+RTP packetizer. One slice carries two 8Kp60 4:4:4 streams or eight 4Kp60
+streams, interleaved by precinct. The block is signed off flat, as one level
+named ``sourwood_xse``, on ASAP7 at 900 MHz.
+
+A packet holds one line of one component of one precinct, with every band of
+that line. The largest packet is an 8K line of 7,680 coefficients, which is
+1,920 code groups or 480 input beats. The ports, the link and stream protocols
+and the register map are given in the interface document (Sourwood-XSE
+interface).
+
+The datapath accepts one beat a cycle and has four coding lanes
+(``LANES`` = 4), one code group per lane per cycle. Its units, in data-flow
+order, are listed below.
+
+.. table:: Units
+
+   ======================  =====================================================
+   Unit                    Function
+   ======================  =====================================================
+   Input stage             link registers and skid buffer, sideband decode,
+                           framing check, group position, mode sampling
+   Coding lane (x4)        bit-plane count, prediction, residual, count code,
+                           magnitude planes above T, sign bits
+   Line-above control      previous-line store, prefetch one word ahead,
+                           write-back of the current line's counts
+   Significance packer     one flag per run of eight groups, holds the count
+                           codes two beats
+   Count, data and sign    one packer design in three widths, compaction and
+   packers                 merge into buffer words at a fill pointer
+   Buffers                 ping-pong halves, banking, SRAM wrappers, read
+                           capture registers
+   Assembler               header, drain of each buffer in turn, sign prefetch
+                           FIFO, byte alignment, output skid buffer
+   Register bank           AXI4-Lite slave, modes, slot table, error counters,
+                           interrupt
+   Clock gates, resets     wrappers around the kit's ICG cell and a two-stage
+                           reset synchronizer
+   ======================  =====================================================
+
+2 Input beats
+=============
+
+2.1 Coefficients
+----------------
+
+A beat carries four code groups of four coefficients. Each coefficient is a
+16-bit sign-magnitude word, as shown in the table below, where g is the group
+(0 to 3) and k the coefficient within the group (0 to 3).
+
+.. table:: Coefficient word
+
+   =========================  ==================================================
+   Bits of ``coef_data``      Meaning
+   =========================  ==================================================
+   64g + 16k + 15             sign, 1 for negative
+   64g + 16k + 14 : 64g + 16k magnitude m, 0 to 32,767
+   =========================  ==================================================
+
+Every group of a beat belongs to the same band line. A band line starts on a
+new beat, so only its last beat can carry fewer than four groups. Groups beyond
+the count in the sideband are ignored.
+
+2.2 Sideband
+------------
+
+The 24-bit sideband is sampled with each beat.
+
+.. table:: Sideband fields
+
+   ======  ============  ==================================================
+   Bits    Field         Meaning
+   ======  ============  ==================================================
+   2:0     stream        stream number, 0 to 7, sent as ``m_axis_tdest``
+   4:3     component     colour component, 0 to 2
+   5       line          line of the precinct, 0 or 1
+   10:6    band          band number, 0 to 31
+   14:11   trunc         truncation point T of the band, 0 to 15
+   15      vpred         vertical prediction requested for this band line
+   16      band_last     last beat of the band line
+   18:17   groups        valid groups in this beat minus one; 3 on every beat
+                         without band_last
+   19      packet_last   last beat of the packet
+   20      packet_first  first beat of the packet
+   23:21   reserved      zero
+   ======  ============  ==================================================
+
+2.3 Framing
+-----------
+
+A packet is a run of beats from one with ``packet_first`` to one with
+``packet_last``; one beat may carry both. A beat violates the framing when any
+of the rules below fails.
+
+.. table:: Framing rules
+
+   ====  ==========================================================================
+   Rule  Condition
+   ====  ==========================================================================
+   F1    ``packet_first`` is set only on the first beat of a packet
+   F2    stream, component and line equal those of the packet's first beat
+   F3    component is 0, 1 or 2
+   F4    the reserved bits are zero
+   F5    ``packet_last`` is set only together with ``band_last``
+   F6    ``groups`` is 3 on every beat without ``band_last``
+   F7    band, trunc and vpred are equal on every beat of a band line, and each
+         band line of a packet has a higher band number than the one before
+   F8    the packet holds at most 1,920 groups and at most 256 significance runs
+   ====  ==========================================================================
+
+After a violation the packet in progress is aborted. Its beats are discarded,
+nothing of it is sent, and the ``FRAME_ERR`` counter is incremented once. The
+input then discards beats until one with ``packet_first``. A violating beat that
+has ``packet_first`` and meets F3 to F6 starts the next packet at once.
+
+After ``rst_n`` is released the input also waits for ``packet_first``. If it
+discards any beat while waiting, ``FRAME_ERR`` is incremented once for that
+run of beats.
+
+3 Coding rules
+==============
+
+3.1 Bit-plane count and truncation
+----------------------------------
+
+For a group with magnitudes m0 to m3, the bit-plane count M is the number of
+bits needed for m0 | m1 | m2 | m3, so M is 0 for an all-zero group and 15 at
+most. With the band's truncation point T, the coded count is
+c = max(M - T, 0).
+
+3.2 Prediction and residual
+---------------------------
+
+A band line is predicted when all of the following hold: its ``vpred`` bit is
+set, ``CTRL.pred_enable`` is 1, the packet's slot-table entry is valid, and the
+entry is primed (section 5.2). The predictor of group n of the packet is
+p = max(Ma - T, 0), where Ma is the bit-plane count that the previous-line store
+holds at position n. An unpredicted band line has p = 0.
+
+The residual is r = c - p, and the code value u follows from it as shown below.
+
+.. table:: Code value
+
+   ===========================  ==================================
+   Case                         u
+   ===========================  ==================================
+   not predicted                c
+   predicted, r >= 0            2r
+   predicted, r < 0             -2r - 1
+   ===========================  ==================================
+
+So u lies between 0 and 30, and u is 0 exactly when r is 0. The count code is u
+one-bits followed by one zero-bit, u + 1 bits long, at most 31.
+
+3.3 Significance
+----------------
+
+The groups of each band line are cut into runs of eight, counted from the band
+line's first group; the last run can be shorter. A run's flag is 1 when u is 0
+for every group of the run. The count codes of a run with flag 1 are left out.
+A run with flag 0 keeps the count code of every group, including the one-bit
+codes of groups whose u is 0.
+
+3.4 Magnitudes and signs
+------------------------
+
+A group with c greater than 0 sends the bit planes q = T + c - 1 down to q = T.
+Each plane gives four bits, bit q of m0, m1, m2 and m3 in that order, so the
+group sends 4c bits, 60 at most.
+
+Each coefficient whose magnitude has a bit set at or above T, that is
+(m >> T) != 0, sends its sign bit (1 for negative). A coefficient with nothing
+above T sends no sign, whatever its sign bit.
+
+3.5 Subpackets
+--------------
+
+A packet is coded into four subpackets, each a sequence of bits in group order
+(beat order, then groups 0 to 3 of a beat). Within a group the bits go in the
+order of sections 3.2 to 3.4.
+
+.. table:: Subpackets
+
+   ==============  ===========================================  ===============
+   Subpacket       Contents                                     Worst case
+   ==============  ===========================================  ===============
+   significance    one flag per run                             256 bits
+   count           count codes of the runs with flag 0          59,520 bits
+   data            magnitude planes of every group              115,200 bits
+   sign            sign bits                                    7,680 bits
+   ==============  ===========================================  ===============
+
+Bit n of a subpacket is bit n mod 8 of its byte n / 8, so the first bit is the
+least significant bit of the first byte. Each subpacket is padded with zero
+bits to a whole byte.
+
+4 Stream packets
+================
+
+4.1 Packet layout
+-----------------
+
+A packet leaves on the stream as a 16-byte header followed by the
+significance, count, data and sign subpackets, with no gap between them. Byte j
+of a beat is ``m_axis_tdata[8j+7:8j]``. Every beat carries 16 bytes except the
+last, which carries 1 to 16 bytes in its low lanes and has ``m_axis_tlast`` set.
+Every beat carries the packet's stream number on ``m_axis_tdest``.
+
+4.2 Header
+----------
+
+The header is the first beat of every packet. Its fields are listed below as
+bits of that beat's ``m_axis_tdata``.
+
+.. table:: Header
+
+   =======  ===================  ==============================================
+   Bits     Field                Meaning
+   =======  ===================  ==============================================
+   2:0      stream               from the sideband
+   4:3      component            from the sideband
+   5        line                 from the sideband
+   7:6      reserved             zero
+   18:8     groups               groups in the packet, 1 to 1,920
+   23:19    reserved             zero
+   29:24    band_lines           band lines in the packet, 1 to 32
+   31:30    reserved             zero
+   47:32    significance_bytes   length of the significance subpacket
+   63:48    count_bytes          length of the count subpacket
+   79:64    data_bytes           length of the data subpacket
+   95:80    sign_bytes           length of the sign subpacket
+   127:96   predicted            bit b set when band b was coded with prediction
+   =======  ===================  ==============================================
+
+5 Memories
+==========
+
+5.1 Buffers
+-----------
+
+Each buffer has two halves that form a packet ping-pong: the packers fill one
+half while the assembler drains the other. Every half holds the worst-case
+packet. The data buffer was drawn around the withdrawn 256x256 macro; it now
+uses fakeram_256x128, with two macros side by side forming one 256-bit word.
+This gives the same 128 kbit a half and the same word width, and adds no cycle
+to the write or the read path.
+
+.. table:: Buffer organization
+
+   =============  =======================  ========================  ==============
+   Buffer         Macros                   Half                      Worst case
+   =============  =======================  ========================  ==============
+   Data           8 x fakeram_256x128      512 x 256 bit in two      115,200 bits
+                                           depth banks of one pair
+   Count          4 x fakeram_256x128      256 x 256 bit, one pair   59,520 bits
+   Sign           2 x fakeram7_256x32      256 x 32 bit, one macro   7,680 bits
+   Significance   flip-flops               256 bits                  256 flags
+   Previous line  2 x fakeram_256x128      one pair, not halved      16,384 counts
+   =============  =======================  ========================  ==============
+
+Word w of a subpacket holds its bits 256w to 256w + 255 (32w to 32w + 31 for
+the sign buffer), bit i of the word being bit 256w + i of the subpacket. In the
+data buffer, bit 8 of the word address selects the depth bank.
+
+The sign half is one 32-bit macro and gives a quarter of the stream's 128 bits
+a cycle. The assembler therefore reads the draining half's sign words from the
+start of each drain into a 96-word flip-flop FIFO. The sign subpacket leaves at
+the full stream rate while it holds 128 words (4,096 signs) or fewer. A larger
+one drains at 128 bits a cycle until the FIFO runs dry and then at 32 bits a
+cycle (section 8.2).
+
+5.2 Previous-line store and slot table
+--------------------------------------
+
+The previous-line store holds the bit-plane count M of every group of the
+last packet of each slot-table entry. It is divided into 32 slots of 512
+groups. One store word holds 64 counts of 4 bits, and a slot is 8 words.
+
+The slot table in the register bank has one entry for each (stream,
+component, line), with a valid bit and a first slot. Group n of a packet whose
+entry is valid lives at word (8 x first_slot + n / 64) mod 256, in bits
+4(n mod 64) + 3 to 4(n mod 64) of that word. An 8K line takes four slots and a
+4K line two. Two 8K streams with one-line precincts need 24 slots and keep the
+state of every line. Eight 4K streams would need 48 slots, so only 16 of their
+24 lines can keep state. Overlapping entries are not detected.
+
+For a packet with a valid entry, the store is read at each of the packet's
+positions and the packet's own counts M are written back at the same
+positions, whether or not a band is predicted. Positions in the packet's last
+word beyond its last group keep their values. The read runs one word ahead of
+the lanes, so a lane never waits for the store. When a packet starts while the
+previous packet of the same entry is still writing back, the new packet waits
+for the write-back to end.
+
+Each entry has a primed flag in the core. The flag is set when a packet with
+that entry has been accepted whole, and it is cleared by ``rst_n``, by a write
+to any slot-table entry (every flag), and by the abort of a packet that uses the
+entry. A band line of a packet whose entry is valid but not primed is coded
+without prediction and is not counted as an error. A band line with ``vpred``
+set whose packet has no valid entry is coded without prediction, and
+``NOSLOT_ERR`` counts it when ``CTRL.pred_enable`` is 1.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The core clock ``clk`` runs at 900 MHz (1.111 ns). The register clock
+``axil_clk`` runs at 450 MHz (2.222 ns). The gateway's clock unit makes it by
+dividing ``clk`` by two, and both arrive with their rising edges aligned. Paths
+between the two clocks are ordinary synchronous paths, timed together, and need
+no synchronizer. Only the register bank and the AXI4-Lite port run on
+``axil_clk``. The error counters count on ``clk`` and are read over the
+synchronous path.
+
+6.2 Resets
+----------
+
+Each reset passes through its own two-stage synchronizer, asserted
+asynchronously and released on the second rising edge of its clock. In scan
+shift (``test_mode`` = 1) the synchronizer is bypassed. Every other flip-flop
+has a synchronous reset, because the kit's scan flip-flops have no asynchronous
+reset. Every ready and valid output is ANDed after its flip-flop with its own
+domain's synchronized reset, so it falls when the reset is asserted, before any
+clock edge. A reset of one domain alone has the outcome given in the table
+below.
+
+.. table:: Reset of one domain
+
+   ==================  ========================================================
+   Event               Outcome
+   ==================  ========================================================
+   ``rst_n`` alone     The coding pipeline, line-above control, packers,
+                       buffer state and assembler go idle, and the primed flags
+                       are cleared. ``coef_ready`` and ``m_axis_tvalid`` fall at
+                       assertion and stay low until the first cycle after the
+                       synchronized reset is released. Every packet that had
+                       started (its first beat had left the input skid buffer)
+                       and was not sent whole is lost, and ``RESET_LOST``
+                       counts it, at most three. The input resynchronizes on
+                       ``packet_first``. If a packet was open on the stream, the
+                       first beat after release closes it: ``m_axis_tlast`` 1,
+                       ``m_axis_tkeep`` zero, ``m_axis_tdata`` zero, on the open
+                       packet's ``m_axis_tdest``, and ``RESET_CLOSE`` counts it.
+                       Modes, the slot table and the counters are kept.
+   ``axil_rst_n``      Registers and counters return to their defaults, so
+   alone               ``CTRL.enable`` is 0. Every AXI4-Lite ready and valid
+                       output falls at assertion. The core finishes the packet
+                       in progress and then holds ``coef_ready`` low.
+   Both together       As both of the above, and the stream's open flag is
+                       cleared.
+   ==================  ========================================================
+
+The stream's open flag and its ``tdest`` live in flip-flops that ``rst_n``
+alone does not reset, so that the closing beat can be sent. They are cleared
+only when both resets are asserted together.
+
+6.3 Mode changes
+----------------
+
+``CTRL`` and the packet's slot-table entry are sampled when the packet's first
+beat leaves the input skid buffer. Clearing ``CTRL.enable`` stops acceptance
+after at most one beat of the next packet, which is held until ``enable`` is set
+again. A packet that has started always finishes with the modes it sampled.
+
+More generally, a first beat is held in the input stage while no buffer half is
+free, while ``enable`` is 0, or while the previous packet of its slot-table
+entry is still writing back, and at most one beat of the held packet is
+accepted.
+
+7 Errors and counters
+=====================
+
+The counters below are 16 bits wide. The error counters saturate at 65,535;
+``PACKETS`` wraps. Each is cleared by ``axil_rst_n`` and by a write to its
+address.
+
+.. table:: Counters
+
+   ===============  =================================================
+   Counter          Counts
+   ===============  =================================================
+   ``FRAME_ERR``    packets aborted by a framing violation, and runs
+                    of beats discarded after ``rst_n`` (section 2.3)
+   ``NOSLOT_ERR``   band lines with ``vpred`` and no valid entry
+   ``RESET_LOST``   packets lost to ``rst_n``
+   ``RESET_CLOSE``  closing beats sent after ``rst_n``
+   ``PACKETS``      packets sent whole
+   ===============  =================================================
+
+``irq`` is high while any error counter whose bit is set in ``IRQ_ENABLE`` is
+not zero.
+
+8 Latency, throughput and sizes
+===============================
+
+8.1 Fixed paths
+---------------
+
+Two paths are fixed by the architecture. The fill-pointer update of each
+packer takes one cycle: a 9-bit add of the pointer and the beat's bit count,
+and a compare for a full word. Shifter selects take registered copies of the
+pointer in later cycles. A buffer read reaches the output port within four
+cycles: the address register, the capture register at the macro (read data
+registered at once), the alignment register and the output register. The
+header and the significance flags take the same four stages, so every byte of a
+packet leaves four cycles after its read is issued.
+
+At the ports both paths show in the fill latency, measured with the output
+idle and ``m_axis_tready`` high. When a packet's last beat is accepted at clock
+edge n, the output register takes its header at edge n + 20, so the header's
+handshake completes at edge n + 21. The fill latency is therefore exactly 20
+cycles, made up as shown below. Within a packet, the link accepts one beat every cycle while a
+half is free and ``coef_valid`` is high.
+
+.. table:: Fill latency
+
+   ===================================================  ==========
+   Stage                                                Cycles
+   ===================================================  ==========
+   input stage (skid head, decode; the link register    2
+   takes the beat at the accepting edge)
+   coding lane                                          4
+   significance hold (count path)                       2
+   packer compaction                                    2
+   fill-pointer update                                  1
+   packer merge and word write                          3
+   half close                                           1
+   assembler start (address register)                   1
+   read path (SRAM, capture, alignment, output)         4
+   ===================================================  ==========
+
+8.2 Throughput
+--------------
+
+Two 8Kp60 4:4:4 streams need 11.94 G coefficients/s, 13.27 a cycle at 900 MHz,
+or 83% of the four lanes. A packet fills a half in one cycle a beat, 480 cycles
+for an 8K line. It drains in one cycle for each 16 bytes of the packet, plus a
+cycle for the header and four for the changeover, and the two overlap because
+the halves form a ping-pong. A packet therefore keeps the load while its drain
+takes no longer than 579 cycles, the time that 7,680 coefficients take at 13.27
+a cycle, which allows about 9.5 coded bits a coefficient. The condition holds
+packet by packet. A luma packet far above it stalls the input even when the
+stream averages under 8 bits a coefficient: at 13.5 bits for luma and 4.5 for
+chroma, the three components take about 1,770 cycles for 23,040 coefficients,
+about 13,017 a thousand cycles.
+
+The sign FIFO adds to the drain when a packet has more than 4,096 signs. A
+dense 8K packet with all 7,680 signs drains its sign subpacket in about 144
+cycles instead of 60, so the packet's drain at 7.9 coded bits a coefficient is
+about 564 cycles, under the 579 that the load allows.
+
+8.3 Size
+--------
+
+The planned size is about 50,000 cells at four lanes, of which about 10,000
+are in the lanes, 11,000 in the data packer and 3,000 in the sign FIFO. The
+first synthesis counts the cells, and this figure is corrected to it.
+
+9 Floorplan
+===========
+
+The block is a 3:2 rectangle standing upright, so that two 84-um macro bands
+and a logic band between them stack from north to south. The core area is
+(macro area + cell area) / 0.56, with 20,365 um2 of macros. The exact outline
+is fixed at RTL freeze from the measured cell area.
+
+.. table:: Floorplan regions
+
+   ================  ==========================================================
+   Region            Contents, west to east
+   ================  ==========================================================
+   North band, 84    previous-line pair above the lanes, the two count pairs,
+   um                a pin corridor for AXI4-Lite, the sign pair near the
+                     assembler
+   Logic band,       link registers, lanes stacked north to south, line-above
+   about 100 um      control, packers, register bank under the corridor,
+                     assembler and output registers
+   South band, 84    the four data pairs, each half's two banks side by side
+   um
+   ================  ==========================================================
+
+Macros stay in R0 or MY. The two macros of a pair face a shared pin channel of
+8 um that holds the capture registers, write drivers, hold buffers and taps, and
+no cell lies more than 30 um from a tap. The south band needs
+4 x (2 x 16.72 + 8) = 166 um plus halos, which the floorplan script checks
+against the core width. If the core is too narrow, one data pair moves into the
+north band. The coefficient pins sit on the west edge of the logic band and the
+stream pins on its east edge; AXI4-Lite and ``irq`` sit on the north edge in the
+corridor.
+
+10 Power
+========
+
+The grid carries VDD and VSS on M1 and M2 rails and on straps in M8
+(horizontal) and M9 (vertical) only, with stacked vias down to the rails and to
+the macros' M4 pins. Signals use M1 to M7. Static drop must stay within 3% of
+the supply on each rail, at the sustained workload's power with 3 mW a macro.
+
+11 Test
+=======
+
+Full scan uses eight chains, one of them for the ``axil_clk`` registers.
+Flip-flops are swapped for scan flip-flops after the floorplan and stitched by
+placement after a first global placement. The kit's scan flip-flop has only an
+inverted output, so the chains invert. The reset synchronizers stay out of the
+chains and are bypassed by ``test_mode``. Clock gates are ICG cells with their
+test enable on ``scan_en``, on the lane pipelines, packers, capture registers
+and register bank.
