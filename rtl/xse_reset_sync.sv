@@ -1,0 +1,29 @@
+// ============================================================================
+// xse_reset_sync.sv : two-stage reset synchronizer with test bypass
+// ============================================================================
+
+module xse_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage1_n;
+  logic stage2_n;
+
+  // Asserted at once, released on the second edge
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1_n <= 1'b0;
+      stage2_n <= 1'b0;
+    end else begin
+      stage1_n <= 1'b1;
+      stage2_n <= stage1_n;
+    end
+  end
+
+  // Scan controls the reset straight from the pin
+  assign rst_out_n = test_mode ? rst_in_n : stage2_n;
+
+endmodule
