@@ -1,0 +1,53 @@
+#!/bin/bash
+# ============================================================================
+# eqcheck.sh : proves the placed netlist equal to the RTL
+# ============================================================================
+# Scan is held off (scan_en 0) and the scan outputs are left out of both
+# sides. eqcheck refuses paths through symbolic links and inputs in its
+# working folder, so it runs in the real folder with inputs one level down.
+set -eo pipefail
+top=$1
+netlist=$2
+stages=$3
+work=$(realpath -m "$4")
+
+rm -rf "$work"
+mkdir -p "$work/in"
+libs=()
+for lib in $EQUIV_LIBS; do libs+=(--lib "$(realpath "$lib")"); done
+
+gatesyn ref --top "$top" "${libs[@]}" --remove-port scan_out --findings "$work/in/findings.txt" \
+    -o "$work/in/ref.v" $EQUIV_FILES > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
+python3 tools/drop_port.py "$netlist" scan_out > "$work/in/net.v"
+cp -r "$stages" "$work/in/stages"
+
+lib_list=$(for lib in $EQUIV_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'axil_clk']
+control_rule: off
+constants: {scan_en: 0, test_mode: 0}
+reset: {rst_n: 0, axil_rst_n: 0}
+reset_cycles: 4
+hints: ['in/stages']
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+threads: 8
+budget_wall_s: 1500
+JOB
+
+cd "$work"
+eqcheck --config job.yaml > run.log 2>&1 && status=0 || status=$?
+tail -5 run.log
+if [[ $status -ne 0 ]]; then
+    echo "eqcheck: exit $status, see $work/run.log"
+    exit 1
+fi

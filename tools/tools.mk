@@ -1,0 +1,30 @@
+# ============================================================================
+# tools.mk : tool command lines of the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_RUN     = gatesyn tools/synth.tcl
+SYNTH_REF_RUN = gatesyn ref --top $(DESIGN_NAME) --threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# Every layout step is a plain OpenROAD script; the router reads it as is.
+LAYOUT_RUN    = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# Pictures come from the open tool, which the router cannot stand in for.
+VIEWER_RUN    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+EQUIV_RUN     = eqcheck
+EQUIV_JOB     = python3 tools/eqcheck_job.py
+EQUIV_HOOK    = tools/eqcheck.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+SIGNOFF_RUN   = signoff run
