@@ -1,0 +1,153 @@
+# ============================================================================
+# Makefile : kit, synthesis and layout of sourwood_xse
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include flow/settings.mk
+include tools/tools.mk
+
+DESIGN_JSON    ?= design.json
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+BUILD          := build/$(DESIGN_NAME)
+KIT            := build/kit
+HASH           := $(BUILD)/hash
+REPORTS        := $(BUILD)/reports
+LOGS           := $(BUILD)/logs
+
+export BUILD REPORTS
+
+-include $(KIT)/kit.mk
+
+RTL_FILES = $(shell python3 scripts/design_files.py $(DESIGN_JSON) files)
+
+.PHONY: all kit synth floorplan place timing image equiv early checks check-faults ci-flow clean FORCE
+all: place timing image checks equiv early
+
+# ----------------------------------------------------------------------------
+# Content hashes
+# ----------------------------------------------------------------------------
+# A stage reruns only when the content of its inputs or settings changes:
+# $(HASH)/NAME.sha is rewritten, and its date moves, only on a new sum.
+define hashed
+$(HASH)/$(1).sha: $(2) FORCE
+	@mkdir -p $(HASH)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "hash: $(1) inputs changed"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+$(eval $(call hashed,kit,scripts/make_kit.py,$(PLATFORM_DIR) $(KIT_MACRO_LIST) $(WITHDRAWN_MACROS) $(VT_FLAVOURS)))
+
+kit: $(KIT)/kit.mk
+$(KIT)/kit.mk: $(HASH)/kit.sha
+	python3 scripts/make_kit.py --platform $(PLATFORM_DIR) --out $(KIT) \
+	    --macros $(KIT_MACRO_LIST) --withdrawn $(WITHDRAWN_MACROS) --vts $(VT_FLAVOURS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_OUT := $(BUILD)/synth
+
+$(eval $(call hashed,synth,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC_FILE) $(KIT)/kit.mk,$(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
+
+synth: $(SYNTH_OUT)/synth.v
+$(SYNTH_OUT)/synth.v: $(HASH)/synth.sha
+	@test -n "$(RTL_FILES)" || { echo "synth: no sources from $(DESIGN_JSON)"; exit 1; }
+	@mkdir -p $(SYNTH_OUT) $(REPORTS) $(LOGS)
+	rm -rf $(SYNTH_OUT)/stages
+	SYNTH_TOP=$(DESIGN_NAME) SYNTH_FILES="$(RTL_FILES)" SYNTH_NETLIST=$@.tmp.v SYNTH_STAGES=$(SYNTH_OUT)/stages \
+	SYNTH_REPORTS=$(REPORTS) SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(SDC_FILE) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_CELL_LIBS="$(filter-out $(KIT_MACRO_LIBS_SS),$(KIT_LIBS_SS))" SYNTH_MACRO_LIBS="$(KIT_MACRO_LIBS_SS)" \
+	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	    $(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	python3 scripts/check_withdrawn.py $@.tmp.v
+	python3 scripts/cell_figures.py --netlist $@.tmp.v --libs $(KIT_LIBS_SS) --max-slvt $(SLVT_SHARE_MAX) \
+	    --json $(REPORTS)/synth_figures.json
+	mv $@.tmp.v $@
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# $(call layout_step,NAME): runs flow/NAME.tcl and keeps its log.
+define layout_step
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(LAYOUT_RUN) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	tools/check_log.sh $(LOGS)/$(1).log
+endef
+
+export SYNTH_NETLIST := $(SYNTH_OUT)/synth.v
+LOAD_TCL := flow/load.tcl
+
+FLOORPLAN_WORDS := $(CORE_UTILIZATION) $(ASPECT_WIDTH) $(ASPECT_HEIGHT) $(CORE_MARGIN) $(MACRO_BAND) $(PAIR_CHANNEL) \
+                   $(MACRO_HALO) $(PAIR_GAP) $(PIN_CORRIDOR) $(TAP_CELL) $(TAP_DISTANCE) $(PIN_LAYER_HOR) \
+                   $(PIN_LAYER_VER) $(M8_STRAP_WIDTH) $(M8_STRAP_PITCH) $(M9_STRAP_WIDTH) $(M9_STRAP_PITCH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+$(eval $(call hashed,floorplan,$(SYNTH_OUT)/synth.v $(LOAD_TCL) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/power.tcl $(SDC_FILE),$(FLOORPLAN_WORDS)))
+$(eval $(call hashed,scan_swap,$(BUILD)/floorplan.odb $(LOAD_TCL) flow/scan_swap.tcl,))
+$(eval $(call hashed,first_place,$(BUILD)/scan.odb $(LOAD_TCL) flow/first_place.tcl $(SDC_FILE),$(PLACE_DENSITY) $(PLACE_SEED)))
+$(eval $(call hashed,scan_stitch,$(BUILD)/first_place.odb $(LOAD_TCL) flow/scan_stitch.tcl,$(SCAN_CHAINS)))
+$(eval $(call hashed,place,$(BUILD)/stitched.odb $(LOAD_TCL) flow/place.tcl $(SDC_FILE),$(PLACE_DENSITY) $(PLACE_SEED) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+
+floorplan: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.odb: $(HASH)/floorplan.sha
+	$(call layout_step,floorplan)
+
+$(BUILD)/scan.odb: $(HASH)/scan_swap.sha
+	$(call layout_step,scan_swap)
+
+$(BUILD)/first_place.odb: $(HASH)/first_place.sha
+	$(call layout_step,first_place)
+
+$(BUILD)/stitched.odb: $(HASH)/scan_stitch.sha
+	$(call layout_step,scan_stitch)
+
+place: $(BUILD)/placed.def
+$(BUILD)/placed.def: $(HASH)/place.sha
+	$(call layout_step,place)
+	python3 scripts/check_withdrawn.py $(BUILD)/placed.def $(BUILD)/placed.v
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+timing: $(REPORTS)/placed_timing.txt
+$(REPORTS)/placed_timing.txt: $(BUILD)/placed.def flow/report_timing.tcl $(SDC_FILE)
+	$(call layout_step,report_timing)
+
+image: runs/placed.png
+runs/placed.png: $(BUILD)/placed.def flow/image.tcl
+	@mkdir -p $(LOGS)
+	$(VIEWER_RUN) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+checks: $(BUILD)/placed.def
+	python3 scripts/check_withdrawn.py $(SYNTH_OUT)/synth.v $(BUILD)/placed.v $(BUILD)/floorplan.def $(BUILD)/placed.def
+	python3 scripts/check_layout.py --def $(BUILD)/placed.def --chains $(REPORTS)/scan_chains.json \
+	    --settings flow/settings.mk --floorplan $(REPORTS)/floorplan.json --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+
+check-faults: $(BUILD)/placed.def
+	LAYOUT_CHECK="$(LAYOUT_RUN)" scripts/check_faults.sh
+
+equiv: $(BUILD)/equiv/passed
+$(BUILD)/equiv/passed: $(BUILD)/placed.def
+	rm -f $@
+	EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(KIT_LIBS_SS)" EQUIV_MACRO_LIBS="$(KIT_MACRO_LIBS_SS)" \
+	    $(EQUIV_HOOK) $(DESIGN_NAME) $(BUILD)/placed.v $(SYNTH_OUT)/stages $(BUILD)/equiv
+	touch $@
+
+early: $(BUILD)/placed.def
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def
+
+ci-flow: place checks check-faults equiv early
+
+clean:
+	rm -rf $(BUILD) $(KIT)
+
+FORCE:

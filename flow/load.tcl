@@ -1,0 +1,72 @@
+# ============================================================================
+# load.tcl : kit views and common settings of the layout steps
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+read_lef $::env(KIT_TECH_LEF)
+foreach lef [concat $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_LEFS)] {
+    read_lef $lef
+}
+foreach lib $::env(KIT_LIBS_SS) {
+    read_liberty $lib
+}
+
+set build   $::env(BUILD)
+set reports $::env(REPORTS)
+set top     $::env(DESIGN_NAME)
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+proc um {value} { return [ord::microns_to_dbu $value] }
+proc dbu {value} { return [ord::dbu_to_microns $value] }
+
+# Reads a saved stage with its constraints.
+proc load_stage {odb} {
+    read_db $odb
+    read_sdc $::env(SDC_FILE)
+    set_wire_rates
+}
+
+# Wire values of the platform, plus M8 and M9, which it leaves at zero.
+proc set_wire_rates {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Stops the step on an endpoint that no constraint times.
+proc require_constrained {name} {
+    set file $::reports/${name}_check_setup.txt
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $file
+    set channel [open $file]
+    set text [string trim [read $channel]]
+    close $channel
+    if {$text ne ""} {
+        puts $text
+        error "$name: check_setup found gaps in the constraints, see $file"
+    }
+}
+
+# Every instance of the design, taps included, on VDD and VSS.
+proc require_supplies {name} {
+    set open {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            if {[$iterm getNet] eq "NULL"} { lappend open "[$inst getName]/[[$iterm getMTerm] getName]" }
+        }
+    }
+    if {[llength $open]} {
+        error "$name: [llength $open] supply pins unconnected, such as [lrange $open 0 4]"
+    }
+}
+
+# Saves a stage as database and DEF.
+proc save_stage {stem} {
+    write_db  $::build/$stem.odb
+    write_def $::build/$stem.def
+}

@@ -1,0 +1,39 @@
+# ============================================================================
+# place.tcl : timing-driven placement, repair, legal placement
+# ============================================================================
+
+source flow/load.tcl
+load_stage $build/stitched.odb
+require_constrained place
+
+# ----------------------------------------------------------------------------
+# Global placement with timing
+# ----------------------------------------------------------------------------
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_io
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# scan_en and the synchronized resets reach every flip-flop; a fan-out limit
+# gives them buffer trees.
+estimate_parasitics -placement
+set_max_fanout 24 [current_design]
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+global_connect
+require_supplies place
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+save_stage placed
+write_verilog $build/placed.v
