@@ -1,0 +1,99 @@
+{
+  "top": "sourwood_xse",
+  "files": [
+    "rtl/xse_pkg.sv",
+    "rtl/xse_delay.sv",
+    "rtl/xse_reset_sync.sv",
+    "rtl/xse_clock_gate.sv",
+    "rtl/xse_sram_256x128.sv",
+    "rtl/xse_sram_256x32.sv",
+    "rtl/xse_input.sv",
+    "rtl/xse_lane.sv",
+    "rtl/xse_line_above.sv",
+    "rtl/xse_sig_packer.sv",
+    "rtl/xse_packer_compact.sv",
+    "rtl/xse_packer.sv",
+    "rtl/xse_buffers.sv",
+    "rtl/xse_sign_fifo.sv",
+    "rtl/xse_aligner.sv",
+    "rtl/xse_stream_out.sv",
+    "rtl/xse_assembler.sv",
+    "rtl/xse_regs.sv",
+    "rtl/sourwood_xse.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sourwood_xse_tb",
+    "files": [
+      "model/xse_model.sv",
+      "tb/xse_stimulus.sv",
+      "tb/sourwood_xse_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 3,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=four_k +seed=1",
+      "+test=luma_heavy +seed=1",
+      "+test=worst_case +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=axil_reset +seed=1",
+      "+test=reset_edges +seed=1",
+      "+test=enable +seed=1",
+      "+test=registers +seed=1",
+      "+test=framing +seed=1"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/xse_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/sourwood_xse.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_coef_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

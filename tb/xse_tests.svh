@@ -1,0 +1,1036 @@
+// ============================================================================
+// xse_tests.svh : runs of the testbench, included in its module
+// ============================================================================
+
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
+  task automatic queue_line(input int stream, input int component, input int line,
+                            input xse_layout layout);
+    stimulus.packet(link_queue, stream, component, line, layout);
+  endtask
+
+  task automatic wait_open_beats(input int beats, input int limit = 20000);
+    longint start;
+    start = cycle;
+    while (!(model.packet_open() && model.open_beats() >= beats) && cycle - start < limit)
+      @(posedge clk);
+    if (cycle - start >= limit)
+      fail($sformatf("no packet reached %0d accepted beats", beats));
+  endtask
+
+  // Sampled at the third rising edge after a release between edges
+  task automatic expect_core_ready_after_release(input bit close);
+    repeat (2) @(posedge clk);
+    @(posedge clk);
+    if (coef_ready !== 1'b1)
+      fail("coef_ready not high in the first cycle after the core reset was released");
+    if (close && m_axis_tvalid !== 1'b1)
+      fail("closing beat not offered in the first cycle after the core reset was released");
+  endtask
+
+  // rst_n alone, asserted and released between clock edges
+  task automatic pulse_core_reset(input int cycles, input bit read_status = 1'b1);
+    int        pending;
+    int        low;
+    int        high;
+    bit        close;
+    bit [31:0] status;
+
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    pending = model.sent.size();
+    low = pending + (model.open_beats() >= 2 ? 1 : 0);
+    high = pending + (model.open_beats() >= 1 ? 1 : 0);
+    model.bump(RESET_LOST, low > 3 ? 3 : low, high > 3 ? 3 : high);
+    close = stream_open || expect_close;
+    expect_close = close;
+    model.sent = {};
+    done_cycle = {};
+    out_offset = 0;
+    model.reset_core();
+
+    if (read_status) begin
+      axil_read(ADDR_STATUS, status);
+      if (status[0] !== 1'b1 || status[1] !== 1'b0)
+        fail($sformatf("STATUS %08h in core reset", status));
+    end
+    wait_cycles(cycles);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    expect_core_ready_after_release(close);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload: two 8K streams, three components, one-line precincts
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    int        rate;
+    int        slot;
+
+    standard_setup();
+    stimulus.dense_signs = 1;
+    tready_percent = 100;
+    link_gap_percent = 0;
+    slot = 0;
+    for (int s = 0; s < 2; s++)
+      for (int c = 0; c < 3; c++) begin
+        write_slot(entry_of(3'(s), 2'(c), 1'b0), 1'b1, slot);
+        slot += 4;
+      end
+    expect_write(ADDR_IRQ_ENABLE, 32'hF);
+    irq_enable_value = 32'hF;
+
+    // The first round has nothing to predict from and runs above the load,
+    // so the window opens two packets into the second round.
+    for (int p = 0; p < 14; p++)
+      queue_line((p / 3) % 2, p % 3, 0, layout_8k(6, 1, 1'b1));
+
+    drain("workload", 30000);
+    rate = coefficients_per_kcycle(8, 13);
+    $display("workload: %0.2f coded bits a coefficient over packets 8 to 12",
+             bits_per_coefficient(8, 13));
+    for (int i = 8; i < 13; i++)
+      $display("workload: packet %0d, %0.2f bits a coefficient, accepted from cycle %0d", i,
+               bits_per_coefficient(i, i + 1), start_cycle[i]);
+    $display("FIGURE coef_per_kcycle %0d", rate);
+    if (rate < 13271)
+      $display("note: below the 13,271 coefficients a kilocycle that two 8K streams need");
+    check_counters("workload");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // four_k: eight 4K streams, slots for 16 lines
+  // --------------------------------------------------------------------------
+  task automatic test_four_k();
+    int line_number;
+
+    standard_setup();
+    stimulus.dense_signs = 1;
+    line_number = 0;
+    for (int s = 0; s < 8; s++)
+      for (int c = 0; c < 3; c++) begin
+        if (line_number < 16)
+          write_slot(entry_of(3'(s), 2'(c), 1'b0), 1'b1, 2 * line_number);
+        line_number++;
+      end
+    expect_write(ADDR_IRQ_ENABLE, 32'h2);
+    irq_enable_value = 32'h2;
+
+    for (int round = 0; round < 2; round++)
+      for (int s = 0; s < 8; s++)
+        for (int c = 0; c < 3; c++)
+          queue_line(s, c, 0, layout_4k(c == 0 ? 4 : 3, 1, 1'b1));
+
+    drain("four_k", 30000);
+    $display("four_k: %0d coefficients a kilocycle over rounds", coefficients_per_kcycle(2, 46));
+    if (model.count_low[NOSLOT_ERR] != 2 * 8 * 4)
+      fail($sformatf("four_k expects 64 band lines without slot, model counted %0d",
+                     model.count_low[NOSLOT_ERR]));
+    check_counters("four_k");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // luma_heavy: luma far above the load, chroma far below
+  // --------------------------------------------------------------------------
+  task automatic test_luma_heavy();
+    int        rate;
+
+    standard_setup();
+    stimulus.dense_signs = 1;
+    for (int p = 0; p < 12; p++)
+      queue_line((p / 3) % 2, p % 3, 0, layout_8k(p % 3 == 0 ? 10 - (p / 3) % 2 : 2 + (p / 3) % 2, 1, 1'b0));
+
+    drain("luma_heavy", 30000);
+    rate = coefficients_per_kcycle(3, 9);
+    $display("luma_heavy: %0.2f coded bits a coefficient over packets 3 to 8",
+             bits_per_coefficient(3, 9));
+    for (int i = 3; i < 9; i++)
+      $display("luma_heavy: packet %0d component %0d, %0.2f bits a coefficient", i,
+               made_packets[i].component, bits_per_coefficient(i, i + 1));
+    $display("FIGURE luma_heavy_coef_per_kcycle %0d", rate);
+    check_counters("luma_heavy");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // worst_case: known answers, then full buffers and the fixed latencies
+  // --------------------------------------------------------------------------
+  task automatic test_worst_case();
+    bit [279:0] kat_beats[0:5];
+    bit [8:0]   kat_bytes[0:127];
+    xse_model   kat_model;
+    int         position;
+    int         interval;
+
+    standard_setup();
+    measure_fill = 1'b1;
+
+    // Known answers worked out by hand
+    $readmemh("tests/cases/known_answer_beats.hex", kat_beats);
+    $readmemh("tests/cases/known_answer_bytes.hex", kat_bytes);
+    kat_model = new();
+    kat_model.write_slot(34, 32'h11F);
+    foreach (kat_beats[i])
+      kat_model.push(kat_beats[i][255:0], kat_beats[i][279:256]);
+    position = 0;
+    if (kat_model.sent.size() != 3)
+      fail("model makes no three known-answer packets");
+    foreach (kat_model.sent[p]) begin
+      foreach (kat_model.sent[p].bytes[j]) begin
+        if (kat_bytes[position] != {1'b0, kat_model.sent[p].bytes[j]})
+          fail($sformatf("model differs from known answer %0d at byte %0d", p, j));
+        position++;
+      end
+      if (kat_bytes[position] != 9'h100)
+        fail($sformatf("known answer %0d is longer than the model's packet", p));
+      position++;
+    end
+
+    write_slot(34, 1'b1, 31);
+    foreach (kat_beats[i]) begin
+      link_queue.push_back(beat_t'({kat_beats[i][279:256], kat_beats[i][255:0]}));
+      if (kat_beats[i][256 + 19])
+        drain("known answer");
+    end
+
+    // Entries 0 and 1 primed with zero counts; entry 0 wraps round the store
+    write_slot(0, 1'b1, 29);
+    write_slot(1, 1'b1, 4);
+    stimulus.flat_packet(link_queue, 0, 0, 0, 32, 60, 0, 0);
+    stimulus.flat_packet(link_queue, 0, 0, 1, 32, 60, 0, 3);
+    drain("priming");
+
+    // Two worst-case packets back to back fill both halves
+    stimulus.flat_packet(link_queue, 0, 0, 0, 32, 60, 32767, 1);
+    stimulus.flat_packet(link_queue, 0, 0, 1, 32, 60, 32767, 2);
+    drain("worst case", 8000);
+    for (int i = 5; i < 7; i++)
+      if (made_packets.size() != 7 || made_packets[i].count_bytes != 7440 ||
+          made_packets[i].data_bytes != 14400 || made_packets[i].sign_bytes != 960 ||
+          made_packets[i].significance_bytes != 32)
+        fail("stimulus is not the worst case");
+
+    foreach (fill_latency[i])
+      if (fill_latency[i] != 20)
+        fail($sformatf("fill latency %0d cycles at packet %0d, specified 20", fill_latency[i], i));
+    if (fill_latency.size() < 5)
+      fail($sformatf("fill latency measured on %0d packets only", fill_latency.size()));
+    else
+      $display("FIGURE fill_latency_cycles %0d", fill_latency[fill_latency.size() - 1]);
+
+    interval = 0;
+    for (int i = beat_span.size() - 2; i < beat_span.size(); i++) begin
+      if (beat_count[i] != 480 || beat_span[i] != 479)
+        fail($sformatf("worst-case packet took %0d cycles for %0d beats", beat_span[i] + 1,
+                       beat_count[i]));
+      interval = int'((beat_span[i] + (beat_count[i] - 1) / 2) / (beat_count[i] - 1));
+    end
+    $display("FIGURE beat_interval_cycles %0d", interval);
+    check_counters("worst_case");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // backpressure: gaps on the link, random tready, short and long packets
+  // --------------------------------------------------------------------------
+  int          traffic_entry[$];
+  int          traffic_groups[$];
+  xse_layout   traffic_layout[$];
+
+  // Entries with fixed line lengths, slots packed from 0 while they last
+  task automatic plan_traffic(input int count, input bit with_long);
+    int slot;
+    int lengths[$];
+    bit used[ENTRIES];
+    traffic_entry = {};
+    traffic_groups = {};
+    traffic_layout = {};
+    foreach (used[i]) used[i] = 0;
+    lengths = '{1, 3, 4, 9, 17, 64, 100, 250, 512, 700};
+    if (with_long) lengths.push_back(1920);
+    slot = 0;
+    for (int i = 0; i < count; i++) begin
+      int entry;
+      int groups;
+      int slots;
+      do entry = $urandom_range(ENTRIES - 1); while (used[entry]);
+      used[entry] = 1;
+      groups = lengths[$urandom_range(lengths.size() - 1)];
+      slots = (groups + 511) / 512;
+      if (slot + slots <= 32 && $urandom_range(4) != 0) begin
+        write_slot(entry, 1'b1, slot);
+        slot += slots;
+      end
+      traffic_entry.push_back(entry);
+      traffic_groups.push_back(groups);
+      traffic_layout.push_back(layout_random(groups, 1 + $urandom_range(6)));
+    end
+  endtask
+
+  task automatic queue_traffic(input int packets);
+    for (int p = 0; p < packets; p++) begin
+      int i;
+      int entry;
+      i = $urandom_range(traffic_entry.size() - 1);
+      entry = traffic_entry[i];
+      queue_line(entry / 6, (entry % 6) / 2, entry % 2, traffic_layout[i]);
+    end
+  endtask
+
+  task automatic test_backpressure();
+    standard_setup();
+    stimulus.dense_signs = 0;
+    plan_traffic(12, 1'b1);
+    irq_enable_value = 32'($urandom_range(15));
+    expect_write(ADDR_IRQ_ENABLE, irq_enable_value);
+
+    for (int phase = 0; phase < 6; phase++) begin
+      link_gap_percent = $urandom_range(60);
+      tready_percent = 20 + $urandom_range(80);
+      stimulus.negative_percent = $urandom_range(100);
+      queue_traffic(12);
+      while (link_queue.size() > 0) begin
+        wait_cycles(200);
+        if ($urandom_range(3) == 0)
+          tready_percent = $urandom_range(100);
+      end
+    end
+    tready_percent = 100;
+    drain("backpressure", 30000);
+    check_counters("backpressure");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // core_reset: rst_n alone in mid-traffic, link held through it
+  // --------------------------------------------------------------------------
+  task automatic test_core_reset();
+    standard_setup();
+    plan_traffic(8, 1'b1);
+    expect_write(ADDR_IRQ_ENABLE, 32'hC);
+    irq_enable_value = 32'hC;
+    tready_percent = 100;
+
+    // Input mid-packet, output idle
+    queue_traffic(6);
+    wait_open_beats(5);
+    pulse_core_reset(20);
+    drain("reset in input");
+    check_counters("reset in input");
+
+    // Output mid-packet: the closing beat is due
+    tready_percent = 100;
+    stimulus.flat_packet(link_queue, 2, 1, 0, 4, 200, 100, 3);
+    queue_traffic(4);
+    while (!stream_open) @(posedge clk);
+    tready_percent = 30;
+    wait_cycles(30);
+    pulse_core_reset(12);
+    tready_percent = 100;
+    drain("reset in output");
+    check_counters("reset in output");
+
+    // Stream held open by tready low, input busy as well
+    stimulus.flat_packet(link_queue, 3, 0, 1, 8, 240, 7, 3);
+    queue_traffic(6);
+    while (!stream_open) @(posedge clk);
+    tready_percent = 0;
+    wait_cycles(60);
+    pulse_core_reset(30);
+    wait_cycles(20);
+    tready_percent = 60;
+    wait_cycles(200);
+    pulse_core_reset(8, 1'b0);
+    tready_percent = 100;
+    queue_traffic(6);
+    drain("reset with the stream held");
+
+    // Busy and stream_open seen in STATUS
+    tready_percent = 0;
+    queue_traffic(2);
+    wait_cycles(80);
+    begin
+      bit [31:0] status;
+      axil_read(ADDR_STATUS, status);
+      if (status[1] !== 1'b1 || status[0] !== 1'b0 || status[2] !== stream_open)
+        fail($sformatf("STATUS %08h with a packet held", status));
+    end
+    tready_percent = 100;
+    drain("status");
+    expect_read(ADDR_STATUS, 32'h0);
+    check_counters("core_reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // axil_reset: register reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+  task automatic test_axil_reset();
+    longint beats_before;
+    bit [31:0] value;
+
+    standard_setup();
+    write_slot(entry_of(3'd1, 2'd0, 1'b0), 1'b1, 0);
+    write_slot(entry_of(3'd1, 2'd1, 1'b0), 1'b1, 4);
+    expect_write(ADDR_IRQ_ENABLE, 32'hF);
+    irq_enable_value = 32'hF;
+    stimulus.dense_signs = 1;
+
+    // Prime, then reset in the middle of the next long packet
+    queue_line(1, 0, 0, layout_8k(4, 1, 1'b1));
+    queue_line(1, 1, 0, layout_8k(3, 1, 1'b1));
+    drain("priming");
+    clear_counters();
+    queue_line(1, 0, 0, layout_8k(4, 1, 1'b1));
+    queue_line(1, 1, 0, layout_8k(3, 1, 1'b1));
+    queue_line(1, 0, 0, layout_8k(4, 1, 1'b1));
+    wait_open_beats(100);
+
+    @(posedge axil_clk);
+    #(period_ns * 0.5);
+    axil_rst_n = 1'b0;
+    model.reset_registers();
+    ctrl_value = 32'h2;
+    irq_enable_value = '0;
+    packets_ambiguous = 1'b1;
+    repeat (6) @(posedge axil_clk);
+    #(period_ns * 1.5);
+    axil_rst_n = 1'b1;
+    repeat (5) @(posedge axil_clk);
+    packets_ambiguous = 1'b0;
+
+    // Registers are back to their defaults while the packet finishes
+    expect_read(ADDR_CTRL, 32'h2);
+    expect_read(ADDR_IRQ_ENABLE, 32'h0);
+    expect_read(ADDR_SLOT + 12'(4 * entry_of(3'd1, 2'd0, 1'b0)), 32'h0);
+    while (model.packet_open() && model.open_beats() > 1) @(posedge clk);
+    beats_before = link_beats;
+    wait_cycles(300);
+    if (link_beats - beats_before > 1)
+      fail($sformatf("%0d beats accepted after the packet in progress with enable 0",
+                     link_beats - beats_before));
+    if (model.packet_open() && model.open_beats() > 1)
+      fail("a packet started with enable 0");
+    for (int i = 0; i < 4000 && model.sent.size() != 0; i++)
+      @(posedge clk);
+    if (model.sent.size() != 0)
+      fail("the packet in progress did not finish after the register reset");
+    check_counters("register reset");
+
+    // Held packet takes the modes written now
+    write_slot(entry_of(3'd1, 2'd1, 1'b0), 1'b1, 8);
+    model.resample_held();
+    write_ctrl(1'b1, 1'b1);
+    drain("after register reset");
+    check_counters("axil_reset");
+    axil_read(ADDR_STATUS, value);
+    if (value[2:0] != 3'b000)
+      fail($sformatf("STATUS %08h when idle", value));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_edges: resets between edges with every valid high
+  // --------------------------------------------------------------------------
+  bit          axil_flood  = 1'b0;
+  bit          flood_stopping = 1'b0;
+  int          flood_reads = 0;
+  int          flood_aw    = 0;
+  int          flood_w     = 0;
+
+  // Every AXI4-Lite valid and ready high: writes of IRQ_ENABLE to zero and
+  // reads of ID, back to back. On the way out each valid stays until its
+  // handshake, and addresses and data are evened up.
+  always @(posedge axil_clk) begin
+    if (axil_flood || flood_stopping) begin
+      if (!axil_rst_n) begin
+        flood_aw = 0;
+        flood_w = 0;
+      end else begin
+        if (s_axil_awvalid && s_axil_awready) flood_aw++;
+        if (s_axil_wvalid && s_axil_wready) flood_w++;
+      end
+      if (s_axil_rvalid && s_axil_rready && axil_rst_n) begin
+        flood_reads++;
+        if (s_axil_rdata != ID_VALUE || s_axil_rresp != OKAY)
+          fail($sformatf("read of ID gave %08h resp %0d", s_axil_rdata, s_axil_rresp));
+      end
+      if (s_axil_bvalid && s_axil_bready && axil_rst_n && s_axil_bresp != OKAY)
+        fail("write of IRQ_ENABLE not OKAY");
+      s_axil_awaddr  <= ADDR_IRQ_ENABLE;
+      s_axil_wdata   <= 32'h0;
+      s_axil_wstrb   <= 4'hF;
+      s_axil_araddr  <= ADDR_ID;
+      s_axil_bready  <= 1'b1;
+      s_axil_rready  <= 1'b1;
+      if (axil_flood) begin
+        s_axil_awvalid <= 1'b1;
+        s_axil_wvalid  <= 1'b1;
+        s_axil_arvalid <= 1'b1;
+      end else begin
+        s_axil_awvalid <= (s_axil_awvalid && !s_axil_awready) || flood_aw < flood_w;
+        s_axil_wvalid  <= (s_axil_wvalid && !s_axil_wready) || flood_w < flood_aw;
+        s_axil_arvalid <= s_axil_arvalid && !s_axil_arready;
+      end
+    end
+  end
+
+  task automatic stop_flood();
+    axil_flood = 1'b0;
+    flood_stopping = 1'b1;
+    for (int i = 0; i < 40 && (s_axil_awvalid || s_axil_wvalid || s_axil_arvalid); i++)
+      @(posedge axil_clk);
+    repeat (8) @(posedge axil_clk);
+    flood_stopping = 1'b0;
+    s_axil_bready <= #(DRIVE_SKEW) 1'b0;
+    s_axil_rready <= #(DRIVE_SKEW) 1'b0;
+    repeat (2) @(posedge axil_clk);
+    if (s_axil_awvalid || s_axil_wvalid || s_axil_arvalid)
+      fail("AXI4-Lite requests left over after the flood");
+  endtask
+
+  task automatic expect_axil_handshakes_after_release();
+    repeat (2) @(posedge axil_clk);
+    @(posedge axil_clk);
+    if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1 || s_axil_arready !== 1'b1)
+      fail($sformatf("awready %b wready %b arready %b in the first cycle after the register reset",
+                     s_axil_awready, s_axil_wready, s_axil_arready));
+  endtask
+
+  task automatic test_reset_edges();
+    int reads_before;
+
+    standard_setup();
+    write_slot(entry_of(3'd4, 2'd2, 1'b1), 1'b1, 10);
+    tready_percent = 100;
+    stimulus.dense_signs = 1;
+
+    // Core reset during traffic
+    queue_line(4, 2, 1, layout_4k(4, 1, 1'b1));
+    queue_line(4, 2, 1, layout_4k(4, 1, 1'b1));
+    wait_open_beats(20);
+    pulse_core_reset(6, 1'b0);
+    drain("core reset between edges");
+
+    // Register reset with every AXI4-Lite channel busy
+    step("flood");
+    axil_flood = 1'b1;
+    repeat (20) @(posedge axil_clk);
+    if (flood_reads == 0)
+      fail("no reads completed before the register reset");
+    #(period_ns * 0.7);
+    axil_rst_n = 1'b0;
+    model.reset_registers();
+    ctrl_value = 32'h2;
+    irq_enable_value = '0;
+    repeat (5) @(posedge axil_clk);
+    #(period_ns * 0.6);
+    axil_rst_n = 1'b1;
+    reads_before = flood_reads;
+    expect_axil_handshakes_after_release();
+    repeat (12) @(posedge axil_clk);
+    if (flood_reads <= reads_before)
+      fail("no read completed after the register reset");
+    stop_flood();
+
+    // Both resets together, the link held and the stream ready
+    step("both resets");
+    write_ctrl(1'b1, 1'b1);
+    write_slot(entry_of(3'd4, 2'd2, 1'b1), 1'b1, 10);
+    queue_line(4, 2, 1, layout_4k(4, 1, 1'b1));
+    queue_line(4, 2, 1, layout_4k(4, 1, 1'b1));
+    wait_open_beats(30);
+    step("flood before both resets");
+    axil_flood = 1'b1;
+    repeat (4) @(posedge axil_clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    model.sent = {};
+    done_cycle = {};
+    out_offset = 0;
+    model.reset_core();
+    model.reset_registers();
+    ctrl_value = 32'h2;
+    irq_enable_value = '0;
+    expect_close = 1'b0;
+    stream_open = 1'b0;
+    repeat (10) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    fork
+      expect_core_ready_after_release(1'b0);
+      expect_axil_handshakes_after_release();
+    join
+    step("released");
+    repeat (8) @(posedge axil_clk);
+    stop_flood();
+
+    // At most one beat taken with enable 0, then the rest flows
+    step("held after both resets");
+    wait_cycles(50);
+    if (model.open_beats() > 1)
+      fail("more than one beat accepted after both resets with enable 0");
+    write_ctrl(1'b1, 1'b1);
+    drain("after both resets");
+
+    // The core leaves reset two clk cycles before the register bank, so the
+    // count of the beats discarded in between may be lost.
+    model.count_low[FRAME_ERR] = 0;
+    check_counters("reset_edges");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // enable: mode changes around packet boundaries
+  // --------------------------------------------------------------------------
+  task automatic expect_held(input string where, input int cycles = 150);
+    longint starts;
+    starts = start_cycle.size();
+    wait_cycles(cycles);
+    if (model.packet_open() && model.open_beats() > 1)
+      fail($sformatf("%s: %0d beats of a packet accepted with enable 0", where,
+                     model.open_beats()));
+    if (start_cycle.size() - starts > 1)
+      fail($sformatf("%s: %0d packets started with enable 0", where, start_cycle.size() - starts));
+  endtask
+
+  task automatic test_enable();
+    int a;
+    int b;
+
+    standard_setup();
+    stimulus.dense_signs = 0;
+    a = entry_of(3'd2, 2'd0, 1'b1);
+    b = entry_of(3'd6, 2'd2, 1'b0);
+    write_slot(a, 1'b1, 3);
+    write_slot(b, 1'b1, 12);
+    queue_line(2, 0, 1, layout_4k(3, 2, 1'b1));
+    queue_line(6, 2, 0, layout_4k(3, 2, 1'b1));
+    drain("priming");
+
+    // Disabled with the link idle; prediction off for the held packet
+    write_ctrl(1'b0, 1'b1);
+    queue_line(2, 0, 1, layout_4k(3, 2, 1'b1));
+    expect_held("idle link");
+    write_ctrl(1'b0, 1'b0);
+    model.resample_held();
+    write_ctrl(1'b1, 1'b0);
+    drain("prediction off");
+
+    // Cleared in the middle of a packet: it finishes, the next one waits
+    write_ctrl(1'b1, 1'b1);
+    queue_line(2, 0, 1, layout_4k(3, 2, 1'b1));
+    queue_line(2, 0, 1, layout_4k(3, 2, 1'b1));
+    queue_line(6, 2, 0, layout_4k(3, 2, 1'b1));
+    wait_open_beats(40);
+    write_ctrl(1'b0, 1'b1);
+    while (model.packet_open() && model.open_beats() > 1) @(posedge clk);
+    expect_held("cleared mid-packet");
+    write_slot(a, 1'b1, 20);
+    model.resample_held();
+    write_ctrl(1'b1, 1'b1);
+    drain("slot moved");
+
+    // Prediction switched during a packet, enable kept
+    queue_line(2, 0, 1, layout_4k(3, 2, 1'b1));
+    queue_line(6, 2, 0, layout_4k(3, 2, 1'b1));
+    queue_line(2, 0, 1, layout_4k(3, 2, 1'b1));
+    wait_open_beats(40);
+    write_ctrl(1'b1, 1'b0);
+    drain("prediction switched");
+    write_ctrl(1'b1, 1'b1);
+
+    // Cleared as packet_last is accepted, only the enable changes
+    for (int lead = 0; lead < 6; lead++) begin
+      int next_beats;
+      queue_line(6, 2, 0, layout_random(40, 3));
+      next_beats = link_queue.size();
+      queue_line(6, 2, 0, layout_random(40, 3));
+      next_beats = link_queue.size() - next_beats;
+      while (link_queue.size() > next_beats + lead) @(posedge clk);
+      write_ctrl(1'b0, 1'b1);
+      expect_held($sformatf("cleared at packet_last, lead %0d", lead), 100);
+      write_ctrl(1'b1, 1'b1);
+      drain("enable toggled");
+    end
+    check_counters("enable");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // registers: map, access types, strobes, concurrency, irq
+  // --------------------------------------------------------------------------
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [11:0] unmapped[$];
+    int        ones;
+    int        trials;
+    int        bursts;
+    bit        steady;
+
+    reset_both();
+    checks_on = 1'b1;
+
+    // Reset values
+    expect_read(ADDR_ID, ID_VALUE);
+    expect_read(ADDR_CTRL, 32'h2);
+    expect_read(ADDR_STATUS, 32'h0);
+    expect_read(ADDR_IRQ_ENABLE, 32'h0);
+    expect_read(ADDR_IRQ_STATUS, 32'h0);
+    for (int i = 0; i < COUNTERS; i++)
+      expect_read(ADDR_COUNTERS + 12'(4 * i), 32'h0);
+    for (int i = 0; i < ENTRIES; i++)
+      expect_read(ADDR_SLOT + 12'(4 * i), 32'h0);
+    if (irq !== 1'b0)
+      fail("irq high after reset");
+
+    // Access types and unused bits
+    expect_write(ADDR_ID, 32'hFFFF_FFFF);
+    expect_read(ADDR_ID, ID_VALUE);
+    expect_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    expect_read(ADDR_CTRL, 32'h3);
+    expect_write(ADDR_CTRL, 32'h0);
+    expect_read(ADDR_CTRL, 32'h0);
+    expect_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    expect_read(ADDR_STATUS, 32'h0);
+    expect_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_read(ADDR_IRQ_ENABLE, 32'hF);
+    expect_write(ADDR_IRQ_ENABLE, 32'h0);
+    expect_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    expect_read(ADDR_IRQ_STATUS, 32'h0);
+    for (int i = 0; i < ENTRIES; i++)
+      expect_write(ADDR_SLOT + 12'(4 * i), ($urandom & ~32'h11F) | ((i % 2) ? 32'h100 : 32'h0) | 32'(i % 32),
+                   4'hF, OKAY, i % 3, i % 4);
+    for (int i = 0; i < ENTRIES; i++)
+      expect_read(ADDR_SLOT + 12'(4 * i), ((i % 2) ? 32'h100 : 32'h0) | 32'(i % 32), OKAY, 32'h1FF);
+    for (int i = 0; i < ENTRIES; i++) begin
+      axil_read(ADDR_SLOT + 12'(4 * i), value);
+      if ((value & ~32'h11F) != 0)
+        fail($sformatf("SLOT[%0d] reads unused bits %08h", i, value));
+    end
+
+    // Strobes
+    expect_write(ADDR_CTRL, 32'h3, 4'h0);
+    expect_read(ADDR_CTRL, 32'h0);
+    expect_write(ADDR_CTRL, 32'h3, 4'hE);
+    expect_read(ADDR_CTRL, 32'h0);
+    expect_write(ADDR_CTRL, 32'h2, 4'h1);
+    expect_read(ADDR_CTRL, 32'h2);
+    expect_write(ADDR_SLOT + 12'h14, 32'h0000_001F, 4'h1);
+    expect_write(ADDR_SLOT + 12'h14, 32'h0000_0000, 4'h2);
+    expect_read(ADDR_SLOT + 12'h14, 32'h0000_001F);
+    expect_write(ADDR_SLOT + 12'h14, 32'h0000_0100, 4'h2);
+    expect_read(ADDR_SLOT + 12'h14, 32'h0000_011F);
+    expect_write(ADDR_SLOT + 12'h14, 32'h0000_0003, 4'h1);
+    expect_read(ADDR_SLOT + 12'h14, 32'h0000_0103);
+    expect_write(ADDR_IRQ_ENABLE, 32'h0000_0005, 4'h2);
+    expect_read(ADDR_IRQ_ENABLE, 32'h0);
+    expect_write(ADDR_IRQ_ENABLE, 32'h0000_0005, 4'h1);
+    expect_read(ADDR_IRQ_ENABLE, 32'h5);
+    expect_write(ADDR_IRQ_ENABLE, 32'h0);
+    for (int i = 0; i < ENTRIES; i++)
+      expect_write(ADDR_SLOT + 12'(4 * i), 32'h0);
+    for (int i = 0; i < ENTRIES; i++)
+      model.write_slot(i, 32'h0);
+
+    // Address bits 1:0 are ignored
+    expect_read(12'h001, ID_VALUE);
+    expect_read(12'h003, ID_VALUE);
+    expect_write(ADDR_SLOT + 12'h6, 32'h0000_0107);
+    expect_read(ADDR_SLOT + 12'h4, 32'h0000_0107);
+    expect_write(ADDR_SLOT + 12'h4, 32'h0);
+
+    // Unmapped addresses
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h034, 12'h038, 12'h040, 12'h0FC,
+                 12'h1C0, 12'h1FC, 12'h200, 12'h400, 12'h800, 12'hFFC};
+    foreach (unmapped[i]) begin
+      expect_read(unmapped[i], 32'h0, SLVERR);
+      expect_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, SLVERR);
+    end
+    expect_read(ADDR_CTRL, 32'h2);
+    expect_read(ADDR_IRQ_ENABLE, 32'h0);
+    expect_read(ADDR_SLOT, 32'h0);
+    expect_read(ADDR_SLOT + 12'(4 * 47), 32'h0);
+
+    // Address and data in either order
+    for (int order = 0; order < 3; order++)
+      for (int delay = 0; delay < 4; delay++) begin
+        value = 32'(order * 4 + delay) & 32'hF;
+        expect_write(ADDR_IRQ_ENABLE, value, 4'hF, OKAY, order, delay);
+        expect_read(ADDR_IRQ_ENABLE, value);
+        if (order == 0 && delay == 0 && last_b_latency != 3)
+          fail($sformatf("bvalid seen %0d cycles after the write was held, expected 3",
+                         last_b_latency));
+      end
+
+    // Write and read of one register meet: the read sees the write
+    for (int trial = 0; trial < 4; trial++) begin
+      bit [31:0] written;
+      written = 32'($urandom_range(15));
+      fork
+        axil_write(ADDR_IRQ_ENABLE, written);
+        begin
+          axil_read(ADDR_IRQ_ENABLE, value);
+          if (value != written)
+            fail($sformatf("read meeting a write gave %08h, expected %08h", value, written));
+        end
+      join
+    end
+    expect_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    // Write response not taken: the next write waits
+    check_response_hold();
+
+    // Frame errors drive the counter, strobes and irq
+    write_ctrl(1'b1, 1'b1);
+    pulse_core_reset(4, 1'b0);
+    link_queue.push_back(beat_t'({make_side(3'd0, 2'd0, 1'b0, 5'd0, 4'd0, 1'b0, 1'b0, 4, 1'b0, 1'b0), 256'h0}));
+    stimulus.packet(link_queue, 0, 0, 0, layout_random(8, 2));
+    drain("frame error");
+    check_counters("frame error");
+    expect_write(ADDR_IRQ_ENABLE, 32'h0);
+    irq_enable_value = 32'h0;
+    repeat (3) @(posedge axil_clk);
+    if (irq !== 1'b0) fail("irq high with every counter masked");
+    expect_write(ADDR_IRQ_ENABLE, 32'h1);
+    irq_enable_value = 32'h1;
+    repeat (2) @(posedge axil_clk);
+    if (irq !== 1'b1) fail("irq not high two cycles after FRAME_ERR was unmasked");
+    expect_write(ADDR_COUNTERS, 32'h0, 4'h0);
+    expect_read(ADDR_COUNTERS, 32'h1);
+    expect_write(ADDR_COUNTERS, 32'h0, 4'h8);
+    model.count_low[FRAME_ERR] = 0;
+    model.count_high[FRAME_ERR] = 0;
+    repeat (2) @(posedge axil_clk);
+    if (irq !== 1'b0) fail("irq not low two cycles after FRAME_ERR was cleared");
+    expect_read(ADDR_COUNTERS, 32'h0);
+    check_counters("counter cleared");
+
+    // Counter clear meets increments: one band line without slot a cycle
+    tready_percent = 100;
+    for (int p = 0; p < 40; p++)
+      for (int band = 0; band < 32; band++)
+        link_queue.push_back(beat_t'({make_side(3'd7, 2'd1, 1'b0, 5'(band), 4'd0, 1'b1, 1'b1, 4,
+                                                band == 31, band == 0), 256'h0}));
+    wait_cycles(100);
+
+    // Rate of increments between two reads
+    begin
+      bit [31:0] first_value;
+      longint    first_at;
+      axil_read(ADDR_COUNTERS + 12'h4, first_value);
+      first_at = last_ar_cycle;
+      axil_read(ADDR_COUNTERS + 12'h4, value);
+      steady = (value - first_value) == 2 * (last_ar_cycle - first_at);
+      step($sformatf("NOSLOT_ERR grew by %0d in %0d axil_clk cycles", value - first_value,
+                     last_ar_cycle - first_at));
+    end
+
+    ones = 0;
+    trials = 0;
+    bursts = 0;
+    while (link_queue.size() > 200) begin
+      fork
+        axil_write(ADDR_COUNTERS + 12'h4, 32'h0);
+        axil_read(ADDR_COUNTERS + 12'h4, value);
+      join
+      trials++;
+      step($sformatf("clear meets increment: read %0d, %0d beats accepted so far", value, link_beats));
+      if (value == 1) ones++;
+      if (value > 2) bursts++;
+      wait_cycles(20 + $urandom_range(20));
+    end
+
+    // The clear lands one clk edge after the write, keeping that cycle's
+    // increment, and the read one axil_clk cycle later sees the counter before
+    // its own edge. With one increment a clk cycle it reads one; zero means the
+    // increment of the clearing cycle was lost. Bursts leave this unjudged.
+    if (bursts > 0 || !steady)
+      $display("note: NOSLOT_ERR does not grow by one a clk cycle, clear against increment not judged");
+    else if (ones != trials)
+      fail($sformatf("clear meeting an increment read other than one in %0d of %0d trials", trials - ones, trials));
+    drain("noslot burst");
+    expect_write(ADDR_COUNTERS + 12'h4, 32'h0);
+    model.count_low[NOSLOT_ERR] = 0;
+    model.count_high[NOSLOT_ERR] = 0;
+    check_counters("registers");
+  endtask
+
+  // Second write and read wait for the first response to be taken
+  task automatic check_response_hold();
+    bit [31:0] value;
+
+    @(posedge axil_clk);
+    s_axil_awaddr <= #(DRIVE_SKEW) ADDR_IRQ_ENABLE;
+    s_axil_awvalid <= #(DRIVE_SKEW) 1'b1;
+    s_axil_wdata <= #(DRIVE_SKEW) 32'h5;
+    s_axil_wstrb <= #(DRIVE_SKEW) 4'hF;
+    s_axil_wvalid <= #(DRIVE_SKEW) 1'b1;
+    fork
+      begin
+        @(posedge axil_clk);
+        while (!s_axil_awready) @(posedge axil_clk);
+        s_axil_awvalid <= #(DRIVE_SKEW) 1'b0;
+      end
+      begin
+        @(posedge axil_clk);
+        while (!s_axil_wready) @(posedge axil_clk);
+        s_axil_wvalid <= #(DRIVE_SKEW) 1'b0;
+      end
+    join
+    while (!s_axil_bvalid) @(posedge axil_clk);
+
+    // Second write offered while the first response waits
+    s_axil_awaddr <= #(DRIVE_SKEW) ADDR_IRQ_ENABLE;
+    s_axil_awvalid <= #(DRIVE_SKEW) 1'b1;
+    s_axil_wdata <= #(DRIVE_SKEW) 32'hA;
+    s_axil_wvalid <= #(DRIVE_SKEW) 1'b1;
+    fork
+      begin
+        @(posedge axil_clk);
+        while (!s_axil_awready) @(posedge axil_clk);
+        s_axil_awvalid <= #(DRIVE_SKEW) 1'b0;
+      end
+      begin
+        @(posedge axil_clk);
+        while (!s_axil_wready) @(posedge axil_clk);
+        s_axil_wvalid <= #(DRIVE_SKEW) 1'b0;
+      end
+      begin
+        repeat (8) @(posedge axil_clk);
+        axil_read(ADDR_IRQ_ENABLE, value);
+        if (value != 32'h5)
+          fail($sformatf("second write performed before the first response was taken (%08h)",
+                         value));
+        s_axil_bready <= #(DRIVE_SKEW) 1'b1;
+        @(posedge axil_clk);
+        while (!s_axil_bvalid) @(posedge axil_clk);
+        @(posedge axil_clk);
+        while (!s_axil_bvalid) @(posedge axil_clk);
+        s_axil_bready <= #(DRIVE_SKEW) 1'b0;
+      end
+    join
+    expect_read(ADDR_IRQ_ENABLE, 32'hA);
+
+    // Second read offered while the first read response waits
+    s_axil_araddr <= #(DRIVE_SKEW) ADDR_IRQ_ENABLE;
+    s_axil_arvalid <= #(DRIVE_SKEW) 1'b1;
+    @(posedge axil_clk);
+    while (!s_axil_arready) @(posedge axil_clk);
+    s_axil_arvalid <= #(DRIVE_SKEW) 1'b0;
+    while (!s_axil_rvalid) @(posedge axil_clk);
+    s_axil_araddr <= #(DRIVE_SKEW) ADDR_IRQ_ENABLE;
+    s_axil_arvalid <= #(DRIVE_SKEW) 1'b1;
+    @(posedge axil_clk);
+    while (!s_axil_arready) @(posedge axil_clk);
+    s_axil_arvalid <= #(DRIVE_SKEW) 1'b0;
+    repeat (4) @(posedge axil_clk);
+    axil_write(ADDR_IRQ_ENABLE, 32'h3);
+    s_axil_rready <= #(DRIVE_SKEW) 1'b1;
+    @(posedge axil_clk);
+    while (!s_axil_rvalid) @(posedge axil_clk);
+    if (s_axil_rdata != 32'hA)
+      fail($sformatf("first read gave %08h, expected 0000000a", s_axil_rdata));
+    @(posedge axil_clk);
+    while (!s_axil_rvalid) @(posedge axil_clk);
+    if (s_axil_rdata != 32'h3)
+      fail($sformatf("second read performed before the first response was taken (%08h)",
+                     s_axil_rdata));
+    s_axil_rready <= #(DRIVE_SKEW) 1'b0;
+    expect_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // framing: every rule broken, the counters, the recovery
+  // --------------------------------------------------------------------------
+  task automatic queue_violation(input int rule, input int stream, input int component,
+                                 input int line);
+    beat_t     beats[$];
+    xse_layout layout;
+    int        k;
+
+    layout = new();
+    layout.add(1, 1, 1'b1, 24, 4, 2);
+    layout.add(3, 2, 1'b1, 13, 5, 2);
+    layout.add(6, 0, 1'b0, 9, 3, 1);
+    stimulus.packet(beats, stream, component, line, layout);
+    k = 2 + $urandom_range(1);
+    case (rule)
+      1: beats[k].side[20] = 1'b1;
+      2: beats[k].side[2:0] = beats[k].side[2:0] + 3'd1;
+      3: beats[k].side[4:3] = 2'd3;
+      4: beats[k].side[21 + $urandom_range(2)] = 1'b1;
+      5: beats[k].side[19] = 1'b1;
+      6: beats[k].side[18:17] = 2'($urandom_range(2));
+      7: beats[k].side[14:11] = beats[k].side[14:11] + 4'd1;
+      8: beats[k].side[15] = ~beats[k].side[15];
+      9: begin
+        // Second band line with the first one's band number
+        for (int i = 6; i < 10; i++)
+          beats[i].side[10:6] = 5'd1;
+      end
+      10: begin
+        // Line one beat too long
+        beats = {};
+        layout = new();
+        layout.add(0, 0, 1'b0, 1920, 3, 2);
+        stimulus.packet(beats, stream, component, line, layout);
+        beats[479].side[16] = 1'b0;
+        beats[479].side[19] = 1'b0;
+        beats.push_back(beat_t'({make_side(3'(stream), 2'(component), 1'(line), 5'd0, 4'd0,
+                                           1'b0, 1'b1, 4, 1'b1, 1'b0), 256'h0}));
+      end
+      11: begin
+        // 258 significance runs in 1,840 groups
+        beats = {};
+        layout = new();
+        for (int b = 0; b < 31; b++)
+          layout.add(b, 0, 1'b0, 57, 2, 1);
+        layout.add(31, 0, 1'b0, 73, 2, 1);
+        stimulus.packet(beats, stream, component, line, layout);
+      end
+      12: begin
+        // First beat broken while waiting for one
+        beats[0].side[22] = 1'b1;
+      end
+    endcase
+    foreach (beats[i]) link_queue.push_back(beats[i]);
+  endtask
+
+  task automatic test_framing();
+    int a;
+    int b;
+
+    reset_both();
+    checks_on = 1'b1;
+    write_ctrl(1'b1, 1'b1);
+    a = entry_of(3'd1, 2'd2, 1'b0);
+    b = entry_of(3'd5, 2'd0, 1'b1);
+    write_slot(a, 1'b1, 7);
+    write_slot(b, 1'b1, 20);
+    expect_write(ADDR_IRQ_ENABLE, 32'h3);
+    irq_enable_value = 32'h3;
+
+    // A run of discarded beats after reset counts once
+    pulse_core_reset(4, 1'b0);
+    for (int i = 0; i < 3; i++)
+      link_queue.push_back(beat_t'({make_side(3'd1, 2'd2, 1'b0, 5'd3, 4'd0, 1'b0, 1'b0, 4,
+                                              1'b0, 1'b0), {8{$urandom}}}));
+    drain("discard run");
+    check_counters("discard run");
+
+    for (int rule = 1; rule <= 12; rule++) begin
+      xse_layout layout;
+      layout = new();
+      layout.add(1, 1, 1'b1, 24, 4, 2);
+      layout.add(3, 2, 1'b1, 13, 5, 2);
+      layout.add(6, 0, 1'b0, 9, 3, 1);
+      queue_line(1, 2, 0, layout);
+      queue_line(1, 2, 0, layout);
+      queue_violation(rule, 1, 2, 0);
+      queue_line(1, 2, 0, layout);
+      queue_line(5, 0, 1, layout);
+      queue_violation(rule, 7, 1, 1);
+      queue_line(5, 0, 1, layout);
+      drain($sformatf("rule %0d", rule));
+      check_counters($sformatf("rule %0d", rule));
+    end
+    check_counters("framing");
+  endtask
