@@ -5,10 +5,13 @@ Sourwood-XSE interface
 1 Ports
 =======
 
-Every port is registered at the boundary: inputs go straight into a flip-flop
-and outputs come straight from one. The exceptions are the ready and valid
-outputs, which are ANDed after their flip-flop with their domain's synchronized
-reset, and ``m_axis_tready``, which also steers the output skid buffer. The
+Every port is registered at the boundary: inputs go into a flip-flop in the
+cycle they arrive, through no more than the handshake logic of their channel,
+and outputs come straight from one. The ready and valid outputs are ANDed after
+their flip-flop with their domain's synchronized reset. ``m_axis_tready`` steers
+the output skid buffer. ``coef_valid`` and the sideband's ``packet_first``,
+stream, component and line bits also steer the ``coef_ready`` flip-flop, so that
+at most one beat of a packet that cannot start is accepted. The
 ports are listed below.
 
 .. table:: Ports
@@ -110,12 +113,16 @@ channel's request. It holds one write address, one write data and one read
 address at a time, and answers in the order given below. Requests that meet on
 one address or resource have the outcomes listed in section 4.3.
 
-- A write is performed in the ``axil_clk`` cycle after both its address and
-  its data are held, whether the address or the data came first or both came
-  together. ``s_axil_bvalid`` rises in the cycle after the write is performed.
-- A read is performed in the cycle after its address is held, and
-  ``s_axil_rvalid`` rises in the next cycle with the data as of the performing
-  edge.
+- When the later of a write's address and data handshakes completes at
+  ``axil_clk`` edge H, the write takes effect at edge H + 2, whether the address
+  or the data came first or both came together, and ``s_axil_bvalid`` is 1 from
+  edge H + 2.
+- When a read's address handshake completes at edge R, ``s_axil_rdata`` takes
+  the register's value at edge R + 2 (its value before any update at that
+  edge), and ``s_axil_rvalid`` is 1 from edge R + 2.
+- A write to a counter clears it at the first ``clk`` edge after the write takes
+  effect, and the counter then holds the increment of the ``clk`` cycle that ends
+  at that edge.
 - ``s_axil_wstrb`` selects the bytes written to a read-write register. A write
   to a counter with any strobe bit set clears it; a write with no strobe bit set
   changes nothing.
@@ -188,12 +195,15 @@ given below.
                                      performed as usual.
    Write data before write address   The data is held and ``wready`` is 0 until
                                      the address arrives.
-   Write and read of one register    When a write and a read are both ready to
-   in one cycle                      be performed, the write is performed first
-                                     and the read in the next cycle, so the read
+   Write and read of one register    When a write and a read become ready to be
+   in one cycle                      performed in the same cycle, whatever their
+                                     addresses, the write is performed first and
+                                     the read one cycle later, so the read
                                      returns the new value.
    Counter clear and increment in    The counter takes the cycle's increment, so
    one ``clk`` cycle                 an event in the clearing cycle is counted.
+                                     With one event a cycle, a read performed
+                                     one cycle after the clear returns 1.
    Counter read and increment        The read returns the value at the
                                      performing ``axil_clk`` edge, which leaves
                                      out an increment at that same edge.

@@ -126,6 +126,13 @@ After ``rst_n`` is released the input also waits for ``packet_first``. If it
 discards any beat while waiting, ``FRAME_ERR`` is incremented once for that
 run of beats.
 
+Between packets, a beat without ``packet_first`` is discarded. It is counted
+only in the wait after ``rst_n`` as above; after a violation it belongs to the
+aborted packet, and after a whole packet it is discarded without a count. A
+beat with ``packet_first`` that breaks F3 to F6 while no packet is open is
+discarded and counted once. These rules hold whatever the value of
+``CTRL.enable``.
+
 3 Coding rules
 ==============
 
@@ -307,7 +314,11 @@ to any slot-table entry (every flag), and by the abort of a packet that uses the
 entry. A band line of a packet whose entry is valid but not primed is coded
 without prediction and is not counted as an error. A band line with ``vpred``
 set whose packet has no valid entry is coded without prediction, and
-``NOSLOT_ERR`` counts it when ``CTRL.pred_enable`` is 1.
+``NOSLOT_ERR`` counts it when ``CTRL.pred_enable`` is 1. The count is taken at
+the band line's first beat, so it stands even if the packet is later aborted or
+lost. After an abort or ``rst_n`` the store positions that the packet reached
+hold unspecified counts; its entry is then not primed, so no packet predicts
+from them. ``axil_rst_n`` leaves the primed flags as they are.
 
 6 Clocks, resets and modes
 ==========================
@@ -399,7 +410,10 @@ address.
    ===============  =================================================
 
 ``irq`` is high while any error counter whose bit is set in ``IRQ_ENABLE`` is
-not zero.
+not zero. The counters are held at zero while ``axil_rst_n`` is asserted, so an
+event in that time is lost. When both resets are released together, the core
+leaves reset two ``clk`` cycles before the register bank, and a ``FRAME_ERR``
+for beats discarded in between is lost.
 
 8 Latency, throughput and sizes
 ===============================
@@ -453,7 +467,8 @@ a cycle, which allows about 9.5 coded bits a coefficient. The condition holds
 packet by packet. A luma packet far above it stalls the input even when the
 stream averages under 8 bits a coefficient: at 13.5 bits for luma and 4.5 for
 chroma, the three components take about 1,770 cycles for 23,040 coefficients,
-about 13,017 a thousand cycles.
+about 13,017 a thousand cycles, before the sign FIFO's share below. The
+testbench's luma-heavy run measures 12,327 with dense signs.
 
 The sign FIFO adds to the drain when a packet has more than 4,096 signs. A
 dense 8K packet with all 7,680 signs drains its sign subpacket in about 144
