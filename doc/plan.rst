@@ -478,9 +478,14 @@ about 564 cycles, under the 579 that the load allows.
 8.3 Size
 --------
 
-The planned size is about 50,000 cells at four lanes, of which about 10,000
-are in the lanes, 11,000 in the data packer and 3,000 in the sign FIFO. The
-first synthesis counts the cells, and this figure is corrected to it.
+The planned size is about 50,000 cells at four lanes. The first synthesis of
+the full RTL counted 48,712 cells with 15,920 registers and 7,999 um2 of cell
+area (run record r01), within 3% of the plan, so the plan stands at four lanes
+and the planned size is taken as 48,700 cells. In trial syntheses of the
+units alone, the largest were the assembler with the sign FIFO (about 11,600
+cells), the data packer (about 10,000), the buffers with their capture
+registers (about 6,600), the count packer (about 6,300) and the four lanes
+(about 4,400).
 
 9 Floorplan
 ===========
