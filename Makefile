@@ -9,8 +9,10 @@ SHELL       := /bin/bash
 
 include flow/settings.mk
 include tools/tools.mk
+include tb/verify.mk
 
 DESIGN_JSON    ?= design.json
+PYTHON_EXE     ?= python3
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 BUILD          := build/$(DESIGN_NAME)
 KIT            := build/kit
@@ -24,7 +26,7 @@ export BUILD REPORTS
 
 RTL_FILES = $(shell python3 scripts/design_files.py $(DESIGN_JSON) files)
 
-.PHONY: all kit synth floorplan place timing image equiv early checks check-faults ci-flow clean FORCE
+.PHONY: all kit synth floorplan place cts grt route gds views images routed-checks routed-faults signoff timing image equiv early checks check-faults ci-flow clean FORCE
 all: place timing image checks equiv early
 
 # ----------------------------------------------------------------------------
@@ -86,13 +88,19 @@ export SYNTH_NETLIST := $(SYNTH_OUT)/synth.v
 LOAD_TCL := flow/load.tcl
 
 FLOORPLAN_WORDS := $(CORE_UTILIZATION) $(ASPECT_WIDTH) $(ASPECT_HEIGHT) $(CORE_MARGIN) $(MACRO_BAND) $(PAIR_CHANNEL) \
-                   $(MACRO_HALO) $(PAIR_GAP) $(PIN_CORRIDOR) $(TAP_CELL) $(TAP_DISTANCE) $(PIN_LAYER_HOR) \
+                   $(MACRO_HALO) $(PAIR_GAP) $(PIN_CORRIDOR) $(TAP_CELL) $(TAP_DISTANCE) $(MIN_ROW_WIDTH) $(PIN_LAYER_HOR) \
                    $(PIN_LAYER_VER) $(M8_STRAP_WIDTH) $(M8_STRAP_PITCH) $(M9_STRAP_WIDTH) $(M9_STRAP_PITCH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 $(eval $(call hashed,floorplan,$(SYNTH_OUT)/synth.v $(LOAD_TCL) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/power.tcl $(SDC_FILE),$(FLOORPLAN_WORDS)))
 $(eval $(call hashed,scan_swap,$(BUILD)/floorplan.odb $(LOAD_TCL) flow/scan_swap.tcl,))
 $(eval $(call hashed,first_place,$(BUILD)/scan.odb $(LOAD_TCL) flow/first_place.tcl $(SDC_FILE),$(PLACE_DENSITY) $(PLACE_SEED)))
 $(eval $(call hashed,scan_stitch,$(BUILD)/first_place.odb $(LOAD_TCL) flow/scan_stitch.tcl,$(SCAN_CHAINS)))
-$(eval $(call hashed,place,$(BUILD)/stitched.odb $(LOAD_TCL) flow/place.tcl $(SDC_FILE),$(PLACE_DENSITY) $(PLACE_SEED) $(SETUP_MARGIN) $(HOLD_MARGIN)))
+$(eval $(call hashed,place,$(BUILD)/stitched.odb $(LOAD_TCL) flow/place.tcl $(SDC_FILE),$(PLACE_DENSITY) $(PLACE_SEED) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_DONT_USE)))
+
+CTS_WORDS := $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_SETUP_MARGIN) \
+             $(CTS_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(SRAM_CLOCK_BUFFER)
+$(eval $(call hashed,cts,$(BUILD)/placed.def $(LOAD_TCL) flow/cts.tcl $(SDC_FILE),$(CTS_WORDS)))
+$(eval $(call hashed,grt,$(BUILD)/cts.odb $(LOAD_TCL) flow/global_route.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(GRT_SLEW_MARGIN) $(HOLD_BUFFER_PERCENT)))
+$(eval $(call hashed,route,$(BUILD)/grt.odb $(LOAD_TCL) flow/detail_route.tcl $(SDC_FILE),$(ROUTE_TIME_LIMIT) $(FILL_CELLS)))
 
 floorplan: $(BUILD)/floorplan.odb
 $(BUILD)/floorplan.odb: $(HASH)/floorplan.sha
@@ -112,6 +120,59 @@ $(BUILD)/placed.def: $(HASH)/place.sha
 	$(call layout_step,place)
 	python3 scripts/check_withdrawn.py $(BUILD)/placed.def $(BUILD)/placed.v
 
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(HASH)/cts.sha
+	$(call layout_step,cts)
+
+grt: $(BUILD)/grt.odb
+$(BUILD)/grt.odb: $(HASH)/grt.sha
+	$(call layout_step,global_route)
+$(BUILD)/grt.def: $(BUILD)/grt.odb
+
+route: $(BUILD)/final.def
+$(BUILD)/final.def: $(HASH)/route.sha $(REPORTS)/congestion.txt
+	$(call layout_step,detail_route)
+	python3 scripts/check_withdrawn.py $(BUILD)/final.def $(BUILD)/final.v
+
+# ----------------------------------------------------------------------------
+# GDS and hand-off views
+# ----------------------------------------------------------------------------
+CELL_GDS := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --top $(DESIGN_NAME) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) --gds $(CELL_GDS) $(KIT_MACRO_GDS) \
+	    --empty 'fakeram.*' --out $(BUILD)/final.tmp.gds > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	tail -1 $(LOGS)/gds.log
+	mv $(BUILD)/final.tmp.gds $@
+
+# Extraction and timing at each corner, with the SDC as sign-off reads it.
+VIEWS      := $(BUILD)/views
+$(VIEWS)/$(DESIGN_NAME)_%.spef: $(BUILD)/final.def flow/final_timing.tcl $(SDC_FILE)
+	@mkdir -p $(VIEWS) $(REPORTS) $(LOGS)
+	TIMING_CORNER=$* XSE_SDC_MODE=func $(LAYOUT_RUN) -log $(LOGS)/final_timing_$*.log flow/final_timing.tcl > /dev/null \
+	    || { tail -30 $(LOGS)/final_timing_$*.log; exit 1; }
+	tools/check_log.sh $(LOGS)/final_timing_$*.log
+	cat $(REPORTS)/final_timing_$*.txt
+
+# The parasitics stay once made; the timing models are made from them.
+.SECONDARY: $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN_NAME)_$(corner).spef)
+
+# The views' SDC leaves out the drivers, which the timing model would else
+# count into every arc.
+VIEW_SDC   := $(VIEWS)/view.sdc
+VIEW_FILES := $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
+
+views: $(VIEW_FILES)
+$(VIEW_SDC): $(SDC_FILE)
+	@mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME)_%.spef $(VIEW_SDC) flow/views.tcl
+	TIMING_CORNER=$* VIEW_SDC=$(VIEW_SDC) XSE_SDC_MODE=func $(LAYOUT_RUN) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null \
+	    || { tail -30 $(LOGS)/views_$*.log; exit 1; }
+	tools/check_log.sh $(LOGS)/views_$*.log
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
@@ -122,7 +183,20 @@ $(REPORTS)/placed_timing.txt: $(BUILD)/placed.def flow/report_timing.tcl $(SDC_F
 image: runs/placed.png
 runs/placed.png: $(BUILD)/placed.def flow/image.tcl
 	@mkdir -p $(LOGS)
-	$(VIEWER_RUN) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
+	IMAGE_DEF=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 IMAGE_HIDDEN="M1 M2 M3 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
+	    $(VIEWER_RUN) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
+
+images: runs/routed.png $(REPORTS)/congestion.txt
+runs/routed.png: $(BUILD)/final.def flow/image.tcl
+	@mkdir -p $(LOGS)
+	IMAGE_DEF=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 IMAGE_HIDDEN="M8 M9 V8" \
+	    $(VIEWER_RUN) flow/image.tcl > $(LOGS)/image_routed.log 2>&1 || { tail -20 $(LOGS)/image_routed.log; exit 1; }
+
+# Global routes are judged before detailed routing starts.
+$(REPORTS)/congestion.txt: $(BUILD)/grt.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py --guides $(BUILD)/grt.guide --def $< --lef $(KIT_TECH_LEF) \
+	    --adjustment $(ROUTING_ADJUSTMENT) --max-overfull $(GRT_MAX_OVERFULL) --report $@.tmp --out runs/congestion.png
+	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -133,7 +207,31 @@ checks: $(BUILD)/placed.def
 	    --settings flow/settings.mk --floorplan $(REPORTS)/floorplan.json --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 check-faults: $(BUILD)/placed.def
-	LAYOUT_CHECK="$(LAYOUT_RUN)" scripts/check_faults.sh
+	LAYOUT_CHECK="$(LAYOUT_RUN)" EQUIV_HOOK=$(EQUIV_HOOK) EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(KIT_LIBS_SS)" \
+	    scripts/check_faults.sh
+
+CLOCK_REPORTS := $(foreach corner,SS TT FF,$(REPORTS)/final_sinks_$(corner).txt)
+
+routed-checks: $(BUILD)/final.gds $(VIEW_FILES)
+	python3 scripts/check_withdrawn.py $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/final.gds
+	python3 scripts/check_layout.py --def $(BUILD)/final.def --chains $(REPORTS)/scan_chains.json \
+	    --settings flow/settings.mk --floorplan $(REPORTS)/floorplan.json --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+	python3 scripts/routed_figures.py --def $(BUILD)/final.def --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
+	    --max-utilization $(UTILIZATION_MAX) --max-slvt $(SLVT_SHARE_MAX) --json $(REPORTS)/routed_figures.json
+	python3 scripts/check_clocks.py --report $(CLOCK_REPORTS) --clocks clk axil_clk \
+	    --max-latency $(CLOCK_LATENCY_MAX) --max-skew $(CLOCK_SKEW_MAX)
+	python3 scripts/power_sources.py --def $(BUILD)/final.def --config $(SIGNOFF_CONFIG) --pitch $(BUMP_PITCH)
+
+routed-faults: $(BUILD)/final.gds $(VIEW_FILES)
+	scripts/check_faults.sh routed
+
+# The whole sign-off, then the own checks, whose faults are shown whatever
+# the verdict; the target fails with the sign-off command.
+signoff: $(BUILD)/final.gds $(VIEW_FILES) images
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) > $(LOGS)/signoff.log 2>&1 && status=0 || status=$$?; \
+	    tail -40 $(LOGS)/signoff.log; \
+	    $(MAKE) --no-print-directory routed-checks routed-faults || status=1; \
+	    exit $$status
 
 equiv: $(BUILD)/equiv/passed
 $(BUILD)/equiv/passed: $(BUILD)/placed.def

@@ -1,16 +1,16 @@
 # ============================================================================
-# image.tcl : picture of the placed layout
+# image.tcl : pictures of a layout stage
 # ============================================================================
 
 read_lef $::env(KIT_TECH_LEF)
 foreach lef [concat $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_LEFS)] {
     read_lef $lef
 }
-read_def $::env(BUILD)/placed.def
+read_def $::env(IMAGE_DEF)
 
-# Cells and pins only: the M8 and M9 straps would cover the rows.
+# The M8 and M9 straps would cover all below them.
 set options {}
-foreach layer {M1 M2 M3 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $::env(IMAGE_HIDDEN) {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.25 {*}$options runs/placed.png
+save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_OUT)

@@ -9,8 +9,23 @@ read_lef $::env(KIT_TECH_LEF)
 foreach lef [concat $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_LEFS)] {
     read_lef $lef
 }
-foreach lib $::env(KIT_LIBS_SS) {
-    read_liberty $lib
+
+# One corner unless a step names several before sourcing this file. The
+# corner names are the kit's folders (SS, TT, FF).
+if {![info exists corners]} {
+    set corners [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "SS"}]
+}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib $::env(KIT_LIBS_$corner) {
+            read_liberty -corner $corner $lib
+        }
+    }
+} else {
+    foreach lib $::env(KIT_LIBS_$corners) {
+        read_liberty $lib
+    }
 }
 
 set build   $::env(BUILD)
@@ -28,6 +43,14 @@ proc load_stage {odb} {
     read_db $odb
     read_sdc $::env(SDC_FILE)
     set_wire_rates
+    set_layout_dont_use
+}
+
+# The platform's bar on the thin cells holds for repair too. It covers the
+# HB delay cells, whose weak output broke the slew limit as hold buffers on
+# long nets.
+proc set_layout_dont_use {} {
+    set_dont_use [get_lib_cells $::env(LAYOUT_DONT_USE)]
 }
 
 # Wire values of the platform, plus M8 and M9, which it leaves at zero.

@@ -14,9 +14,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_io
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# scan_en and the synchronized resets reach every flip-flop; a fan-out limit
-# gives them buffer trees.
+# Every switching port gets a buffer of its own. scan_en and the
+# synchronized resets reach every flip-flop; a fan-out limit gives them
+# buffer trees.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 set_max_fanout 24 [current_design]
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

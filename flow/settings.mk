@@ -41,6 +41,7 @@ export PAIR_GAP         := 2.0
 export PIN_CORRIDOR     := 14.0
 export TAP_CELL         := TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE     := 25
+export MIN_ROW_WIDTH    := 5.0
 export PIN_LAYER_HOR    := M4
 export PIN_LAYER_VER    := M5
 
@@ -63,3 +64,51 @@ export PLACE_SEED        := 1
 export SCAN_CHAINS       := 8
 export SETUP_MARGIN      := 0
 export HOLD_MARGIN       := 0
+
+# Repair keeps the platform's bar on thin cells.
+export LAYOUT_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+export CTS_WIRE_LAYER      := M5
+export CTS_BUFFERS         := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+export CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_SL
+export CTS_MAX_SKEW        := 30
+export CTS_MAX_SLEW        := 60
+export CTS_SETUP_MARGIN    := 15
+export CTS_HOLD_MARGIN     := 10
+export HOLD_BUFFER_PERCENT := 20
+
+export SRAM_CLOCK_BUFFER   := BUFx4_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+export MIN_CLOCK_LAYER    := M4
+export ROUTING_ADJUSTMENT := 0.25
+export GRT_SETUP_MARGIN   := 10
+export GRT_HOLD_MARGIN    := 5
+export GRT_SLEW_MARGIN    := 10
+
+# Share of gcells over capacity, by the route guides, that stops the flow
+# before detailed routing.
+export GRT_MAX_OVERFULL   := 8
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+export ROUTE_TIME_LIMIT := 3600
+# The filler of a gap takes the flavour of the cells around it, so every
+# flavour in use needs its own set.
+FILL_KINDS              := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS       := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_KINDS)))
+
+# ----------------------------------------------------------------------------
+# Routed checks
+# ----------------------------------------------------------------------------
+# Skew counts register and SRAM clock pins at one corner: the tree's 30 ps,
+# 20 ps that routing may add, and 30 ps for the SRAMs' own buffers.
+export UTILIZATION_MAX   := 70
+export CLOCK_LATENCY_MAX := 350
+export CLOCK_SKEW_MAX    := 80

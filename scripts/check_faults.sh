@@ -4,7 +4,8 @@
 # ============================================================================
 set -o pipefail
 build=${BUILD:-build/sourwood_xse}
-work=$build/faults
+stage=${1:-placed}
+work=$build/faults/$stage
 rm -rf "$work"
 mkdir -p "$work"
 failed=0
@@ -20,6 +21,67 @@ expect_failure() {
     fi
 }
 
+# ----------------------------------------------------------------------------
+# Routed layout
+# ----------------------------------------------------------------------------
+if [[ $stage == routed ]]; then
+    # utilization and SLVT share over their caps
+    expect_failure routed_utilization python3 scripts/routed_figures.py --def "$build/final.def" \
+        --lef $KIT_CELL_LEFS $KIT_MACRO_LEFS --max-utilization 10 --max-slvt "$SLVT_SHARE_MAX" --json "$work/figures.json"
+    sed -E '/^COMPONENTS/,/^END COMPONENTS/s/(- \S+ [A-Za-z0-9]+_ASAP7_75t_)(R|L) /\1SL /' "$build/final.def" > "$work/slvt.def"
+    expect_failure routed_slvt python3 scripts/routed_figures.py --def "$work/slvt.def" \
+        --lef $KIT_CELL_LEFS $KIT_MACRO_LEFS --max-utilization "$UTILIZATION_MAX" --max-slvt "$SLVT_SHARE_MAX" \
+        --json "$work/figures.json"
+
+    # skew and insertion delay: the latest register pin of clk 100 ps later
+    for corner in SS TT FF; do
+        awk '$1 == "clk" { $4 = $4 + 100; $5 = $5 + 100 } { print }' \
+            "$build/reports/final_sinks_$corner.txt" > "$work/sinks_$corner.txt"
+    done
+    expect_failure clock_skew python3 scripts/check_clocks.py --report "$work"/sinks_*.txt --clocks clk axil_clk \
+        --max-latency 1000 --max-skew "$CLOCK_SKEW_MAX"
+    expect_failure clock_latency python3 scripts/check_clocks.py --report "$build/reports/final_sinks_SS.txt" \
+        --clocks clk axil_clk --max-latency 100 --max-skew "$CLOCK_SKEW_MAX"
+    expect_failure clock_missing python3 scripts/check_clocks.py --report "$build/reports/final_sinks_SS.txt" \
+        --clocks clk no_such_clock --max-latency 1000 --max-skew 1000
+
+    # macro turned R180 and a chain missing, on the routed DEF
+    sed -e '0,/\(u_data_h0_b0_w1.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) N/s//\1 S/' \
+        "$build/final.def" > "$work/turned.def"
+    expect_failure routed_macro_orient python3 scripts/check_layout.py --def "$work/turned.def" \
+        --chains "$build/reports/scan_chains.json" --settings flow/settings.mk \
+        --floorplan "$build/reports/floorplan.json" --lef $KIT_CELL_LEFS $KIT_MACRO_LEFS
+    python3 -c "import json,sys; c=json.load(open(sys.argv[1])); json.dump(c[:-1], open(sys.argv[2],'w'))" \
+        "$build/reports/scan_chains.json" "$work/chains.json"
+    expect_failure routed_scan_chains python3 scripts/check_layout.py --def "$build/final.def" \
+        --chains "$work/chains.json" --settings flow/settings.mk \
+        --floorplan "$build/reports/floorplan.json" --lef $KIT_CELL_LEFS $KIT_MACRO_LEFS
+
+    # feed points off the straps: the M9 straps of the DEF move by 2 um
+    python3 - "$build/final.def" "$work/moved_straps.def" <<'MOVE'
+import re, sys
+text = open(sys.argv[1]).read()
+move = lambda match: f"M9 {match.group(1)} + SHAPE STRIPE ( {int(match.group(2)) + 2000} {match.group(3)} ) ( {int(match.group(4)) + 2000} "
+open(sys.argv[2], "w").write(re.sub(r"M9 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) ", move, text))
+MOVE
+    expect_failure power_sources python3 scripts/power_sources.py --def "$work/moved_straps.def" \
+        --config signoff/sourwood_xse.toml --pitch "$BUMP_PITCH"
+
+    # congestion over its bound stops the flow at global route
+    expect_failure congestion python3 scripts/congestion_map.py --guides "$build/grt.guide" --def "$build/grt.def" \
+        --lef "$KIT_TECH_LEF" --adjustment "$ROUTING_ADJUSTMENT" --max-overfull 0.5 \
+        --report "$work/congestion.txt" --out "$work/congestion.png"
+
+    # withdrawn macro in the GDS
+    python3 -c "import sys; open(sys.argv[2], 'wb').write(open(sys.argv[1], 'rb').read().replace(b'fakeram_256x128', b'fakeram7_256x256', 1))" \
+        "$build/final.gds" "$work/withdrawn.gds"
+    expect_failure withdrawn_gds python3 scripts/check_withdrawn.py "$work/withdrawn.gds"
+    exit $failed
+fi
+
+# ----------------------------------------------------------------------------
+# Placed layout
+# ----------------------------------------------------------------------------
 # withdrawn macro in a DEF and in a netlist
 sed '0,/ fakeram_256x128 /s// fakeram7_256x256 /' "$build/placed.def" > "$work/withdrawn.def"
 expect_failure withdrawn_def python3 scripts/check_withdrawn.py "$work/withdrawn.def"
@@ -44,6 +106,10 @@ expect_failure scan_chains python3 scripts/check_layout.py --def "$build/placed.
 # SLVT share over its cap
 expect_failure slvt_share python3 scripts/cell_figures.py --netlist "$build/synth/synth.v" \
     --libs $KIT_LIBS_SS --max-slvt 0.01 --json "$work/figures.json"
+
+# an equivalence proof that runs out of time must fail, not pass
+expect_failure equiv_undecided env EQUIV_WALL=2 $EQUIV_HOOK "$DESIGN_NAME" "$build/placed.v" "$build/synth/stages" \
+    "$work/equiv"
 
 # a constraint that matches nothing
 printf '%s\n' '[WARNING STA-0363] pin m_axis_tdata_x not found.' > "$work/unmatched.log"

@@ -1,0 +1,55 @@
+# ============================================================================
+# global_route.tcl : global routes, congestion, repair on routed estimates
+# ============================================================================
+
+set corners {SS FF}
+set ::clock_tree_built 1
+source flow/load.tcl
+load_stage $build/cts.odb
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# M1 holds the cell pins and rails only, so signals start on M2. Clock nets
+# above the leaves start on M4, as on the platform.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# ----------------------------------------------------------------------------
+# First routes
+# ----------------------------------------------------------------------------
+global_route -allow_congestion -verbose -congestion_report_file $reports/congestion_first.rpt \
+    -guide_file $build/grt_first.guide
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair on routed estimates
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# Hold buffers on long nets can break the slew limit after the last design
+# repair, so it runs once more with some of the limit in hand. Its sizing can
+# speed up short paths again, so hold is repaired once more after it.
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_guides $build/grt.guide
+
+save_stage grt
