@@ -11,6 +11,7 @@ module xse_reset_sync (
 
   logic stage1_n;
   logic stage2_n;
+  logic functional;
 
   // Asserted at once, released on the second edge
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -23,7 +24,20 @@ module xse_reset_sync (
     end
   end
 
-  // Scan controls the reset straight from the pin
-  assign rst_out_n = test_mode ? rst_in_n : stage2_n;
+  // Scan controls the reset straight from the pin. The bypass is built from
+  // kit cells so that test_mode = 0 cuts the pin's path in the netlist; a
+  // synthesized mux took a consensus term that kept the pin on every flop.
+  INVx1_ASAP7_75t_L u_test_inv (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional),
+    .B2 (stage2_n),
+    .Y  (rst_out_n)
+  );
 
 endmodule

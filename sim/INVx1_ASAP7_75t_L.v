@@ -1,0 +1,12 @@
+// ============================================================================
+// INVx1_ASAP7_75t_L.v : simulation model of the kit's inverter cell
+// ============================================================================
+
+module INVx1_ASAP7_75t_L (
+  output wire Y,
+  input  wire A
+);
+
+  assign Y = ~A;
+
+endmodule
