@@ -1,0 +1,33 @@
+==============================================================================
+Sourwood-XSE runs
+==============================================================================
+
+Each run that decided something has a record in this folder. Setup slack is
+at SS (0.63 V, 100 C) with 5% OCV in the functional mode and hold at FF,
+unless the table says otherwise; estimates before routing are marked. Area is
+standard-cell area without macros (20,365 um2 of macros in every run).
+
+.. table:: Runs
+
+   ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
+   Run   Commit   Stage reached       WNS (ps)    TNS     Hold (ps)    Overflow        DRC    Area (um2)
+   ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
+   r01   9731e56  synthesis           -178.8 [1]  [1]     n/a          n/a             n/a    7,999
+   r02   9731e56  placement           +57.4 [2]   0       -1.3 [2]     n/a             n/a    7,999 [3]
+   r03   777c893  routed, sign-off    +94.3       0       +8.1         1,684 edges     0      10,344
+                                                                       [4]
+   r04   7eae39e  routed, crossings   [5]         [5]     [5]          [5]             [5]    10,344
+   ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
+
+[1] Synthesis estimate with wires by fan-out, before any repair; not a layout
+figure.
+
+[2] Ideal clocks, placement parasitics; hold with ideal clocks at SS.
+
+[3] Cell area of the synthesized netlist; repair buffers are counted from r03.
+
+[4] Gcell edges over the capacity left by the 25% layer adjustment, all with
+free tracks; detailed routing ended with 0 violations.
+
+[5] Only structure and crossings were rerun; the layout is that of r03 with
+the new reset bypass, and timing was not rerun on it.
