@@ -99,6 +99,12 @@ module reset_x_tb;
   endtask
 
   initial begin
+    // Planted fault for the check itself: no reset at all
+    if ($test$plusargs("no_reset")) begin
+      rst_n = 1'b1;
+      axil_rst_n = 1'b1;
+    end
+
     repeat (8) @(posedge axil_clk);
     #0.2;
     check_known("in reset");
