@@ -140,10 +140,3 @@ set_output_delay {*}$axil_clock -min 0             [get_ports {scan_out[7]}]
 # the pin, and have no hold check.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
-
-# Outside shift, test_mode holds the reset bypass off, so no path runs from a
-# reset pin to an output port. The bypass and the ready gating merge into
-# one cell, through which case analysis alone does not cut that path.
-if {$mode ne "shift"} {
-    set_false_path -from [get_ports {rst_n axil_rst_n}] -to [all_outputs]
-}

@@ -3,7 +3,7 @@
 # ============================================================================
 
 VERIFY_OUT     := build/verify
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 RESET_X_FILES   = $(RTL_FILES) sim/fakeram_256x128.v sim/fakeram7_256x32.v sim/ICGx2_ASAP7_75t_L.v sim/INVx1_ASAP7_75t_L.v sim/AO22x1_ASAP7_75t_L.v tb/reset_x_tb.sv
 
 .PHONY: bench reset-x reset-x-fault
