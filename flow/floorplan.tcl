@@ -33,6 +33,12 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [dbu [$site getWidth]]
 set row_height [dbu [$site getHeight]]
 
+# The outline was fixed at RTL freeze from the cell area measured then, so a
+# later netlist of another size keeps it.
+if {[info exists ::env(FROZEN_CELL_AREA)] && $::env(FROZEN_CELL_AREA) ne ""} {
+    set cell_area $::env(FROZEN_CELL_AREA)
+}
+
 # Upright outline: width:height = ASPECT_WIDTH:ASPECT_HEIGHT.
 set utilization $::env(CORE_UTILIZATION)
 set core_area   [expr {($macro_area + $cell_area) / $utilization}]

@@ -31,6 +31,8 @@ export SYNTH_LEAK_PRICE := 0.04
 # Floorplan
 # ----------------------------------------------------------------------------
 export CORE_UTILIZATION := 0.56
+# Synthesized cell area at RTL freeze (r05), which fixes the outline
+export FROZEN_CELL_AREA := 8025.255
 export ASPECT_WIDTH     := 2
 export ASPECT_HEIGHT    := 3
 export CORE_MARGIN      := 2.16
