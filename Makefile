@@ -14,6 +14,8 @@ include tb/verify.mk
 DESIGN_JSON    ?= design.json
 PYTHON_EXE     ?= python3
 SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS  ?=
 BUILD          := build/$(DESIGN_NAME)
 KIT            := build/kit
 HASH           := $(BUILD)/hash
@@ -228,7 +230,7 @@ routed-faults: $(BUILD)/final.gds $(VIEW_FILES)
 # The whole sign-off, then the own checks, whose faults are shown whatever
 # the verdict; the target fails with the sign-off command.
 signoff: $(BUILD)/final.gds $(VIEW_FILES) images
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) > $(LOGS)/signoff.log 2>&1 && status=0 || status=$$?; \
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 && status=0 || status=$$?; \
 	    tail -40 $(LOGS)/signoff.log; \
 	    $(MAKE) --no-print-directory routed-checks routed-faults || status=1; \
 	    exit $$status
