@@ -266,6 +266,16 @@ package xse_model_pkg;
       return beat_side.size();
     endfunction
 
+    // The band line begun by the last beat is counted two edges after its
+    // acceptance, or not at all while its first beat is held.
+    function bit last_beat_noslot();
+      int n;
+      n = beat_side.size();
+      if (state != IN_PACKET || n == 0) return 0;
+      return (n == 1 || side_band_last(beat_side[n - 2])) && side_vpred(beat_side[n - 1]) &&
+             sampled_pred_enable && !sampled_valid;
+    endfunction
+
     function void bump(counter_e counter, int low, int high);
       count_low[counter] += low;
       count_high[counter] += high;

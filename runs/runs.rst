@@ -17,6 +17,9 @@ standard-cell area without macros (20,365 um2 of macros in every run).
    r03   777c893  routed, sign-off    +94.3       0       +8.1         1,684 edges     0      10,344
                                                                        [4]
    r04   7eae39e  routed, crossings   [5]         [5]     [5]          [5]             [5]    10,344
+   r05   dc8f49a  RTL freeze          n/a         n/a     n/a          n/a             n/a    8,025 [3]
+   r06   1ee642e  routed, sign-off    +67.1       0       +8.0         1,199 edges     0      10,241
+                  from a clean clone                                   [4]
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout

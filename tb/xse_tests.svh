@@ -34,6 +34,7 @@
     int        pending;
     int        low;
     int        high;
+    int        noslot;
     bit        close;
     bit [31:0] status;
 
@@ -44,6 +45,13 @@
     low = pending + (model.open_beats() >= 2 ? 1 : 0);
     high = pending + (model.open_beats() >= 1 ? 1 : 0);
     model.bump(RESET_LOST, low > 3 ? 3 : low, high > 3 ? 3 : high);
+
+    // Band lines of the lost packet stay counted
+    noslot = model.noslot_pending;
+    if (model.last_beat_noslot() && (model.open_beats() < 2 || cycle - link_last_accept < 3))
+      model.bump(NOSLOT_ERR, noslot - 1, noslot);
+    else
+      model.bump(NOSLOT_ERR, noslot, noslot);
     close = stream_open || expect_close;
     expect_close = close;
     model.sent = {};
@@ -220,14 +228,90 @@
       $display("FIGURE fill_latency_cycles %0d", fill_latency[fill_latency.size() - 1]);
 
     interval = 0;
-    for (int i = beat_span.size() - 2; i < beat_span.size(); i++) begin
+    for (int i = 5; i < 7; i++) begin
       if (beat_count[i] != 480 || beat_span[i] != 479)
         fail($sformatf("worst-case packet took %0d cycles for %0d beats", beat_span[i] + 1,
                        beat_count[i]));
       interval = int'((beat_span[i] + (beat_count[i] - 1) / 2) / (beat_count[i] - 1));
     end
     $display("FIGURE beat_interval_cycles %0d", interval);
+
+    // Large packets with varied words in both halves
+    // Each fills the upper data bank while the other half drains its own, so
+    // a write into the wrong half or a lost read shows in the stream.
+    stimulus.dense_signs = 1;
+    for (int p = 0; p < 3; p++)
+      queue_line(3, 1, 0, layout_8k(12, 2, 1'b0));
+    drain("large packets", 12000);
+    for (int i = 7; i < 10; i++)
+      if (made_packets.size() != 10 || made_packets[i].data_bytes <= 8192)
+        fail("large packets do not reach the upper data bank");
+
+    // A blank line predicted from the worst case has count codes only
+    measure_fill = 1'b0;
+    stimulus.flat_packet(link_queue, 0, 0, 0, 32, 60, 0, 0);
+    drain("blank line");
+    if (made_packets.size() != 11 || made_packets[10].count_bytes != 7200 ||
+        made_packets[10].data_bytes != 0 || made_packets[10].sign_bytes != 0)
+      fail("blank line is not coded as count codes alone");
+
+    // Significance flags in every position
+    // Every flag is set in both halves, then each half takes packets of 8m + 1
+    // runs for m from 31 down to 0, so that every flag past the first of its
+    // byte is padding once and must read as zero. Two patterns follow whose
+    // flags differ from the packet's last one, at even runs in the first and
+    // at odd runs in the second.
+    for (int copy = 0; copy < 2; copy++)
+      stimulus.flat_packet(link_queue, 3, 0, 0, 32, 60, 0, 0);
+    for (int m = 31; m >= 0; m--)
+      for (int copy = 0; copy < 2; copy++)
+        queue_runs(m, 0);
+    for (int pattern = 1; pattern <= 2; pattern++)
+      for (int copy = 0; copy < 2; copy++)
+        queue_runs(32, pattern);
+    drain("significance flags", 30000);
     check_counters("worst_case");
+  endtask
+
+  // Band lines of 60 groups, eight runs each, and a line of one group when
+  // lines is below 32. Pattern 0 leaves every group zero, so every flag is
+  // set. Pattern 1 sets the flags of odd runs, pattern 2 those of even runs
+  // and of the last run.
+  task automatic queue_runs(input int lines, input int pattern);
+    int sizes[$];
+    int runs;
+    int run;
+
+    sizes = {};
+    for (int b = 0; b < lines; b++) sizes.push_back(60);
+    if (lines < 32) sizes.push_back(1);
+    runs = 8 * lines + (lines < 32 ? 1 : 0);
+
+    run = 0;
+    foreach (sizes[b]) begin
+      for (int first = 0; first < sizes[b]; first += 4) begin
+        beat_t beat;
+        int    now;
+        int    index;
+        bit    flag;
+        now = sizes[b] - first < 4 ? sizes[b] - first : 4;
+        index = run + first / 8;
+        case (pattern)
+          1:       flag = index % 2 == 1;
+          2:       flag = index % 2 == 0 || index == runs - 1;
+          default: flag = 1'b1;
+        endcase
+        beat.data = '0;
+        if (!flag)
+          for (int i = 0; i < 4 * now; i++)
+            beat.data[16 * i +: 16] = {i[0], 15'd1};
+        beat.side = make_side(3'd3, 2'd0, 1'b0, 5'(b), 4'd0, 1'b0, first + now == sizes[b], now,
+                              b == sizes.size() - 1 && first + now == sizes[b],
+                              b == 0 && first == 0);
+        link_queue.push_back(beat);
+      end
+      run += (sizes[b] + 7) / 8;
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -298,6 +382,45 @@
     tready_percent = 100;
     drain("backpressure", 30000);
     check_counters("backpressure");
+
+    // Gaps swept around the write-back of a short packet
+    // The read-modify-write of the short packet's last half-word competes
+    // with the first-word read of the next packet, whose start moves through
+    // it, so both halves must be free when the short packet starts. The long
+    // packet that follows predicts from the counts that the merge had to
+    // keep, which the collect registers no longer hold because a packet of
+    // the other entry passed through them first.
+    clear_slots();
+    write_slot(entry_of(3'd7, 2'd2, 1'b1), 1'b1, 30);
+    write_slot(entry_of(3'd6, 2'd1, 1'b0), 1'b1, 31);
+    link_gap_percent = 0;
+    tready_percent = 100;
+    begin
+      xse_layout short_layout;
+      xse_layout long_layout;
+      xse_layout other_layout;
+      short_layout = new();
+      short_layout.add(0, 0, 1'b1, 20, 4, 2);
+      long_layout = new();
+      long_layout.add(0, 0, 1'b1, 32, 4, 2);
+      other_layout = new();
+      other_layout.add(1, 1, 1'b1, 12, 5, 2);
+      queue_line(7, 2, 1, long_layout);
+      stimulus.flat_packet(link_queue, 6, 1, 0, 1, 28, 1023, 3);
+      queue_line(6, 1, 0, other_layout);
+      drain("write-back priming");
+      for (int gap = -1; gap < 14; gap++) begin
+        stimulus.flat_packet(link_queue, 6, 1, 0, 1, 28, 1023, 3);
+        drain($sformatf("collect before gap %0d", gap));
+        queue_line(7, 2, 1, short_layout);
+        while (gap >= 0 && link_queue.size() > 0) @(posedge clk);
+        repeat (gap > 0 ? gap : 0) @(posedge clk);
+        queue_line(6, 1, 0, other_layout);
+        queue_line(7, 2, 1, long_layout);
+        drain($sformatf("gap %0d", gap));
+      end
+    end
+    check_counters("write-back gaps");
   endtask
 
   // --------------------------------------------------------------------------
@@ -305,6 +428,22 @@
   // --------------------------------------------------------------------------
   task automatic test_core_reset();
     standard_setup();
+
+    // Stale alignment window
+    // Fifteen groups at full magnitude put the data subpacket, all ones, at
+    // fill offset 15, so the aligner holds 15 bytes of ones behind the six
+    // beats that the stalled output takes. The reset must clear them before
+    // the next header, whose first bytes are zero.
+    tready_percent = 0;
+    stimulus.flat_packet(link_queue, 5, 1, 0, 1, 15, 32767, 1);
+    while (model.sent.size() == 0) @(posedge clk);
+    wait_cycles(60);
+    pulse_core_reset(6);
+    tready_percent = 100;
+    stimulus.flat_packet(link_queue, 0, 0, 0, 1, 256, 1, 0);
+    drain("stale window");
+    check_counters("stale window");
+
     plan_traffic(8, 1'b1);
     expect_write(ADDR_IRQ_ENABLE, 32'hC);
     irq_enable_value = 32'hC;
@@ -356,6 +495,17 @@
     end
     tready_percent = 100;
     drain("status");
+    expect_read(ADDR_STATUS, 32'h0);
+
+    // Busy while only the output holds the packet
+    // Two beats of a short packet fit in the output queue, so its half is
+    // released before any beat leaves.
+    tready_percent = 0;
+    stimulus.flat_packet(link_queue, 2, 2, 1, 1, 8, 3, 3);
+    wait_cycles(80);
+    expect_read(ADDR_STATUS, 32'h2);
+    tready_percent = 100;
+    drain("output hold");
     expect_read(ADDR_STATUS, 32'h0);
     check_counters("core_reset");
   endtask
@@ -576,6 +726,42 @@
     // count of the beats discarded in between may be lost.
     model.count_low[FRAME_ERR] = 0;
     check_counters("reset_edges");
+
+    // Test mode takes each reset straight from its pin
+    step("test mode");
+    test_mode = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 1'b0;
+    model.reset_core();
+    wait_cycles(3);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.1);
+    if (coef_ready !== 1'b1)
+      fail("coef_ready not high at the first edge after rst_n was released in test mode");
+
+    @(posedge axil_clk);
+    #(period_ns * 0.5);
+    axil_rst_n = 1'b0;
+    model.reset_registers();
+    ctrl_value = 32'h2;
+    irq_enable_value = '0;
+    repeat (3) @(posedge axil_clk);
+    #(period_ns * 0.6);
+    axil_rst_n = 1'b1;
+    @(posedge axil_clk);
+    #(period_ns * 0.1);
+    if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1 || s_axil_arready !== 1'b1)
+      fail("AXI4-Lite ready not high at the first edge after axil_rst_n was released in test mode");
+    repeat (3) @(posedge axil_clk);
+    test_mode = 1'b0;
+
+    write_ctrl(1'b1, 1'b1);
+    queue_line(4, 2, 1, layout_4k(4, 1, 1'b1));
+    drain("after test mode");
+    check_counters("test mode");
   endtask
 
   // --------------------------------------------------------------------------
@@ -704,6 +890,15 @@
       axil_read(ADDR_SLOT + 12'(4 * i), value);
       if ((value & ~32'h11F) != 0)
         fail($sformatf("SLOT[%0d] reads unused bits %08h", i, value));
+    end
+
+    // Valid bits hold through writes elsewhere with bit 8 set and clear
+    for (int i = 0; i < ENTRIES; i++)
+      expect_write(ADDR_SLOT + 12'(4 * i), (i % 2) ? 32'h0 : 32'h100);
+    for (int round = 0; round < 2; round++) begin
+      expect_write(ADDR_IRQ_ENABLE, round ? 32'h0 : 32'h100);
+      for (int i = 0; i < ENTRIES; i++)
+        expect_read(ADDR_SLOT + 12'(4 * i), (i % 2) ? 32'h0 : 32'h100);
     end
 
     // Strobes
