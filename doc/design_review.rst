@@ -10,6 +10,9 @@ requirements and the plan, each working concrete cases through it. Findings R1
 to R8 came from that review and were fixed in the plan before the
 specification was written. Findings R9 to R13 were found while the
 specification was written, by working the same kind of cases through it.
+Findings R14 to R18 came from a second review of the plan, after the RTL was
+first frozen. R14 and R16 were already handled by the specification; the
+others changed the design, and the RTL was frozen again with them.
 
 The table below gives each finding with its failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Test names are runs
@@ -60,12 +63,12 @@ of the top-level testbench; run names are records in runs/.
          and four data pairs with 12-um                the floorplan script checks the
          channels need 181.8 um.                       width and moves a pair north if
                                                        it does not fit.
-   R9    A dense 8K packet has 240 sign      medium    None: the FIFO covers 128 words   test ``workload``
-         words. The 96-word FIFO drains at             at the full rate, and the drain   (``coef_per_kcycle``)
-         4 words a cycle and refills at 1,             of about 564 cycles stays under
-         so it runs dry after 128 words                the 579 that the load allows.
-         and the rest leave at 32 bits a               The specification states the
-         cycle: 144 cycles instead of 60.              condition (section 5.1).
+   R9    A dense 8K packet has 240 sign      medium    First none, since the packet      test ``workload``
+         words. The 96-word FIFO drains at             alone still met 579 cycles. R17   (``coef_per_kcycle``)
+         4 words a cycle and refills at 1,             showed a load that it misses, and
+         so it runs dry after 128 words                the FIFO now holds 184 words.
+         and the rest leave at 32 bits a
+         cycle: 144 cycles instead of 60.
    R10   After a reset, or after the slot    high      A primed flag for each entry,     tests ``core_reset`` and
          table is rewritten, the previous-             cleared by ``rst_n``, by a table  ``enable``
          line store holds counts that no               write and by an abort, and set
@@ -87,4 +90,38 @@ of the top-level testbench; run names are records in runs/.
          whether the link stalls for a                 every reason.
          busy half or a pending write-back
          as it does for ``enable``.
+   R14   Line N+1 overwrites line N's        high      Already handled by R10: the       test ``stale_prediction``
+         counts in the store and is then               primed flags are cleared by
+         lost to ``rst_n``. Line N+2                   ``rst_n``, by an abort and by
+         predicts from N+1's counts, which             any slot-table write, and an
+         the decoder never received. An                unprimed entry codes without
+         abort after some write-back, or a             prediction, which the header
+         slot given to another line, does              states.
+         the same.
+   R15   ``rst_n`` falls just before an      high      Each synchronizer samples its     tests ``reset_edges``,
+         edge while a packet's last beat is            reset pin for assertion as well   ``core_reset`` and
+         on the stream. ``m_axis_tvalid``              as release, so every ready and    ``axil_reset`` (outputs
+         falls through the AND gate inside             valid output changes only after   change only after an
+         the receiver's setup window, and              a clock edge, and its AND gate    edge); sign-off slack
+         the two sides disagree on whether             is timed from the synchronizer
+         the beat was sent. The same holds             flip-flop.
+         for ``coef_ready`` and AXI4-Lite.
+   R16   The open flag is not reset by       high      Already handled: both resets      four-state reset
+         ``rst_n`` and powers up at random,            together clear the open flag,     simulation, with a
+         so the first output may be a false            power-up asserts both, and the    planted fault that
+         closing beat, and ``m_axis_tvalid``           packetizer is reset with them.    asserts ``rst_n`` alone
+         is unknown after reset in a                   The counters are cleared by
+         four-state simulation.                        ``axil_rst_n``.
+   R17   Two 8K streams, luma at 11.9 and    high      The sign FIFO holds 184 words,    test ``workload``
+         chroma at 5.9 bits a coefficient              so every sign subpacket leaves    (``uneven_coef_per_
+         (7.9 on average). The 96-word                 at the full rate                  kcycle``)
+         FIFO adds 84 cycles to each luma              (section 5.1).
+         packet, and three packets take
+         1,758 cycles against 1,736.
+   R18   ``axil_clk`` reaches its pin 40 ps  medium    The skew between the clock pins   sign-off slack in both
+         after ``clk``. A counter bit                  is limited to 20 ps, either way,  modes at every corner
+         signed off with 5 ps of hold slack            at every corner, and added to
+         into the register bank fails hold             the setup and hold uncertainty
+         by 25 ps, while the block's                   of paths between the clocks.
+         sign-off stays clean.
    ====  ==================================  ========  ================================  =========================

@@ -32,15 +32,19 @@ built by ``make views`` and ``make signoff`` from the repository.
 
 ``axil_clk`` must be ``clk`` divided by two, with rising edges aligned at the
 block's pins. The two clocks are timed together, so the chip's clock unit must
-balance them, and the skew between them at the pins eats into the paths that
-cross between the register bank and the core. The block contains no clock
-divider and no synchronizer between the two clocks.
+balance them: the skew between ``clk`` and ``axil_clk`` at the block's pins
+must stay within 20 ps, either way, at every corner. The block's timing allows
+for exactly that skew on the paths between the register bank and the core
+(Sourwood-XSE specification, section 6.1), and a larger skew is not covered.
+The block contains no clock divider and no synchronizer between the two clocks.
 
 Both resets are asynchronous and active low. Each passes through its own
-two-stage synchronizer, so a reset must be held for at least two cycles of its
-clock, and the block needs both clocks running to leave reset. Both resets
-together clear the stream's open flag; at power-up both must be asserted
-together.
+two-stage synchronizer that samples the pin on its clock, for assertion as well
+as release, so a reset must be held for at least three cycles of its clock with
+the clock running, and the block's ready and valid outputs change only just
+after a clock edge. Both resets together clear the stream's open flag without a
+closing beat, so power-up must assert both together, and the RTP packetizer
+must be reset whenever both are asserted.
 
 3 Programming
 =============

@@ -79,9 +79,13 @@ cannot start (no free half, ``CTRL.enable`` 0, or a pending write-back of its
 slot-table entry) at most one beat of it is accepted, and ``coef_ready`` is low
 until it can start.
 
-``coef_ready`` is 0 while ``rst_n`` is asserted and during the two cycles of
-the synchronizer, and rises in the first cycle after the synchronized reset is
-released. A beat offered in that cycle is accepted.
+The reset synchronizer samples ``rst_n`` on the rising edges of ``clk``. The
+synchronized reset is asserted at the second rising edge after ``rst_n`` falls,
+and ``coef_ready`` falls just after that edge. A beat taken at the first or the
+second edge is an ordinary transfer, which the reset then loses with its
+packet. ``coef_ready`` stays 0 until the synchronized reset is released at the
+second rising edge after ``rst_n`` rises, and rises in the first cycle after
+that. A beat offered in that cycle is accepted.
 
 3 Output stream
 ===============
@@ -89,8 +93,9 @@ released. A beat offered in that cycle is accepted.
 The stream is AXI4-Stream on ``clk`` with ``tdata``, ``tkeep``, ``tlast`` and
 ``tdest``. A beat is transferred at a rising edge where ``m_axis_tvalid`` and
 ``m_axis_tready`` are both 1. Once ``m_axis_tvalid`` is 1 the beat stays
-unchanged until it is transferred, except that ``m_axis_tvalid`` falls when
-``rst_n`` is asserted. Every beat carries 16 bytes except the last beat of a
+unchanged until it is transferred, except that ``m_axis_tvalid`` falls just
+after the edge at which the synchronized ``rst_n`` is asserted, the second
+rising edge after ``rst_n`` falls. Every beat carries 16 bytes except the last beat of a
 packet, which has ``m_axis_tlast`` set and ``m_axis_tkeep`` with its low 1 to 16
 bits set. ``m_axis_tdest`` is constant over a packet. The packet layout is that
 of the specification (Sourwood-XSE specification, section 4).
@@ -129,9 +134,10 @@ one address or resource have the outcomes listed in section 4.3.
 - Writes to read-only registers are ignored. An address that is not in the map
   reads 0, ignores writes, and answers with SLVERR (2'b10); every other access
   answers OKAY (2'b00).
-- While ``axil_rst_n`` is asserted, every ready and valid output is 0, and an
-  access whose address arrives in the first cycle after the synchronized reset
-  is released is completed.
+- ``axil_rst_n`` is synchronized like ``rst_n``, on ``axil_clk``. From just
+  after the second ``axil_clk`` edge after it falls until the synchronized
+  reset is released, every ready and valid output is 0. An access whose address
+  arrives in the first cycle after the release is completed.
 
 4.2 Register map
 ----------------

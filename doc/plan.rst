@@ -280,10 +280,17 @@ data buffer, bit 8 of the word address selects the depth bank.
 
 The sign half is one 32-bit macro and gives a quarter of the stream's 128 bits
 a cycle. The assembler therefore reads the draining half's sign words from the
-start of each drain into a 96-word flip-flop FIFO. The sign subpacket leaves at
-the full stream rate while it holds 128 words (4,096 signs) or fewer. A larger
-one drains at 128 bits a cycle until the FIFO runs dry and then at 32 bits a
-cycle (section 8.2).
+start of each drain into a flip-flop FIFO of 184 words of 32 bits (46 rows of
+four words). While the sign subpacket drains, the FIFO loses four words a cycle
+and gains one, so a FIFO of D words carries a sign subpacket of up to 4D / 3
+words at the full rate. The worst-case packet has 240 sign words and needs at
+least 180, and 184 leaves a few cycles for the macro's read latency. The FIFO
+fills at one word a cycle from the start of the drain. A sign subpacket that
+starts before the FIFO is full waits at most for its words to be read, so a
+drain of S sign words ends no later than the later of S/4 cycles after the
+other subpackets and S cycles after the start of the drain, plus a few cycles
+of latency. A packet with that many signs but little else is short, so the
+sign FIFO never limits throughput (section 8.2).
 
 5.2 Previous-line store and slot table
 --------------------------------------
@@ -318,7 +325,10 @@ set whose packet has no valid entry is coded without prediction, and
 the band line's first beat, so it stands even if the packet is later aborted or
 lost. After an abort or ``rst_n`` the store positions that the packet reached
 hold unspecified counts; its entry is then not primed, so no packet predicts
-from them. ``axil_rst_n`` leaves the primed flags as they are.
+from them. ``axil_rst_n`` returns every slot-table entry to invalid, so no
+packet predicts after it until the table is written again, and that write
+clears every primed flag. The flags' values across ``axil_rst_n`` therefore
+never show, and the RTL may clear them in its first cycle.
 
 6 Clocks, resets and modes
 ==========================
@@ -334,17 +344,43 @@ no synchronizer. Only the register bank and the AXI4-Lite port run on
 ``axil_clk``. The error counters count on ``clk`` and are read over the
 synchronous path.
 
+Because the two clocks reach the block on separate ports, their edges can
+differ at the pins. The skew between ``clk`` and ``axil_clk`` at the block's
+pins must stay within 20 ps, in either direction and at every corner. The
+constraints add these 20 ps to the setup and the hold uncertainty of every path
+between the two clocks, in both directions, on top of the capturing clock's
+own uncertainty, as shown in the table below.
+
+.. table:: Uncertainty of paths between the clocks
+
+   ======================  ==========  ==========
+   Path                    Setup, ps   Hold, ps
+   ======================  ==========  ==========
+   ``clk`` to ``axil_clk``  87          30
+   ``axil_clk`` to ``clk``  53          30
+   ======================  ==========  ==========
+
 6.2 Resets
 ----------
 
-Each reset passes through its own two-stage synchronizer, asserted
-asynchronously and released on the second rising edge of its clock. In scan
-shift (``test_mode`` = 1) the synchronizer is bypassed. Every other flip-flop
-has a synchronous reset, because the kit's scan flip-flops have no asynchronous
-reset. Every ready and valid output is ANDed after its flip-flop with its own
-domain's synchronized reset, so it falls when the reset is asserted, before any
-clock edge. A reset of one domain alone has the outcome given in the table
-below.
+Each reset passes through its own two-stage synchronizer, which samples the
+reset pin on the rising edges of its clock. The synchronized reset is asserted
+at the second rising edge after the pin falls and released at the second rising
+edge after it rises, so it changes only just after a clock edge. In scan shift
+(``test_mode`` = 1) the synchronizer is bypassed. Every other flip-flop has a
+synchronous reset, because the kit's scan flip-flops have no asynchronous
+reset. A reset pin must therefore stay asserted for at least three cycles of
+its clock, with the clock running.
+
+Every ready and valid output is ANDed after its flip-flop with its own domain's
+synchronized reset, so it falls just after the edge at which that reset is
+asserted, and the logic behind the port spends the following edge in reset. A
+handshake at the first or second edge after the pin falls is an ordinary
+transfer, seen alike on both sides of the port. Assertion is synchronized as
+well as release because a ready or valid output that fell straight from the pin
+could fall inside the receiver's setup window, and the two sides would then
+disagree on whether the beat was taken. A reset of one domain alone has the
+outcome given in the table below.
 
 .. table:: Reset of one domain
 
@@ -353,11 +389,11 @@ below.
    ==================  ========================================================
    ``rst_n`` alone     The coding pipeline, line-above control, packers,
                        buffer state and assembler go idle, and the primed flags
-                       are cleared. ``coef_ready`` and ``m_axis_tvalid`` fall at
-                       assertion and stay low until the first cycle after the
-                       synchronized reset is released. Every packet that had
-                       started (its first beat had left the input skid buffer)
-                       and was not sent whole is lost, and ``RESET_LOST``
+                       are cleared. ``coef_ready`` and ``m_axis_tvalid`` fall
+                       when the synchronized reset is asserted and stay low
+                       until the first cycle after it is released. Every packet
+                       that had started (its first beat had left the input skid
+                       buffer) and was not sent whole is lost, and ``RESET_LOST``
                        counts it, at most three. The input resynchronizes on
                        ``packet_first``. If a packet was open on the stream, the
                        first beat after release closes it: ``m_axis_tlast`` 1,
@@ -366,7 +402,8 @@ below.
                        Modes, the slot table and the counters are kept.
    ``axil_rst_n``      Registers and counters return to their defaults, so
    alone               ``CTRL.enable`` is 0. Every AXI4-Lite ready and valid
-                       output falls at assertion. The core finishes the packet
+                       output falls when the synchronized reset is asserted.
+                       The core finishes the packet
                        in progress and then holds ``coef_ready`` low.
    Both together       As both of the above, and the stream's open flag is
                        cleared.
@@ -374,7 +411,11 @@ below.
 
 The stream's open flag and its ``tdest`` live in flip-flops that ``rst_n``
 alone does not reset, so that the closing beat can be sent. They are cleared
-only when both resets are asserted together.
+only when both synchronized resets are asserted together, so power-up must
+assert both resets together. Because that clears the open flag without a
+closing beat, the RTP packetizer must be reset with them. The error counters
+also survive ``rst_n`` and are cleared by ``axil_rst_n``, so they too have a
+defined value after power-up.
 
 6.3 Mode changes
 ----------------
@@ -461,19 +502,34 @@ Two 8Kp60 4:4:4 streams need 11.94 G coefficients/s, 13.27 a cycle at 900 MHz,
 or 83% of the four lanes. A packet fills a half in one cycle a beat, 480 cycles
 for an 8K line. It drains in one cycle for each 16 bytes of the packet, plus a
 cycle for the header and four for the changeover, and the two overlap because
-the halves form a ping-pong. A packet therefore keeps the load while its drain
-takes no longer than 579 cycles, the time that 7,680 coefficients take at 13.27
-a cycle, which allows about 9.5 coded bits a coefficient. The condition holds
-packet by packet. A luma packet far above it stalls the input even when the
-stream averages under 8 bits a coefficient: at 13.5 bits for luma and 4.5 for
-chroma, the three components take about 1,770 cycles for 23,040 coefficients,
-about 13,017 a thousand cycles, before the sign FIFO's share below. The
-testbench's luma-heavy run measures 12,327 with dense signs.
+the halves form a ping-pong. Each packet therefore takes the longer of its own
+fill and the previous packet's drain. The load is kept over a run of packets
+while those times add up to no more than 579 cycles a packet, the time that
+7,680 coefficients take at 13.27 a cycle. A packet alone keeps the load up to
+about 9.5 coded bits a coefficient, and a heavier packet can be balanced by
+lighter ones, whose time is their 480-cycle fill.
 
-The sign FIFO adds to the drain when a packet has more than 4,096 signs. A
-dense 8K packet with all 7,680 signs drains its sign subpacket in about 144
-cycles instead of 60, so the packet's drain at 7.9 coded bits a coefficient is
-about 564 cycles, under the 579 that the load allows.
+The cases below are measured by the testbench's workload runs. Every sign
+subpacket leaves at the full stream rate (section 5.1), so dense signs add only
+their own bits.
+
+.. table:: Throughput of three-component runs of 8K packets
+
+   ================================  ===============================  ==========
+   Coded bits a coefficient          Cycles for three packets         Limit met
+   (luma, chroma, chroma)            (23,040 coefficients)
+   ================================  ===============================  ==========
+   7.9, 7.9, 7.9                     about 3 x 480 = 1,440            yes
+   11.9, 5.9, 5.9                    about 714 + 5 + 480 + 480        yes
+                                     = 1,679
+   13.5, 4.5, 4.5                    about 810 + 5 + 480 + 480        no
+                                     = 1,775
+   ================================  ===============================  ==========
+
+The limit is 1,736 cycles for three packets, the 13,271 coefficients a
+thousand cycles of two 8Kp60 streams. The last case stalls the input although
+the stream averages 7.5 bits a coefficient, because the ping-pong halves bind
+the rate packet by packet, and the specification accepts that.
 
 8.3 Size
 --------
@@ -486,6 +542,11 @@ units alone, the largest were the assembler with the sign FIFO (about 11,600
 cells), the data packer (about 10,000), the buffers with their capture
 registers (about 6,600), the count packer (about 6,300) and the four lanes
 (about 4,400).
+
+The sign FIFO then grew from 96 to 184 words (section 5.1). Synthesis of the
+RTL frozen with it counted 53,200 cells with 18,804 registers and 9,079 um2 of
+cell area (run record r07), so the planned size is corrected to 53,200 cells
+and the outline follows from that cell area (section 9).
 
 9 Floorplan
 ===========
