@@ -278,7 +278,7 @@ module xse_assembler (
   logic       start_half;
   logic       issue;
   logic       sign_ready;
-  logic [6:0] sign_available;
+  logic [7:0] sign_available;
   logic [2:0] sign_need;
   logic       next_is_flush;
 
@@ -286,7 +286,7 @@ module xse_assembler (
   assign start       = (segment == IDLE) && (closed != 2'b00) && credit_ok;
   assign is_last     = (chunk_index == chunk_last);
   assign sign_need   = is_last ? drain_sign_tail_words : 3'd4;
-  assign sign_ready  = (sign_available >= 7'(sign_need));
+  assign sign_ready  = (sign_available >= 8'(sign_need));
   assign issue       = (segment != IDLE) && credit_ok && ((segment != SIGN) || sign_ready)
                     && ((segment != FLUSH) || !tail_pending);
   assign release_now = issue && (segment == FLUSH);

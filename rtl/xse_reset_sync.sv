@@ -13,15 +13,12 @@ module xse_reset_sync (
   logic stage2_n;
   logic functional;
 
-  // Asserted at once, released on the second edge
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      stage1_n <= 1'b0;
-      stage2_n <= 1'b0;
-    end else begin
-      stage1_n <= 1'b1;
-      stage2_n <= stage1_n;
-    end
+  // Assertion is synchronized as well as release, so that the ready and
+  // valid outputs gated by rst_out_n change only just after a clock edge and
+  // never inside a receiver's setup window.
+  always_ff @(posedge clk) begin
+    stage1_n <= rst_in_n;
+    stage2_n <= stage1_n;
   end
 
   // Scan controls the reset straight from the pin. The bypass is built from

@@ -1,5 +1,5 @@
 // ============================================================================
-// xse_sign_fifo.sv : sign prefetch FIFO, 96 words of 32 bits
+// xse_sign_fifo.sv : sign prefetch FIFO, 184 words of 32 bits
 // ============================================================================
 
 module xse_sign_fifo (
@@ -19,11 +19,11 @@ module xse_sign_fifo (
   // Chunk take
   input  logic         take,
   input  logic [2:0]   take_words,
-  output logic [6:0]   available,
+  output logic [7:0]   available,
   output logic [127:0] chunk
 );
 
-  localparam int ROWS  = 24;
+  localparam int ROWS  = 46;
   localparam int WORDS = ROWS * 4;
 
   // --------------------------------------------------------------------------
@@ -34,21 +34,21 @@ module xse_sign_fifo (
   // reserved counts words read or in flight and not yet taken, and bounds the
   // reads to the free slots.
   logic [7:0] words_to_read;
-  logic [6:0] reserved;
+  logic [7:0] reserved;
   logic       read_issue;
   logic [2:0] taken;
 
-  assign read_issue = (words_to_read != 8'd0) && (reserved != 7'(WORDS));
+  assign read_issue = (words_to_read != 8'd0) && (reserved != 8'(WORDS));
   assign taken      = take ? take_words : 3'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       words_to_read <= 8'd0;
-      reserved      <= 7'd0;
+      reserved      <= 8'd0;
       rd_en         <= 1'b0;
     end else begin
       rd_en    <= read_issue;
-      reserved <= reserved + 7'(read_issue) - 7'(taken);
+      reserved <= reserved + 8'(read_issue) - 8'(taken);
       if (start) begin
         words_to_read <= start_words;
       end else begin
@@ -72,9 +72,9 @@ module xse_sign_fifo (
   // taken then reads its row two cycles later, after the word has landed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      available <= 7'd0;
+      available <= 8'd0;
     end else begin
-      available <= available + 7'(rd_en) - 7'(taken);
+      available <= available + 8'(rd_en) - 8'(taken);
     end
   end
 
