@@ -72,7 +72,8 @@
       "+test=reset_edges +seed=1",
       "+test=enable +seed=1",
       "+test=registers +seed=1",
-      "+test=framing +seed=1"
+      "+test=framing +seed=1",
+      "+test=stale_prediction +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

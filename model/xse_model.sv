@@ -110,6 +110,10 @@ package xse_model_pkg;
     bit [31:0]    predicted;
     byte unsigned bytes[$];
 
+    // Link edges of the first beat and of the next beat taken after it
+    longint       first_accept;
+    longint       start_seen;
+
     function new();
       number = 0;
       entry = 0;
@@ -126,6 +130,8 @@ package xse_model_pkg;
       coded_bits = 0;
       predicted = '0;
       bytes = {};
+      first_accept = 0;
+      start_seen = -1;
     endfunction
 
     function int beats();

@@ -19,7 +19,7 @@ module xse_model_check;
   endtask
 
   // --------------------------------------------------------------------------
-  // Stimulus helpers
+  // Stimulus tasks
   // --------------------------------------------------------------------------
   function automatic bit [255:0] flat_groups(int magnitude, bit sign);
     bit [255:0] data;

@@ -89,6 +89,7 @@ module reset_x_tb;
   wire [8:0] control = {coef_ready, m_axis_tvalid, m_axis_tlast, s_axil_awready,
                         s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, irq};
   int        errors  = 0;
+  int        beats   = 0;
 
   task automatic check_known(input string when);
     if ($isunknown(control)) begin
@@ -98,12 +99,25 @@ module reset_x_tb;
     end
   endtask
 
+  // With enable 0 and no input nothing may leave, and a closing beat would
+  // come from an open flag that power-up did not clear.
+  task automatic check_quiet(input string when);
+    if (m_axis_tvalid !== 1'b0) begin
+      $error("%s: m_axis_tvalid %b tlast %b tkeep %h, no beat may leave after power-up",
+             when, m_axis_tvalid, m_axis_tlast, m_axis_tkeep);
+      beats++;
+    end
+  endtask
+
   initial begin
-    // Planted fault for the check itself: no reset at all
+    // Planted faults for the checks themselves: no reset at all, or rst_n
+    // alone, which leaves the stream's open flag as it powered up
     if ($test$plusargs("no_reset")) begin
       rst_n = 1'b1;
       axil_rst_n = 1'b1;
     end
+    if ($test$plusargs("core_only"))
+      axil_rst_n = 1'b1;
 
     repeat (8) @(posedge axil_clk);
     #0.2;
@@ -111,16 +125,18 @@ module reset_x_tb;
 
     rst_n = 1'b1;
     axil_rst_n = 1'b1;
-    repeat (2) @(posedge axil_clk);
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < 44; i++) begin
       @(negedge clk);
       check_known($sformatf("%0d clk cycles after release", i));
+      check_quiet($sformatf("%0d clk cycles after release", i));
     end
 
-    if (errors == 0)
+    if (errors == 0 && beats == 0)
       $display("reset_x: outputs known after reset");
-    else
+    if (errors != 0)
       $display("reset_x: %0d checks found unknown outputs", errors);
+    if (beats != 0)
+      $display("reset_x: %0d checks found a beat on the stream", beats);
     $finish;
   end
 

@@ -137,6 +137,8 @@ module sourwood_xse_tb;
 
   xse_model    model      = new();
   xse_stimulus stimulus   = new();
+  bit [31:0]   ctrl_value = 32'h2;
+  bit [31:0]   irq_enable_value = '0;
 
   bit          verbose    = 1'b0;
 
@@ -182,11 +184,30 @@ module sourwood_xse_tb;
   int          out_offset      = 0;
   bit          stream_waiting  = 1'b0;
   bit [147:0]  stream_held     = '0;
-  bit          core_reset_seen = 1'b0;
   longint      stream_beats    = 0;
   longint      packets_out     = 0;
   longint      closes_out      = 0;
   bit          packets_ambiguous = 1'b0;
+
+  // Packets as received, for decoding their fields
+  bit          capture_on      = 1'b0;
+  xse_packet   captured[$];
+  xse_packet   capturing       = null;
+
+  // Sign subpacket pace
+  longint      header_cycle    = 0;
+  longint      sign_first_cycle = 0;
+  bit          sign_stalled    = 1'b0;
+  int          sign_paced      = 0;
+
+  // Synchronized resets as the specification times them
+  bit          core_stage1_n   = 1'b0;
+  bit          core_sync_n     = 1'b0;
+  bit          axil_stage1_n   = 1'b0;
+  bit          axil_sync_n     = 1'b0;
+  int          core_resets     = 0;
+  int          register_resets = 0;
+  longint      core_reset_edge = 0;
 
   // --------------------------------------------------------------------------
   // Coefficient link driver and monitor
@@ -203,23 +224,38 @@ module sourwood_xse_tb;
   bit          measure_fill      = 1'b0;
   longint      fill_latency[$];
   longint      packet_first_accept = 0;
+  longint      packet_start_seen = -1;
+  xse_packet   start_unseen      = null;
   int          packet_beats      = 0;
   longint      beat_span[$];
   int          beat_count[$];
 
+  // A packet has left the link register by the time the next beat is taken,
+  // so that beat's edge bounds its start for the reset accounting.
   function automatic void accept_beat(bit [255:0] data, bit [23:0] side);
     xse_packet packet;
     link_beats++;
     link_last_accept = cycle;
+    if (start_unseen != null) begin
+      start_unseen.start_seen = cycle;
+      start_unseen = null;
+    end
+    if (model.packet_open() && packet_start_seen < 0)
+      packet_start_seen = cycle;
     model.push(data, side);
     if (model.last_start) begin
       start_cycle.push_back(cycle);
       packet_first_accept = cycle;
+      packet_start_seen = -1;
       packet_beats = 0;
     end
     packet_beats++;
     if (model.last_done) begin
       packet = model.sent[$];
+      packet.first_accept = packet_first_accept;
+      packet.start_seen = packet_start_seen;
+      if (packet_start_seen < 0)
+        start_unseen = packet;
       made_packets.push_back(packet);
       done_coefficients.push_back(packet.coefficients);
       beat_span.push_back(cycle - packet_first_accept);
@@ -236,10 +272,8 @@ module sourwood_xse_tb;
     end
   endfunction
 
-  always @(posedge clk) begin
+  task automatic link_edge();
     if (checks_on && coef_valid && coef_ready) begin
-      if (!rst_n)
-        fail("coefficient handshake while rst_n is asserted");
       accept_beat(coef_data, coef_side);
       void'(link_queue.pop_front());
     end
@@ -256,13 +290,40 @@ module sourwood_xse_tb;
         coef_side  <= 24'($urandom);
       end
     end
-  end
+  endtask
 
   // --------------------------------------------------------------------------
   // Stream monitor
   // --------------------------------------------------------------------------
   always @(posedge clk)
     m_axis_tready <= ($urandom_range(99) < tready_percent);
+
+  function automatic int stream_beats_left();
+    if (model.sent.size() == 0) return 0;
+    return (model.sent[0].bytes.size() - out_offset + 15) / 16;
+  endfunction
+
+  // A dense 8K packet's sign subpacket has 240 words. Once the FIFO has had
+  // its 180 cycles to fill, the subpacket must leave at one beat a cycle.
+  function automatic void check_sign_pace(xse_packet packet);
+    int first;
+    int last;
+    first = 16 + packet.significance_bytes + packet.count_bytes + packet.data_bytes;
+    last = first + packet.sign_bytes - 1;
+    if (packet.sign_bytes != 960) return;
+    if (first >= out_offset && first < out_offset + 16) begin
+      sign_first_cycle = cycle;
+      sign_stalled = 1'b0;
+    end
+    if (last >= out_offset && last < out_offset + 16 && !sign_stalled &&
+        sign_first_cycle - header_cycle >= 190) begin
+      sign_paced++;
+      if (cycle - sign_first_cycle != last / 16 - first / 16)
+        fail($sformatf("%s: sign subpacket of %0d beats took %0d cycles with tready high",
+                       packet.describe(), last / 16 - first / 16 + 1,
+                       cycle - sign_first_cycle + 1));
+    end
+  endfunction
 
   function automatic void check_stream_beat();
     xse_packet  packet;
@@ -291,8 +352,8 @@ module sourwood_xse_tb;
     end
 
     if (model.sent.size() == 0) begin
-      fail($sformatf("stream beat with no packet expected (tdest %0d tlast %0b)",
-                     m_axis_tdest, m_axis_tlast));
+      fail($sformatf("stream beat with no packet expected (tdest %0d tlast %0b tkeep %04h)",
+                     m_axis_tdest, m_axis_tlast, m_axis_tkeep));
       stream_open = !m_axis_tlast;
       open_dest = m_axis_tdest;
       return;
@@ -316,8 +377,21 @@ module sourwood_xse_tb;
                      out_offset + bad_byte, m_axis_tdata[8 * bad_byte +: 8],
                      packet.bytes[out_offset + bad_byte]));
 
-    if (out_offset == 0 && done_cycle.size() > 0 && done_cycle[0] >= 0)
-      fill_latency.push_back(cycle - done_cycle[0] - 1);
+    if (out_offset == 0) begin
+      header_cycle = cycle;
+      if (done_cycle.size() > 0 && done_cycle[0] >= 0)
+        fill_latency.push_back(cycle - done_cycle[0] - 1);
+    end
+    check_sign_pace(packet);
+    if (capture_on) begin
+      if (out_offset == 0) begin
+        capturing = new();
+        captured.push_back(capturing);
+      end
+      for (int j = 0; j < 16; j++)
+        if (m_axis_tkeep[j] && capturing != null)
+          capturing.bytes.push_back(m_axis_tdata[8 * j +: 8]);
+    end
     out_offset += 16;
     if (last || m_axis_tlast) begin
       void'(model.sent.pop_front());
@@ -332,61 +406,71 @@ module sourwood_xse_tb;
     end
   endfunction
 
-  always @(posedge clk) begin
+  // A beat offered stays until its handshake, unless the synchronized reset
+  // takes it away.
+  function automatic void stream_edge();
+    if (!m_axis_tready)
+      sign_stalled = 1'b1;
     if (checks_on) begin
-      if (stream_waiting && !core_reset_seen) begin
+      if (stream_waiting && core_sync_n) begin
         if (!m_axis_tvalid)
           fail("m_axis_tvalid fell before its handshake");
         else if ({m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tdest} != stream_held)
           fail("stream beat changed before its handshake");
       end
-      if (m_axis_tvalid && m_axis_tready) begin
-        if (!rst_n)
-          fail("stream handshake while rst_n is asserted");
+      if (m_axis_tvalid && m_axis_tready)
         check_stream_beat();
-      end
       stream_waiting = m_axis_tvalid && !m_axis_tready;
       stream_held = {m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tdest};
-      core_reset_seen = 1'b0;
     end
-  end
-
-  // Ready and valid fall with the reset, before any clock edge
-  always @(negedge rst_n) begin
-    core_reset_seen = 1'b1;
-    if (checks_on) begin
-      #(period_ns / 8.0);
-      if (coef_ready !== 1'b0 || m_axis_tvalid !== 1'b0)
-        fail($sformatf("coef_ready %b m_axis_tvalid %b just after rst_n fell",
-                       coef_ready, m_axis_tvalid));
-    end
-  end
-
-  always @(negedge axil_rst_n) begin
-    if (checks_on) begin
-      #(period_ns / 8.0);
-      if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0)
-        fail("an AXI4-Lite ready or valid stayed high after axil_rst_n fell");
-    end
-  end
-
-  // In reset and in the synchronizer's two cycles nothing may be ready
-  int          core_release_edges = 99;
-  int          axil_release_edges = 99;
-
-  always @(posedge clk) begin
-    if (!rst_n)
-      core_release_edges <= 0;
-    else if (core_release_edges < 99)
-      core_release_edges <= core_release_edges + 1;
-    if (checks_on && (!rst_n || (core_release_edges < 2 && !test_mode)) &&
-        (coef_ready !== 1'b0 || m_axis_tvalid !== 1'b0))
-      fail($sformatf("coef_ready %b m_axis_tvalid %b in core reset", coef_ready, m_axis_tvalid));
-  end
+  endfunction
 
   // --------------------------------------------------------------------------
-  // AXI4-Lite monitor
+  // Reset accounting
   // --------------------------------------------------------------------------
+  // Runs at the edge where the synchronized rst_n is asserted, after that
+  // edge's handshakes. A packet counts in RESET_LOST when its first beat left
+  // the input skid buffer by this edge, which is certain once a later beat
+  // was taken an edge before and impossible when its first beat came in the
+  // last two edges.
+  function automatic void core_reset_asserted();
+    int low;
+    int high;
+    int noslot;
+    core_reset_edge = cycle;
+    low = 0;
+    high = 0;
+    foreach (model.sent[i]) begin
+      if (model.sent[i].start_seen >= 0 && model.sent[i].start_seen < cycle) low++;
+      if (model.sent[i].first_accept <= cycle - 2) high++;
+    end
+    if (model.packet_open()) begin
+      if (packet_start_seen >= 0 && packet_start_seen < cycle) low++;
+      if (packet_first_accept <= cycle - 2) high++;
+    end
+    model.bump(RESET_LOST, low > 3 ? 3 : low, high > 3 ? 3 : high);
+
+    // Band lines of the lost packet stay counted, except one whose first
+    // beat had not left the link register
+    noslot = model.noslot_pending;
+    if (model.last_beat_noslot() && (model.open_beats() < 2 || cycle - link_last_accept < 2))
+      model.bump(NOSLOT_ERR, noslot - 1, noslot);
+    else
+      model.bump(NOSLOT_ERR, noslot, noslot);
+
+    expect_close = stream_open || expect_close;
+    model.sent = {};
+    done_cycle = {};
+    out_offset = 0;
+    start_unseen = null;
+    stream_waiting = 1'b0;
+    model.reset_core();
+    core_resets++;
+    step($sformatf("core reset asserted, RESET_LOST %0d to %0d, close %0b", low, high,
+                   expect_close));
+  endfunction
+
+  // AXI4-Lite monitor state, cleared by the register reset
   int          aw_taken = 0;
   int          w_taken  = 0;
   int          b_taken  = 0;
@@ -396,50 +480,208 @@ module sourwood_xse_tb;
   bit          r_waiting = 1'b0;
   bit [1:0]    b_held   = '0;
   bit [33:0]   r_held   = '0;
+  int          ar_handshakes = 0;
+  int          r_handshakes  = 0;
+  bit [31:0]   r_last_data   = '0;
+  bit          axil_flood    = 1'b0;
+  bit          flood_stopping = 1'b0;
+  int          flood_reads   = 0;
+  int          flood_aw      = 0;
+  int          flood_w       = 0;
 
-  always @(posedge axil_clk) begin
-    if (!axil_rst_n)
-      axil_release_edges <= 0;
-    else if (axil_release_edges < 99)
-      axil_release_edges <= axil_release_edges + 1;
+  function automatic void register_reset_asserted();
+    model.reset_registers();
+    ctrl_value = 32'h2;
+    irq_enable_value = '0;
+    aw_taken = 0;
+    w_taken = 0;
+    b_taken = 0;
+    ar_taken = 0;
+    r_taken = 0;
+    b_waiting = 1'b0;
+    r_waiting = 1'b0;
+    flood_aw = 0;
+    flood_w = 0;
+    register_resets++;
+    step("register reset asserted");
+  endfunction
 
-    if (checks_on) begin
-      if (!axil_rst_n || (axil_release_edges < 2 && !test_mode)) begin
-        if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0)
-          fail("AXI4-Lite ready or valid high in register reset");
-        aw_taken = 0;
-        w_taken = 0;
-        b_taken = 0;
-        ar_taken = 0;
-        r_taken = 0;
-        b_waiting = 1'b0;
-        r_waiting = 1'b0;
-      end else begin
-        if (b_waiting && (!s_axil_bvalid || s_axil_bresp != b_held))
-          fail("bvalid or bresp changed before the handshake");
-        if (r_waiting && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != r_held))
-          fail("rvalid, rresp or rdata changed before the handshake");
-        if (s_axil_awready && aw_taken > w_taken)
-          fail("awready high while a write address waits for its data");
-        if (s_axil_wready && w_taken > aw_taken)
-          fail("wready high while write data waits for its address");
-        if (s_axil_awvalid && s_axil_awready) aw_taken++;
-        if (s_axil_wvalid && s_axil_wready) w_taken++;
-        if (s_axil_arvalid && s_axil_arready) ar_taken++;
-        if (s_axil_bvalid && s_axil_bready) b_taken++;
-        if (s_axil_rvalid && s_axil_rready) r_taken++;
-        if (b_taken > aw_taken || b_taken > w_taken)
-          fail("write response without a write");
-        if (r_taken > ar_taken)
-          fail("read response without a read");
-        if (aw_taken - b_taken > 2 || w_taken - b_taken > 2 || ar_taken - r_taken > 2)
-          fail("AXI4-Lite slave took more requests than it can hold");
-        b_waiting = s_axil_bvalid && !s_axil_bready;
-        r_waiting = s_axil_rvalid && !s_axil_rready;
-        b_held = s_axil_bresp;
-        r_held = {s_axil_rresp, s_axil_rdata};
+  // Both synchronized resets low at a clk edge clear the stream's open flag
+  function automatic void synchronizer_edge();
+    bit core_was_n;
+    bit axil_was_n;
+    if (!core_sync_n && !axil_sync_n) begin
+      stream_open = 1'b0;
+      expect_close = 1'b0;
+    end
+    core_was_n = core_sync_n;
+    axil_was_n = axil_sync_n;
+    if (!test_mode) begin
+      core_sync_n = core_stage1_n;
+      core_stage1_n = rst_n;
+      if (axil_clk) begin
+        axil_sync_n = axil_stage1_n;
+        axil_stage1_n = axil_rst_n;
       end
     end
+    if (core_was_n && !core_sync_n) core_reset_asserted();
+    if (axil_was_n && !axil_sync_n) register_reset_asserted();
+  endfunction
+
+  // Test mode takes each reset straight from its pin
+  always @(negedge rst_n)
+    if (test_mode) begin
+      core_stage1_n = 1'b0;
+      if (core_sync_n) begin
+        core_sync_n = 1'b0;
+        core_reset_asserted();
+      end
+    end
+
+  always @(posedge rst_n)
+    if (test_mode) begin
+      core_stage1_n = 1'b1;
+      core_sync_n = 1'b1;
+    end
+
+  always @(negedge axil_rst_n)
+    if (test_mode) begin
+      axil_stage1_n = 1'b0;
+      if (axil_sync_n) begin
+        axil_sync_n = 1'b0;
+        register_reset_asserted();
+      end
+    end
+
+  always @(posedge axil_rst_n)
+    if (test_mode) begin
+      axil_stage1_n = 1'b1;
+      axil_sync_n = 1'b1;
+    end
+
+  // --------------------------------------------------------------------------
+  // Ready and valid outputs between edges
+  // --------------------------------------------------------------------------
+  // Each is sampled 1 ps after every edge of its clock and must hold that
+  // value up to the next edge. A sample taken in test mode is not compared.
+  localparam realtime EDGE_SETTLE = 0.001;
+
+  bit [1:0]    core_outputs_after = '0;
+  bit          core_after_valid   = 1'b0;
+  bit [4:0]    axil_outputs_after = '0;
+  bit          axil_after_valid   = 1'b0;
+
+  always @(posedge clk) begin
+    if (checks_on && core_after_valid && !test_mode &&
+        {coef_ready, m_axis_tvalid} !== core_outputs_after)
+      fail($sformatf("coef_ready, m_axis_tvalid went from %b to %b between clk edges",
+                     core_outputs_after, {coef_ready, m_axis_tvalid}));
+    #(EDGE_SETTLE);
+    core_outputs_after = {coef_ready, m_axis_tvalid};
+    core_after_valid = !test_mode;
+  end
+
+  always @(posedge axil_clk) begin
+    if (checks_on && axil_after_valid && !test_mode &&
+        {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !==
+        axil_outputs_after)
+      fail($sformatf("awready, wready, arready, bvalid, rvalid went from %b to %b between axil_clk edges",
+                     axil_outputs_after,
+                     {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}));
+    #(EDGE_SETTLE);
+    axil_outputs_after = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
+                          s_axil_rvalid};
+    axil_after_valid = !test_mode;
+  end
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite monitor
+  // --------------------------------------------------------------------------
+  function automatic void axil_edge();
+    if (!checks_on) return;
+    if (!axil_sync_n) begin
+      if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0)
+        fail("AXI4-Lite ready or valid high in register reset");
+      return;
+    end
+    if (b_waiting && (!s_axil_bvalid || s_axil_bresp != b_held))
+      fail("bvalid or bresp changed before the handshake");
+    if (r_waiting && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != r_held))
+      fail("rvalid, rresp or rdata changed before the handshake");
+    if (s_axil_awready && aw_taken > w_taken)
+      fail("awready high while a write address waits for its data");
+    if (s_axil_wready && w_taken > aw_taken)
+      fail("wready high while write data waits for its address");
+    if (s_axil_awvalid && s_axil_awready) aw_taken++;
+    if (s_axil_wvalid && s_axil_wready) w_taken++;
+    if (s_axil_arvalid && s_axil_arready) begin
+      ar_taken++;
+      ar_handshakes++;
+    end
+    if (s_axil_bvalid && s_axil_bready) b_taken++;
+    if (s_axil_rvalid && s_axil_rready) begin
+      r_taken++;
+      r_handshakes++;
+      r_last_data = s_axil_rdata;
+    end
+    if (b_taken > aw_taken || b_taken > w_taken)
+      fail("write response without a write");
+    if (r_taken > ar_taken)
+      fail("read response without a read");
+    if (aw_taken - b_taken > 2 || w_taken - b_taken > 2 || ar_taken - r_taken > 2)
+      fail("AXI4-Lite slave took more requests than it can hold");
+    b_waiting = s_axil_bvalid && !s_axil_bready;
+    r_waiting = s_axil_rvalid && !s_axil_rready;
+    b_held = s_axil_bresp;
+    r_held = {s_axil_rresp, s_axil_rdata};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Edge sequence
+  // --------------------------------------------------------------------------
+  // One process takes every handshake of an edge before the synchronized
+  // resets move, so that a transfer at the asserting edge still counts.
+  always @(posedge clk) begin
+    if (checks_on && !core_sync_n && (coef_ready !== 1'b0 || m_axis_tvalid !== 1'b0))
+      fail($sformatf("coef_ready %b m_axis_tvalid %b in core reset", coef_ready, m_axis_tvalid));
+    link_edge();
+    stream_edge();
+    if (axil_clk) begin
+      axil_edge();
+
+      // Every AXI4-Lite valid and ready high: writes of IRQ_ENABLE to zero
+      // and reads of ID, back to back. On the way out each valid stays until
+      // its handshake, and addresses and data are evened up.
+      if (axil_flood || flood_stopping) begin
+        if (axil_sync_n) begin
+          if (s_axil_awvalid && s_axil_awready) flood_aw++;
+          if (s_axil_wvalid && s_axil_wready) flood_w++;
+          if (s_axil_rvalid && s_axil_rready) begin
+            flood_reads++;
+            if (s_axil_rdata != ID_VALUE || s_axil_rresp != OKAY)
+              fail($sformatf("read of ID gave %08h resp %0d", s_axil_rdata, s_axil_rresp));
+          end
+          if (s_axil_bvalid && s_axil_bready && s_axil_bresp != OKAY)
+            fail("write of IRQ_ENABLE not OKAY");
+        end
+        s_axil_awaddr  <= ADDR_IRQ_ENABLE;
+        s_axil_wdata   <= 32'h0;
+        s_axil_wstrb   <= 4'hF;
+        s_axil_araddr  <= ADDR_ID;
+        s_axil_bready  <= 1'b1;
+        s_axil_rready  <= 1'b1;
+        if (axil_flood) begin
+          s_axil_awvalid <= 1'b1;
+          s_axil_wvalid  <= 1'b1;
+          s_axil_arvalid <= 1'b1;
+        end else begin
+          s_axil_awvalid <= (s_axil_awvalid && !s_axil_awready) || flood_aw < flood_w;
+          s_axil_wvalid  <= (s_axil_wvalid && !s_axil_wready) || flood_w < flood_aw;
+          s_axil_arvalid <= s_axil_arvalid && !s_axil_arready;
+        end
+      end
+    end
+    synchronizer_edge();
   end
 
   // --------------------------------------------------------------------------
@@ -544,9 +786,6 @@ module sourwood_xse_tb;
   // --------------------------------------------------------------------------
   // Register shadow
   // --------------------------------------------------------------------------
-  bit [31:0]   ctrl_value = 32'h2;
-  bit [31:0]   irq_enable_value = '0;
-
   task automatic write_ctrl(input bit enable, input bit pred_enable);
     ctrl_value = {30'b0, pred_enable, enable};
     expect_write(ADDR_CTRL, ctrl_value);
@@ -717,6 +956,7 @@ module sourwood_xse_tb;
       "enable":       begin cycle_limit = 30000;  test_enable();       end
       "registers":    begin cycle_limit = 30000;  test_registers();    end
       "framing":      begin cycle_limit = 30000;  test_framing();      end
+      "stale_prediction": begin cycle_limit = 20000; test_stale_prediction(); end
       default:        fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -3,7 +3,7 @@
 // ============================================================================
 
   // --------------------------------------------------------------------------
-  // Helpers
+  // Common tasks
   // --------------------------------------------------------------------------
   task automatic queue_line(input int stream, input int component, input int line,
                             input xse_layout layout);
@@ -29,36 +29,32 @@
       fail("closing beat not offered in the first cycle after the core reset was released");
   endtask
 
+  // The model takes the reset when the synchronizer asserts it
+  task automatic wait_core_reset(input int resets);
+    wait (core_resets != resets);
+  endtask
+
+  task automatic wait_register_reset(input int resets);
+    wait (register_resets != resets);
+  endtask
+
   // rst_n alone, asserted and released between clock edges
   task automatic pulse_core_reset(input int cycles, input bit read_status = 1'b1);
-    int        pending;
-    int        low;
-    int        high;
-    int        noslot;
-    bit        close;
-    bit [31:0] status;
+    int resets;
 
     @(posedge clk);
     #(period_ns * 0.4);
+    resets = core_resets;
     rst_n = 1'b0;
-    pending = model.sent.size();
-    low = pending + (model.open_beats() >= 2 ? 1 : 0);
-    high = pending + (model.open_beats() >= 1 ? 1 : 0);
-    model.bump(RESET_LOST, low > 3 ? 3 : low, high > 3 ? 3 : high);
+    wait_core_reset(resets);
+    release_core_reset(cycles, read_status);
+  endtask
 
-    // Band lines of the lost packet stay counted
-    noslot = model.noslot_pending;
-    if (model.last_beat_noslot() && (model.open_beats() < 2 || cycle - link_last_accept < 3))
-      model.bump(NOSLOT_ERR, noslot - 1, noslot);
-    else
-      model.bump(NOSLOT_ERR, noslot, noslot);
-    close = stream_open || expect_close;
-    expect_close = close;
-    model.sent = {};
-    done_cycle = {};
-    out_offset = 0;
-    model.reset_core();
+  task automatic release_core_reset(input int cycles, input bit read_status = 1'b1);
+    bit        close;
+    bit [31:0] status;
 
+    close = expect_close;
     if (read_status) begin
       axil_read(ADDR_STATUS, status);
       if (status[0] !== 1'b1 || status[1] !== 1'b0)
@@ -70,12 +66,136 @@
     expect_core_ready_after_release(close);
   endtask
 
+  // rst_n falls a few picoseconds before the edge that takes a stream beat,
+  // with beats_left beats of its packet still to go including this one.
+  localparam realtime EDGE_LEAD = 0.003;
+
+  task automatic core_reset_at_stream_beat(input int beats_left);
+    int resets;
+    int tries;
+
+    tready_percent = 100;
+    tries = 0;
+    do begin
+      @(negedge clk);
+      tries++;
+    end while (!(m_axis_tvalid && m_axis_tready && !expect_close &&
+                 stream_beats_left() == beats_left) && tries < 20000);
+    if (tries >= 20000) begin
+      fail($sformatf("no stream beat with %0d beats left", beats_left));
+      return;
+    end
+    #(period_ns / 2.0 - EDGE_LEAD);
+    resets = core_resets;
+    rst_n = 1'b0;
+    @(posedge clk);
+    if (m_axis_tvalid !== 1'b1)
+      fail("stream beat withdrawn before the first edge after rst_n fell");
+    wait_core_reset(resets);
+    step($sformatf("stream reset with %0d beats left, closing beat %0b", beats_left, expect_close));
+    release_core_reset(4, 1'b0);
+  endtask
+
+  // The same on the link, with the beat on offer the last of its packet or
+  // one in the middle
+  task automatic core_reset_at_link_beat(input bit last_beat);
+    int resets;
+    int tries;
+
+    tries = 0;
+    do begin
+      @(negedge clk);
+      tries++;
+    end while (!(coef_valid && coef_ready && link_queue.size() > 0 && model.packet_open() &&
+                 side_packet_last(link_queue[0].side) == last_beat) && tries < 20000);
+    if (tries >= 20000) begin
+      fail("no link beat on offer with coef_ready high");
+      return;
+    end
+    #(period_ns / 2.0 - EDGE_LEAD);
+    resets = core_resets;
+    rst_n = 1'b0;
+    @(posedge clk);
+    if (coef_ready !== 1'b1)
+      fail("coef_ready fell before the first edge after rst_n fell");
+    wait_core_reset(resets);
+    step($sformatf("link reset at a beat with packet_last %0b, edge %0d", last_beat,
+                   core_reset_edge));
+    release_core_reset(4, 1'b0);
+  endtask
+
+  // axil_rst_n falls a few picoseconds before the axil_clk edge offset edges
+  // after a read address handshake. The read is answered when its rvalid
+  // rises before the synchronized reset, at offset 2 and later. At offsets
+  // -1 to 1 the handshake still happens and the reset cuts the read, and at
+  // -2 the address waits for the release.
+  task automatic register_reset_at_read(input int offset);
+    int ar_before;
+    int r_before;
+    int ar_at_reset;
+    int r_at_reset;
+    int resets;
+
+    ar_before = ar_handshakes;
+    r_before = r_handshakes;
+    s_axil_rready <= #(DRIVE_SKEW) 1'b1;
+    resets = register_resets;
+    @(posedge axil_clk);
+    fork
+      begin
+        repeat (3) @(posedge axil_clk);
+        s_axil_araddr <= #(DRIVE_SKEW) ADDR_ID;
+        s_axil_arvalid <= #(DRIVE_SKEW) 1'b1;
+        @(posedge axil_clk);
+        while (!s_axil_arready) @(posedge axil_clk);
+        s_axil_arvalid <= #(DRIVE_SKEW) 1'b0;
+        s_axil_araddr <= #(DRIVE_SKEW) 12'($urandom);
+      end
+      begin
+        repeat (3 + offset) @(posedge axil_clk);
+        @(negedge axil_clk);
+        @(negedge clk);
+        #(period_ns / 2.0 - EDGE_LEAD);
+        axil_rst_n = 1'b0;
+        wait_register_reset(resets);
+        ar_at_reset = ar_handshakes - ar_before;
+        r_at_reset = r_handshakes - r_before;
+        repeat (4) @(posedge axil_clk);
+        #(period_ns * 0.5);
+        axil_rst_n = 1'b1;
+      end
+    join
+    repeat (8) @(posedge axil_clk);
+    s_axil_rready <= #(DRIVE_SKEW) 1'b0;
+
+    if (offset >= 2) begin
+      if (ar_at_reset != 1 || r_at_reset != 1 || r_last_data != ID_VALUE)
+        fail($sformatf("reset %0d edges after a read address: %0d reads and %0d responses before it, expected one of each",
+                       offset, ar_at_reset, r_at_reset));
+    end else if (offset >= -1) begin
+      if (ar_at_reset != 1)
+        fail($sformatf("reset %0d edges after a read address: the address handshake was not taken",
+                       offset));
+      if (r_handshakes != r_before)
+        fail($sformatf("reset %0d edges after a read address: a read cut by the reset was answered",
+                       offset));
+    end else begin
+      if (ar_at_reset != 0 || ar_handshakes - ar_before != 1 || r_handshakes - r_before != 1)
+        fail($sformatf("read address held through the reset: %0d reads before it, %0d reads and %0d responses in all",
+                       ar_at_reset, ar_handshakes - ar_before, r_handshakes - r_before));
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // workload: two 8K streams, three components, one-line precincts
   // --------------------------------------------------------------------------
+  localparam int UNEVEN_LUMA   = 10;
+  localparam int UNEVEN_CHROMA = 4;
+
   task automatic test_workload();
     int        rate;
     int        slot;
+    int        first;
 
     standard_setup();
     stimulus.dense_signs = 1;
@@ -106,6 +226,33 @@
     if (rate < 13271)
       $display("note: below the 13,271 coefficients a kilocycle that two 8K streams need");
     check_counters("workload");
+
+    // Uneven load: luma well above the average and chroma well below it
+    // The lines restart from the new levels, so the window opens once both
+    // streams have sent a line at them. Each round is a luma drain and two
+    // chroma fills, and must keep the load of two 8K streams.
+    for (int s = 0; s < 2; s++)
+      for (int c = 0; c < 3; c++)
+        stimulus.has_previous[entry_of(3'(s), 2'(c), 1'b0)] = 0;
+    first = made_packets.size();
+    for (int p = 0; p < 15; p++)
+      queue_line((p / 3) % 2, p % 3, 0, p % 3 == 0 ? layout_8k(UNEVEN_LUMA, 1, 1'b1)
+                                                  : layout_8k(UNEVEN_CHROMA, 1, 1'b1));
+    drain("uneven", 30000);
+    rate = coefficients_per_kcycle(first + 6, first + 12);
+    for (int i = first + 6; i < first + 12; i++)
+      $display("uneven: packet %0d component %0d, %0.2f bits a coefficient", i,
+               made_packets[i].component, bits_per_coefficient(i, i + 1));
+    $display("uneven: %0.2f coded bits a coefficient over packets %0d to %0d",
+             bits_per_coefficient(first + 6, first + 12), first + 6, first + 11);
+    $display("FIGURE uneven_coef_per_kcycle %0d", rate);
+    if (rate < 13271)
+      fail($sformatf("uneven load at %0d coefficients a kilocycle, below the 13,271 of two 8K streams",
+                     rate));
+    $display("uneven: sign subpacket pace judged on %0d dense packets", sign_paced);
+    if (sign_paced < 12)
+      fail($sformatf("sign subpacket pace judged on %0d dense packets only", sign_paced));
+    check_counters("uneven");
   endtask
 
   // --------------------------------------------------------------------------
@@ -147,7 +294,7 @@
 
     standard_setup();
     stimulus.dense_signs = 1;
-    for (int p = 0; p < 12; p++)
+    for (int p = 0; p < 15; p++)
       queue_line((p / 3) % 2, p % 3, 0, layout_8k(p % 3 == 0 ? 10 - (p / 3) % 2 : 2 + (p / 3) % 2, 1, 1'b0));
 
     drain("luma_heavy", 30000);
@@ -426,6 +573,8 @@
   // --------------------------------------------------------------------------
   // core_reset: rst_n alone in mid-traffic, link held through it
   // --------------------------------------------------------------------------
+  int          stream_cases[] = '{1, 2, 5};
+
   task automatic test_core_reset();
     standard_setup();
 
@@ -467,6 +616,24 @@
     tready_percent = 100;
     drain("reset in output");
     check_counters("reset in output");
+
+    // Resets a few picoseconds before an edge that takes a beat
+    // The beat is an ordinary transfer, so the closing beat follows from the
+    // beats seen at the port up to the synchronized reset.
+    foreach (stream_cases[i]) begin
+      stimulus.flat_packet(link_queue, 1, 0, 0, 2, 40, 100, 3);
+      queue_traffic(2);
+      core_reset_at_stream_beat(stream_cases[i]);
+      drain($sformatf("reset at a stream beat, %0d left", stream_cases[i]));
+      check_counters($sformatf("reset at a stream beat, %0d left", stream_cases[i]));
+    end
+    for (int last = 1; last >= 0; last--) begin
+      stimulus.flat_packet(link_queue, 4, 2, 1, 3, 60, 9, 3);
+      queue_traffic(2);
+      core_reset_at_link_beat(last);
+      drain($sformatf("reset at a link beat, last %0d", last));
+      check_counters($sformatf("reset at a link beat, last %0d", last));
+    end
 
     // Stream held open by tready low, input busy as well
     stimulus.flat_packet(link_queue, 3, 0, 1, 8, 240, 7, 3);
@@ -536,11 +703,8 @@
 
     @(posedge axil_clk);
     #(period_ns * 0.5);
-    axil_rst_n = 1'b0;
-    model.reset_registers();
-    ctrl_value = 32'h2;
-    irq_enable_value = '0;
     packets_ambiguous = 1'b1;
+    axil_rst_n = 1'b0;
     repeat (6) @(posedge axil_clk);
     #(period_ns * 1.5);
     axil_rst_n = 1'b1;
@@ -579,49 +743,6 @@
   // --------------------------------------------------------------------------
   // reset_edges: resets between edges with every valid high
   // --------------------------------------------------------------------------
-  bit          axil_flood  = 1'b0;
-  bit          flood_stopping = 1'b0;
-  int          flood_reads = 0;
-  int          flood_aw    = 0;
-  int          flood_w     = 0;
-
-  // Every AXI4-Lite valid and ready high: writes of IRQ_ENABLE to zero and
-  // reads of ID, back to back. On the way out each valid stays until its
-  // handshake, and addresses and data are evened up.
-  always @(posedge axil_clk) begin
-    if (axil_flood || flood_stopping) begin
-      if (!axil_rst_n) begin
-        flood_aw = 0;
-        flood_w = 0;
-      end else begin
-        if (s_axil_awvalid && s_axil_awready) flood_aw++;
-        if (s_axil_wvalid && s_axil_wready) flood_w++;
-      end
-      if (s_axil_rvalid && s_axil_rready && axil_rst_n) begin
-        flood_reads++;
-        if (s_axil_rdata != ID_VALUE || s_axil_rresp != OKAY)
-          fail($sformatf("read of ID gave %08h resp %0d", s_axil_rdata, s_axil_rresp));
-      end
-      if (s_axil_bvalid && s_axil_bready && axil_rst_n && s_axil_bresp != OKAY)
-        fail("write of IRQ_ENABLE not OKAY");
-      s_axil_awaddr  <= ADDR_IRQ_ENABLE;
-      s_axil_wdata   <= 32'h0;
-      s_axil_wstrb   <= 4'hF;
-      s_axil_araddr  <= ADDR_ID;
-      s_axil_bready  <= 1'b1;
-      s_axil_rready  <= 1'b1;
-      if (axil_flood) begin
-        s_axil_awvalid <= 1'b1;
-        s_axil_wvalid  <= 1'b1;
-        s_axil_arvalid <= 1'b1;
-      end else begin
-        s_axil_awvalid <= (s_axil_awvalid && !s_axil_awready) || flood_aw < flood_w;
-        s_axil_wvalid  <= (s_axil_wvalid && !s_axil_wready) || flood_w < flood_aw;
-        s_axil_arvalid <= s_axil_arvalid && !s_axil_arready;
-      end
-    end
-  end
-
   task automatic stop_flood();
     axil_flood = 1'b0;
     flood_stopping = 1'b1;
@@ -667,9 +788,6 @@
       fail("no reads completed before the register reset");
     #(period_ns * 0.7);
     axil_rst_n = 1'b0;
-    model.reset_registers();
-    ctrl_value = 32'h2;
-    irq_enable_value = '0;
     repeat (5) @(posedge axil_clk);
     #(period_ns * 0.6);
     axil_rst_n = 1'b1;
@@ -679,6 +797,10 @@
     if (flood_reads <= reads_before)
       fail("no read completed after the register reset");
     stop_flood();
+
+    // Register reset around a read address handshake
+    for (int offset = -2; offset <= 3; offset++)
+      register_reset_at_read(offset);
 
     // Both resets together, the link held and the stream ready
     step("both resets");
@@ -693,15 +815,6 @@
     #(period_ns * 0.3);
     rst_n = 1'b0;
     axil_rst_n = 1'b0;
-    model.sent = {};
-    done_cycle = {};
-    out_offset = 0;
-    model.reset_core();
-    model.reset_registers();
-    ctrl_value = 32'h2;
-    irq_enable_value = '0;
-    expect_close = 1'b0;
-    stream_open = 1'b0;
     repeat (10) @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
@@ -733,7 +846,6 @@
     @(posedge clk);
     #(period_ns * 0.4);
     rst_n = 1'b0;
-    model.reset_core();
     wait_cycles(3);
     #(period_ns * 0.3);
     rst_n = 1'b1;
@@ -745,9 +857,6 @@
     @(posedge axil_clk);
     #(period_ns * 0.5);
     axil_rst_n = 1'b0;
-    model.reset_registers();
-    ctrl_value = 32'h2;
-    irq_enable_value = '0;
     repeat (3) @(posedge axil_clk);
     #(period_ns * 0.6);
     axil_rst_n = 1'b1;
@@ -1228,4 +1337,132 @@
       check_counters($sformatf("rule %0d", rule));
     end
     check_counters("framing");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // stale_prediction: no prediction from counts that were never sent
+  // --------------------------------------------------------------------------
+  localparam int STALE_BAND = 3;
+
+  // One band line of 64 groups in band 3 with T = 0 and vpred set. Group 0
+  // has first_planes bit planes and every other group three. With a store
+  // entry, violate_beat puts a reserved bit on that beat and ends the packet
+  // there; the line is then 512 groups long.
+  task automatic queue_count_line(input int entry, input int first_planes,
+                                  input int violate_beat = -1);
+    int groups;
+    groups = violate_beat < 0 ? 64 : 512;
+    for (int first = 0; first < groups; first += 4) begin
+      beat_t beat;
+      for (int g = 0; g < 4; g++) begin
+        int planes;
+        planes = (first + g == 0) ? first_planes : 3;
+        for (int k = 0; k < 4; k++)
+          beat.data[64 * g + 16 * k +: 16] = {1'($urandom), 15'($urandom_range((1 << planes) - 1))};
+        beat.data[64 * g +: 16] = {1'b0, 15'(1 << (planes - 1))};
+      end
+      beat.side = make_side(3'(entry / 6), 2'((entry % 6) / 2), 1'(entry % 2), 5'(STALE_BAND),
+                            4'd0, 1'b1, first + 4 == groups, 4, first + 4 == groups, first == 0);
+      if (first / 4 == violate_beat) begin
+        beat.side[22] = 1'b1;
+        link_queue.push_back(beat);
+        break;
+      end
+      link_queue.push_back(beat);
+    end
+  endtask
+
+  // Decodes the last packet received: the predicted field of the header and
+  // the count code of group 0, which is 0 when its run's flag left it out
+  task automatic expect_first_code(input string what, input int code, input bit predicted);
+    xse_packet packet;
+    bit [31:0] predicted_field;
+    int        significance_bytes;
+    int        position;
+    int        ones;
+
+    if (captured.size() == 0) begin
+      fail({what, ": no packet received"});
+      return;
+    end
+    packet = captured.pop_back();
+    captured = {};
+    if (packet.bytes.size() < 18) begin
+      fail($sformatf("%s: packet of %0d bytes", what, packet.bytes.size()));
+      return;
+    end
+    predicted_field = {packet.bytes[15], packet.bytes[14], packet.bytes[13], packet.bytes[12]};
+    significance_bytes = {packet.bytes[5], packet.bytes[4]};
+    ones = 0;
+    if (!packet.bytes[16][0]) begin
+      position = 8 * (16 + significance_bytes);
+      while (position < 8 * packet.bytes.size() && packet.bytes[position / 8][position % 8]) begin
+        ones++;
+        position++;
+      end
+    end
+    if (predicted_field != (predicted ? 32'(1) << STALE_BAND : 32'd0) || ones != code)
+      fail($sformatf("%s: predicted field %08h and first count code %0d, expected %08h and %0d",
+                     what, predicted_field, ones, predicted ? 32'(1) << STALE_BAND : 32'd0, code));
+    step($sformatf("%s: predicted %08h, first code %0d", what, predicted_field, ones));
+  endtask
+
+  task automatic send_count_line(input string what, input int entry, input int first_planes,
+                                 input int code, input bit predicted);
+    queue_count_line(entry, first_planes);
+    drain(what);
+    expect_first_code(what, code, predicted);
+  endtask
+
+  task automatic test_stale_prediction();
+    int lost;
+    int aborted;
+    int moved;
+    int other;
+
+    standard_setup();
+    capture_on = 1'b1;
+    tready_percent = 100;
+    lost = entry_of(3'd2, 2'd1, 1'b0);
+    aborted = entry_of(3'd5, 2'd2, 1'b1);
+    moved = entry_of(3'd0, 2'd0, 1'b1);
+    other = entry_of(3'd7, 2'd0, 1'b0);
+    write_slot(lost, 1'b1, 6);
+    write_slot(aborted, 1'b1, 12);
+    write_slot(moved, 1'b1, 20);
+
+    // A line coded and held in a half, then lost to rst_n
+    // Line N primes the entry with 2 at group 0. Line N+1 writes 5 over it
+    // and waits behind a stalled stream until the reset. Line N+2 has 5 as
+    // well and must be coded from nothing, u = 5.
+    send_count_line("lost: first line", lost, 4, 4, 1'b0);
+    send_count_line("lost: line N", lost, 2, 3, 1'b1);
+    tready_percent = 0;
+    queue_count_line(lost, 5);
+    while (model.sent.size() == 0) @(posedge clk);
+    wait_cycles(120);
+    if (model.sent.size() != 1 || out_offset != 0)
+      fail("line N+1 is not held whole in the core before the reset");
+    pulse_core_reset(6);
+    tready_percent = 100;
+    send_count_line("lost: line N+2", lost, 5, 5, 1'b0);
+    send_count_line("lost: line N+3", lost, 7, 4, 1'b1);
+    check_counters("lost");
+
+    // A packet aborted after part of its write-back
+    send_count_line("aborted: first line", aborted, 4, 4, 1'b0);
+    send_count_line("aborted: line N", aborted, 2, 3, 1'b1);
+    queue_count_line(aborted, 5, 100);
+    drain("aborted: line N+1");
+    send_count_line("aborted: line N+2", aborted, 5, 5, 1'b0);
+    send_count_line("aborted: line N+3", aborted, 6, 2, 1'b1);
+    check_counters("aborted");
+
+    // The entry's slot given to another line between two of its packets
+    send_count_line("moved: line N", moved, 2, 2, 1'b0);
+    write_slot(other, 1'b1, 20);
+    send_count_line("moved: other line", other, 5, 5, 1'b0);
+    send_count_line("moved: line N+1", moved, 5, 5, 1'b0);
+    send_count_line("moved: line N+2", moved, 5, 0, 1'b1);
+    check_counters("stale_prediction");
   endtask
