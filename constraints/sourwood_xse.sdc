@@ -36,6 +36,14 @@ set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -setup 67 [get_clocks axil_clk]
 set_clock_uncertainty -hold  10 [get_clocks {clk axil_clk}]
 
+# The two clocks arrive on separate ports with up to 20 ps of skew either way,
+# which the specification allows the gateway's clock unit. Paths between them
+# carry that skew on top of the capturing clock's own uncertainty.
+set_clock_uncertainty -from clk      -to axil_clk -setup 87
+set_clock_uncertainty -from axil_clk -to clk      -setup 53
+set_clock_uncertainty -from clk      -to axil_clk -hold  30
+set_clock_uncertainty -from axil_clk -to clk      -hold  30
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -135,8 +143,11 @@ set_output_delay {*}$axil_clock -min 0             [get_ports {scan_out[7]}]
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
-# rst_n and axil_rst_n are asserted at any time and released through the
-# two-flop synchronizers. Their paths keep a bound of one core period from
-# the pin, and have no hold check.
+# rst_n and axil_rst_n are asserted and released at any time and sampled by
+# the two-flop synchronizers. Their paths keep a bound of one core period from
+# the pin, and have no hold check. The zero input delay only gives the pins an
+# arrival for that bound to count from.
+set_input_delay 0 -clock clk      [get_ports rst_n]
+set_input_delay 0 -clock axil_clk [get_ports axil_rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n axil_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axil_rst_n}]

@@ -80,16 +80,16 @@ reason = "no register field lies in these write data bits: fields use bits 4:0 a
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_rst_core.stage1_n", "u_rst_core.stage2_n"]
+to     = ["u_rst_core.stage1_n"]
 modes  = ["func"]
-reason = "two-stage synchronizer on clk, asserted at once and released on the second edge"
+reason = "two-stage synchronizer on clk, asserted and released on the second edge"
 
 [[crossing]]
 scheme = "reset"
 from   = ["axil_rst_n"]
-to     = ["u_rst_axil.stage1_n", "u_rst_axil.stage2_n"]
+to     = ["u_rst_axil.stage1_n"]
 modes  = ["func"]
-reason = "two-stage synchronizer on axil_clk, asserted at once and released on the second edge"
+reason = "two-stage synchronizer on axil_clk, asserted and released on the second edge"
 
 # ----------------------------------------------------------------------------
 # Macros
