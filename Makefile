@@ -98,7 +98,7 @@ $(eval $(call hashed,first_place,$(BUILD)/scan.odb $(LOAD_TCL) flow/first_place.
 $(eval $(call hashed,scan_stitch,$(BUILD)/first_place.odb $(LOAD_TCL) flow/scan_stitch.tcl,$(SCAN_CHAINS)))
 $(eval $(call hashed,place,$(BUILD)/stitched.odb $(LOAD_TCL) flow/place.tcl $(SDC_FILE),$(PLACE_DENSITY) $(PLACE_SEED) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_DONT_USE)))
 
-CTS_WORDS := $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_SETUP_MARGIN) \
+CTS_WORDS := $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_MAX_SINK_SLEW) $(CTS_CLUSTER_SPAN) $(CTS_SETUP_MARGIN) \
              $(CTS_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(SRAM_CLOCK_BUFFER)
 $(eval $(call hashed,cts,$(BUILD)/placed.def $(LOAD_TCL) flow/cts.tcl $(SDC_FILE),$(CTS_WORDS)))
 $(eval $(call hashed,grt,$(BUILD)/cts.odb $(LOAD_TCL) flow/global_route.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(GRT_SLEW_MARGIN) $(HOLD_BUFFER_PERCENT)))

@@ -35,15 +35,18 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-    -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+    -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
+    -max_sink_slew $::env(CTS_MAX_SINK_SLEW) -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN)
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree
 # ----------------------------------------------------------------------------
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer of clk, so that it stands in for one
-# more leaf. Only leaves reached from the port through tree buffers count,
-# so no clock gate lies ahead of an SRAM.
+# Each SRAM gets a buffer of its own beside its clock pin. It is fed one
+# level above the nearest leaf buffer of clk, from the net that feeds that
+# leaf's driver, because the SRAMs fed at the leaf level came out 30 to 60 ps
+# later than the registers: their buffer and its long feed add about a stage.
+# Only leaves reached from the port through tree buffers count, so no clock
+# gate lies ahead of an SRAM.
 proc is_register {master} {
     return [regexp {^(SDFH|DFF|ASYNC_DFF)} [$master getName]]
 }
@@ -85,6 +88,10 @@ foreach iterm $sram_pins {
             set best [$leaf_input getNet]
             set best_distance $distance
         }
+    }
+    set driver [[$best getFirstOutput] getInst]
+    if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+        set best [[$driver findITerm A] getNet]
     }
     $iterm connect $best
     set name [[$iterm getInst] getName]

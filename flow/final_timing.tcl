@@ -37,19 +37,22 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # Register and SRAM clock pins only: the clock gates are built to be reached
 # early, and would count as skew in the reports above.
 set sinks {}
+set slews {}
 foreach pin [concat [get_pins -hier */CLK] [get_pins -hier */clk]] {
     if {[regexp {^ICG} [get_property [get_property $pin instance] ref_name]]} continue
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} continue
     dict lappend sinks [get_full_name $clocks] [get_property $pin arrival_max_rise]
+    dict lappend slews [get_full_name $clocks] [get_property $pin slew_max]
 }
 set report [open $reports/final_sinks_$corner.txt w]
-puts $report [format "%-10s %8s %10s %10s %10s" clock pins earliest latest skew]
+puts $report [format "%-10s %8s %10s %10s %10s %10s" clock pins earliest latest skew "max slew"]
 dict for {clock arrivals} $sinks {
     set sorted [lsort -real $arrivals]
     set earliest [lindex $sorted 0]
     set latest [lindex $sorted end]
-    puts $report [format "%-10s %8d %10.1f %10.1f %10.1f" $clock [llength $sorted] $earliest $latest \
-        [expr {$latest - $earliest}]]
+    set slew [lindex [lsort -real [dict get $slews $clock]] end]
+    puts $report [format "%-10s %8d %10.1f %10.1f %10.1f %10.1f" $clock [llength $sorted] $earliest $latest \
+        [expr {$latest - $earliest}] $slew]
 }
 close $report

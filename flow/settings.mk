@@ -31,8 +31,8 @@ export SYNTH_LEAK_PRICE := 0.04
 # Floorplan
 # ----------------------------------------------------------------------------
 export CORE_UTILIZATION := 0.56
-# Synthesized cell area at RTL freeze (r05), which fixes the outline
-export FROZEN_CELL_AREA := 8025.255
+# Synthesized cell area at RTL freeze (r07), which fixes the outline
+export FROZEN_CELL_AREA := 9079.345
 export ASPECT_WIDTH     := 2
 export ASPECT_HEIGHT    := 3
 export CORE_MARGIN      := 2.16
@@ -77,7 +77,12 @@ export CTS_WIRE_LAYER      := M5
 export CTS_BUFFERS         := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_SL
 export CTS_MAX_SKEW        := 30
-export CTS_MAX_SLEW        := 60
+# Sign-off holds clock pins to 60 ps at TT. A leaf that drove a capture
+# register 50 um from the rest of its cluster reached 75 ps once routed, so
+# clusters are kept narrow and the limit is given to the tree builder too.
+export CTS_MAX_SLEW        := 50
+export CTS_MAX_SINK_SLEW   := 60
+export CTS_CLUSTER_SPAN    := 30
 export CTS_SETUP_MARGIN    := 15
 export CTS_HOLD_MARGIN     := 10
 export HOLD_BUFFER_PERCENT := 20

@@ -13,8 +13,11 @@ def read_latencies(path):
     clocks = {}
     for line in open(path):
         fields = line.split()
-        if len(fields) == 5 and fields[0] != "clock":
-            clocks[fields[0]] = tuple(float(value) for value in fields[2:])
+        if not fields or fields[0] == "clock":
+            continue
+        if len(fields) != 6:
+            sys.exit(f"check_clocks: {path}: unread line: {line.rstrip()}")
+        clocks[fields[0]] = tuple(float(value) for value in fields[2:5])
     return clocks
 
 
