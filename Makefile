@@ -91,7 +91,7 @@ LOAD_TCL := flow/load.tcl
 
 FLOORPLAN_WORDS := $(CORE_UTILIZATION) $(FROZEN_CELL_AREA) $(ASPECT_WIDTH) $(ASPECT_HEIGHT) $(CORE_MARGIN) $(MACRO_BAND) $(PAIR_CHANNEL) \
                    $(MACRO_HALO) $(PAIR_GAP) $(PIN_CORRIDOR) $(TAP_CELL) $(TAP_DISTANCE) $(MIN_ROW_WIDTH) $(PIN_LAYER_HOR) \
-                   $(PIN_LAYER_VER) $(M8_STRAP_WIDTH) $(M8_STRAP_PITCH) $(M9_STRAP_WIDTH) $(M9_STRAP_PITCH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+                   $(PIN_LAYER_VER) $(M8_STRAP_WIDTH) $(M8_STRAP_PITCH) $(M9_STRAP_WIDTH) $(M9_STRAP_PITCH) $(M9_STRAP_OFFSET) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 $(eval $(call hashed,floorplan,$(SYNTH_OUT)/synth.v $(LOAD_TCL) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/power.tcl $(SDC_FILE),$(FLOORPLAN_WORDS)))
 $(eval $(call hashed,scan_swap,$(BUILD)/floorplan.odb $(LOAD_TCL) flow/scan_swap.tcl,))
 $(eval $(call hashed,first_place,$(BUILD)/scan.odb $(LOAD_TCL) flow/first_place.tcl $(SDC_FILE),$(PLACE_DENSITY) $(PLACE_SEED)))

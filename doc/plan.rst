@@ -588,6 +588,29 @@ The grid carries VDD and VSS on M1 and M2 rails and on straps in M8
 the macros' M4 pins. Signals use M1 to M7. Static drop must stay within 3% of
 the supply on each rail, at the sustained workload's power with 3 mW a macro.
 
+The straps are listed below. The M8 straps run unbroken across the whole core,
+macro bands included, so that current spreads sideways over the macros and not
+only along the M9 strap above each one.
+
+.. table:: Power straps
+
+   =====  ==========  ==========  ===================================================
+   Layer  Width, um   Pitch, um   Placement
+   =====  ==========  ==========  ===================================================
+   M9     1.6         5.4         a VDD and a VSS strap in each pitch, stacks to M2
+                                  and to the macros' M4 pins
+   M8     0.12        1.08        midway between two rails, clear of the stacks
+   =====  ==========  ==========  ===================================================
+
+The feed points are the gateway's flip-chip bumps over the slice. The
+requirements give no bump pitch, so the block assumes VDD and VSS bumps each at
+a 50 um pitch, VSS offset by half a pitch in both directions, on 16 um pads,
+with the sites centred on the die. These figures are taken from the sign-off
+command's notes on closing ASAP7 blocks (section "asap7, at 20,000 cells and
+more"), which used 50 um between each rail's bumps and 16 um pads. Chip
+integration must confirm them, and a coarser plan needs the drop checked
+again. Each bump feeds the M9 straps of its net across its pad.
+
 11 Test
 =======
 

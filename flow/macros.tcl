@@ -104,12 +104,12 @@ proc snap {value step origin} {
     return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
 
-proc place_pair {pair x y} {
+proc place_pair {pair x y {widening 0}} {
     lassign $pair name west east
     set west_width [dbu [[$west getMaster] getWidth]]
     set x [snap $x $::site_width $::core_llx]
     place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
-    set east_x [snap [expr {$x + $west_width + $::channel}] $::site_width $::core_llx]
+    set east_x [snap [expr {$x + $west_width + $::channel + $widening}] $::site_width $::core_llx]
     place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
     foreach inst [list $west $east] { $inst setPlacementStatus FIRM }
 }
@@ -136,6 +136,47 @@ set corridor_llx [expr {$x - $gap}]
 
 set sign_height [dbu [[[lindex $sign_pair 1] getMaster] getHeight]]
 set sign_x [expr {$core_urx - [pair_width $sign_pair] - 0.5}]
+
+# Sign pair on the M9 strap grid
+# A sign macro is narrower than two strap pitches, so its place on the grid
+# decides whether one or two straps of a net cross it, and with one its
+# supply drop passed the limit. The pair moves west, and its east macro a
+# little further east, by the least that gives each macro two centre lines
+# of each net. The centres follow the offsets that power.tcl gives pdngen.
+set m9_pitch [expr {$::env(M9_STRAP_PITCH)}]
+set strap_firsts [list [expr {$core_llx + $::env(M9_STRAP_OFFSET)}] \
+    [expr {$core_llx + $::env(M9_STRAP_OFFSET) + $m9_pitch / 2}]]
+
+proc straps_over {x width} {
+    set least 1000
+    foreach first $::strap_firsts {
+        set first_k [expr {int(ceil(($x - $first) / $::m9_pitch - 1e-6))}]
+        set last_k  [expr {int(floor(($x + $width - $first) / $::m9_pitch + 1e-6))}]
+        set least [expr {min($least, $last_k - $first_k + 1)}]
+    }
+    return $least
+}
+
+set sign_width [dbu [[[lindex $sign_pair 1] getMaster] getWidth]]
+set sign_widening ""
+set steps [expr {int(ceil($m9_pitch / $site_width))}]
+for {set west_step 0} {$west_step <= $steps && $sign_widening eq ""} {incr west_step} {
+    set west_x [snap [expr {$sign_x - $west_step * $site_width}] $site_width $core_llx]
+    if {[straps_over $west_x $sign_width] < 2} continue
+    for {set east_step 0} {$east_step <= $west_step} {incr east_step} {
+        set east_macro_x [snap [expr {$west_x + $sign_width + $channel + $east_step * $site_width}] \
+            $site_width $core_llx]
+        if {[straps_over $east_macro_x $sign_width] >= 2} {
+            set sign_x $west_x
+            set sign_widening [expr {$east_step * $site_width}]
+            break
+        }
+    }
+}
+if {$sign_widening eq ""} {
+    error "macros: no place for the sign pair gives each macro two M9 straps of each net"
+}
+
 set east_x $sign_x
 foreach pair $moved_pairs {
     set east_x [expr {$east_x - $gap - [pair_width $pair]}]
@@ -143,7 +184,7 @@ foreach pair $moved_pairs {
 }
 set corridor_urx $east_x
 set corridor_width [expr {$corridor_urx - $corridor_llx}]
-place_pair $sign_pair $sign_x [snap [expr {$core_ury - $sign_height}] $row_height $core_lly]
+place_pair $sign_pair $sign_x [snap [expr {$core_ury - $sign_height}] $row_height $core_lly] $sign_widening
 
 set logic_lly  [expr {$south_y + $band}]
 set logic_ury  $north_y

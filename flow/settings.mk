@@ -50,10 +50,13 @@ export PIN_LAYER_VER    := M5
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-export M8_STRAP_WIDTH   := 1.6
-export M8_STRAP_PITCH   := 25.0
-export M9_STRAP_WIDTH   := 1.0
+# M8 straps run midway between two rails, so they stay under 0.15 um wide.
+export M8_STRAP_WIDTH   := 0.12
+export M8_STRAP_PITCH   := 1.08
+export M9_STRAP_WIDTH   := 1.6
 export M9_STRAP_PITCH   := 5.4
+# A quarter pitch less 0.3 um, where 1.6-um straps routed clean
+export M9_STRAP_OFFSET  := 1.05
 export BUMP_PITCH       := 50.0
 
 # ----------------------------------------------------------------------------

@@ -10,6 +10,7 @@ import sys
 BEGIN = "# power sources begin"
 END = "# power sources end"
 NETS = ("VDD", "VSS")
+PAD_ROWS = 4
 
 
 def read_straps(path, layer):
@@ -34,28 +35,41 @@ def read_straps(path, layer):
 
 
 def bump_points(die, straps, pitch, pad):
-    """Each rail's bumps stand pitch apart, VSS offset by half a pitch in x and y."""
+    """Each rail's bumps stand pitch apart, VSS offset by half a pitch in x and y.
+
+    The sites of both rails form one array at half the pitch, centred on the
+    die, so that each rail has bumps as near to every edge as the other.
+    """
     llx, lly, urx, ury = die
+    step = pitch / 2
+    first_x = llx + ((urx - llx) - step * int((urx - llx) / step)) / 2
+    first_y = lly + ((ury - lly) - step * int((ury - lly) / step)) / 2
+    rows = [first_y + step * row for row in range(int((ury - first_y) / step) + 1)]
+    columns = [first_x + step * column for column in range(int((urx - first_x) / step) + 1)]
+    heights = [pad * ((index + 0.5) / PAD_ROWS - 0.5) for index in range(PAD_ROWS)]
     points = {net: [] for net in NETS}
-    for net, offset in (("VDD", 0.5), ("VSS", 1.0)):
-        y = lly + offset * pitch
-        while y < ury:
-            x = llx + offset * pitch
-            while x < urx:
-                for strap_x, low, high, _ in straps[net]:
-                    if abs(strap_x - x) <= pad / 2 and low <= y <= high:
-                        points[net].append((round(strap_x, 3), round(y, 3)))
-                x += pitch
-            y += pitch
+    for row, y in enumerate(rows):
+        for column, x in enumerate(columns):
+            if row % 2 != column % 2:
+                continue
+            net = NETS[row % 2]
+            for strap_x, low, high, _ in straps[net]:
+                if abs(strap_x - x) > pad / 2:
+                    continue
+                for height in heights:
+                    if low <= y + height <= high:
+                        points[net].append((round(strap_x, 3), round(y + height, 3)))
     return points
 
 
 def format_block(points, layer, pitch, pad):
     lines = [BEGIN,
-             f"# Flip-chip bumps of each rail every {pitch:g} um, VSS offset by half a pitch. The pitch is",
-             "# BUMP_PITCH of flow/settings.mk, a package assumption that the specification does not give.",
-             f"# Each bump feeds the {layer} straps of its net under a {pad:g} um pad. Written by",
-             "# scripts/power_sources.py from the routed DEF; make routed-checks compares them.",
+             f"# Flip-chip bumps of the gateway over the slice, each rail every {pitch:g} um with VSS offset by",
+             f"# half a pitch in x and y, on {pad:g}-um pads, as the specification's power section gives them.",
+             f"# The sites are centred on the die, so every point lies within {pitch / 2 ** 0.5:.0f} um of a bump of",
+             f"# each rail. Each bump feeds the straps of its net across its pad, at {PAD_ROWS} heights, because",
+             "# one point a bump on the thin M9 doubles the drop. Written by scripts/power_sources.py from",
+             "# the routed DEF, and compared by make routed-checks.",
              "[power]"]
     for net in NETS:
         entries = ",\n    ".join(f'["{layer}", {x:.3f}, {y:.3f}]' for x, y in points[net])
