@@ -20,108 +20,108 @@ of the top-level testbench; run names are records in runs/.
 
 .. table:: Review findings
 
-   ====  ==================================  ========  ================================  =========================
-   Ref   Failing case                        Severity  Fix                               Covered by
-   ====  ==================================  ========  ================================  =========================
-   R1    An 8K packet at 7.97 bits a         high      The assembler reads the draining  test ``workload``
-         coefficient with every                        half's sign words from the start  (``coef_per_kcycle``)
-         coefficient nonzero above T: the              of each drain into a 96-word
-         signs come from one 32-bit macro              flip-flop FIFO.
-         and take 240 cycles after 417 of
+   ====  ===================================  ========  =================================  =========================
+   Ref   Failing case                         Severity  Fix                                Covered by
+   ====  ===================================  ========  =================================  =========================
+   R1    An 8K packet at 7.97 bits a          high      The assembler reads the draining   test ``workload``
+         coefficient with every                         half's sign words from the start   (``coef_per_kcycle``)
+         coefficient nonzero above T: the               of each drain into a flip-flop
+         signs come from one 32-bit macro               FIFO, of 96 words in the plan
+         and take 240 cycles after 417 of               and 184 since R17.
          data, about 667 cycles a packet
          against 579.
-   R2    A first synthesis of 57,000 cells   high      ``LANES`` stays 4 and the         first synthesis record in
-         at four lanes and 51,700 at three             three-lane gearbox is dropped.    runs/; specification
-         would pick three lanes, which                 The planned size is corrected     section 8.3
-         carry 12 coefficients a cycle,                to the measured count.
+   R2    A first synthesis of 57,000 cells    high      ``LANES`` stays 4 and the          first synthesis record in
+         at four lanes and 51,700 at three              three-lane gearbox is dropped.     runs/; specification
+         would pick three lanes, which                  The planned size is corrected      section 8.3
+         carry 12 coefficients a cycle,                 to the measured count.
          below the 13.27 needed.
-   R3    Luma at 13.5 and chroma at 4.5      high      None in the architecture, because test ``luma_heavy``
-         bits a coefficient: a luma packet             the halves form a packet          (``luma_heavy_coef_per_
-         drains in 810 cycles while a                  ping-pong. The specification      kcycle``)
-         packet fills in 480, about 13,017             states the per-packet condition
-         coefficients a thousand cycles.               (section 8.2).
-   R4    ``rst_n`` asserted at beat 6 of a   high      Sideband bit 20 is                test ``core_reset``
-         15-beat band line and released                ``packet_first``; after release
-         while the quantizer holds beat 7:             and after a violation the input
-         beat 7 looks like a first beat and            waits for it, and ``FRAME_ERR``
-         a wrong packet goes out.                      counts.
-   R5    ``rst_n`` asserted 300 beats into   high      The open flag and ``tdest`` are   test ``core_reset``
-         a packet on ``tdest`` 2: the                  kept through ``rst_n``; a closing
-         stream is left open and the next              beat with ``tlast`` and zero
-         packet goes out on another                    ``tkeep`` ends the packet, and
-         ``tdest``.                                    ``RESET_CLOSE`` counts it.
-   R6    ``enable`` cleared during packet    medium    Modes are sampled as the first    test ``enable``
-         N: the registered ``coef_ready``              beat leaves the skid buffer; at
-         takes beat 0 of packet N+1 with               most one beat of the next packet
-         the old modes.                                is accepted and held.
-   R7    A reset asserted 0.3 ns after an    medium    Every ready and valid output is   test ``reset_edges``
-         edge: a registered ready stays                ANDed after its flip-flop with
-         high until the next edge and a                its domain's synchronized reset.
+   R3    Luma at 13.5 and chroma at 4.5       high      None in the architecture, because  test ``luma_heavy``
+         bits a coefficient: a luma packet              the halves form a packet           (``luma_heavy_coef_per_
+         drains in 810 cycles while a                   ping-pong. The specification       kcycle``)
+         packet fills in 480, about 13,017              states the per-packet condition
+         coefficients a thousand cycles.                (section 8.2).
+   R4    ``rst_n`` asserted at beat 6 of a    high      Sideband bit 20 is                 test ``core_reset``
+         15-beat band line and released                 ``packet_first``; after release
+         while the quantizer holds beat 7:              and after a violation the input
+         beat 7 looks like a first beat and             waits for it, and ``FRAME_ERR``
+         a wrong packet goes out.                       counts.
+   R5    ``rst_n`` asserted 300 beats into    high      The open flag and ``tdest`` are    test ``core_reset``
+         a packet on ``tdest`` 2: the                   kept through ``rst_n``; a closing
+         stream is left open and the next               beat with ``tlast`` and zero
+         packet goes out on another                     ``tkeep`` ends the packet, and
+         ``tdest``.                                     ``RESET_CLOSE`` counts it.
+   R6    ``enable`` cleared during packet     medium    Modes are sampled as the first     test ``enable``
+         N: the registered ``coef_ready``               beat leaves the skid buffer; at
+         takes beat 0 of packet N+1 with                most one beat of the next packet
+         the old modes.                                 is accepted and held.
+   R7    A reset asserted 0.3 ns after an     medium    Every ready and valid output is    test ``reset_edges``
+         edge: a registered ready stays                 ANDed after its flip-flop with
+         high until the next edge and a                 its domain's synchronized reset.
          transfer is lost.
-   R8    With 7,000 um2 of cells the         medium    Pair channels of 8 um, so the     floorplan report of the
-         upright core is 180.5 um wide,                south band needs about 166 um;    placement run
-         and four data pairs with 12-um                the floorplan script checks the
-         channels need 181.8 um.                       width and moves a pair north if
-                                                       it does not fit.
-   R9    A dense 8K packet has 240 sign      medium    First none, since the packet      test ``workload``
-         words. The 96-word FIFO drains at             alone still met 579 cycles. R17   (``coef_per_kcycle``)
-         4 words a cycle and refills at 1,             showed a load that it misses, and
-         so it runs dry after 128 words                the FIFO now holds 184 words.
+   R8    With 7,000 um2 of cells the          medium    Pair channels of 8 um, so the      floorplan report of the
+         upright core is 180.5 um wide,                 south band needs about 166 um;     placement run
+         and four data pairs with 12-um                 the floorplan script checks the
+         channels need 181.8 um.                        width and moves a pair north if
+                                                        it does not fit.
+   R9    A dense 8K packet has 240 sign       medium    First none, since the packet       test ``workload``
+         words. The 96-word FIFO drains at              alone still met 579 cycles. R17    (``coef_per_kcycle``)
+         4 words a cycle and refills at 1,              showed a load that it misses, and
+         so it runs dry after 128 words                 the FIFO now holds 184 words.
          and the rest leave at 32 bits a
          cycle: 144 cycles instead of 60.
-   R10   After a reset, or after the slot    high      A primed flag for each entry,     tests ``core_reset`` and
-         table is rewritten, the previous-             cleared by ``rst_n``, by a table  ``enable``
-         line store holds counts that no               write and by an abort, and set
-         decoder can know, and the first               by a packet accepted whole; an
-         predicted line is coded against               unprimed entry codes without
-         them.                                         prediction.
-   R11   One stream with one component:      medium    The next packet of the same       test ``backpressure``
-         packet N+1 of an entry starts                 entry waits until the write-back  (back-to-back packets of
-         while packet N still writes back              ends (section 5.2).               one entry)
+   R10   After a reset, or after the slot     high      A primed flag for each entry,      tests ``core_reset`` and
+         table is rewritten, the previous-              cleared by ``rst_n``, by a table   ``enable``
+         line store holds counts that no                write and by an abort, and set
+         decoder can know, and the first                by a packet accepted whole; an
+         predicted line is coded against                unprimed entry codes without
+         them.                                          prediction.
+   R11   One stream with one component:       medium    The next packet of the same        test ``backpressure``
+         packet N+1 of an entry starts                  entry waits until the write-back   (back-to-back packets of
+         while packet N still writes back               ends (section 5.2).                one entry)
          its last word, and reads the old
          count for positions 0 to 63.
-   R12   1,920 groups in 32 band lines give  medium    Framing rule F8 limits a packet   test ``framing``
-         up to 272 significance runs, more             to 256 runs.
+   R12   1,920 groups in 32 band lines give   medium    Framing rule F8 limits a packet    test ``framing``
+         up to 272 significance runs, more              to 256 runs.
          than the 256 flag flip-flops of a
          half.
-   R13   A packet that cannot start holds   low       The first beat waits in the       test ``enable``
-         its first beat in the skid                    input stage; the stall rule of
-         buffer, but the plan does not say             the interface document covers
-         whether the link stalls for a                 every reason.
+   R13   A packet that cannot start holds     low       The first beat waits in the        test ``enable``
+         its first beat in the skid                     input stage; the stall rule of
+         buffer, but the plan does not say              the interface document covers
+         whether the link stalls for a                  every reason.
          busy half or a pending write-back
          as it does for ``enable``.
-   R14   Line N+1 overwrites line N's        high      Already handled by R10: the       test ``stale_prediction``
-         counts in the store and is then               primed flags are cleared by
-         lost to ``rst_n``. Line N+2                   ``rst_n``, by an abort and by
-         predicts from N+1's counts, which             any slot-table write, and an
-         the decoder never received. An                unprimed entry codes without
-         abort after some write-back, or a             prediction, which the header
-         slot given to another line, does              states.
+   R14   Line N+1 overwrites line N's         high      Already handled by R10: the        test ``stale_prediction``
+         counts in the store and is then                primed flags are cleared by
+         lost to ``rst_n``. Line N+2                    ``rst_n``, by an abort and by
+         predicts from N+1's counts, which              any slot-table write, and an
+         the decoder never received. An                 unprimed entry codes without
+         abort after some write-back, or a              prediction, which the header
+         slot given to another line, does               states.
          the same.
-   R15   ``rst_n`` falls just before an      high      Each synchronizer samples its     tests ``reset_edges``,
-         edge while a packet's last beat is            reset pin for assertion as well   ``core_reset`` and
-         on the stream. ``m_axis_tvalid``              as release, so every ready and    ``axil_reset`` (outputs
-         falls through the AND gate inside             valid output changes only after   change only after an
-         the receiver's setup window, and              a clock edge, and its AND gate    edge); sign-off slack
-         the two sides disagree on whether             is timed from the synchronizer
-         the beat was sent. The same holds             flip-flop.
+   R15   ``rst_n`` falls just before an       high      Each synchronizer samples its      tests ``reset_edges``,
+         edge while a packet's last beat is             reset pin for assertion as well    ``core_reset`` and
+         on the stream. ``m_axis_tvalid``               as release, so every ready and     ``axil_reset`` (outputs
+         falls through the AND gate inside              valid output changes only after    change only after an
+         the receiver's setup window, and               a clock edge, and its AND gate     edge); sign-off slack
+         the two sides disagree on whether              is timed from the synchronizer
+         the beat was sent. The same holds              flip-flop.
          for ``coef_ready`` and AXI4-Lite.
-   R16   The open flag is not reset by       high      Already handled: both resets      four-state reset
-         ``rst_n`` and powers up at random,            together clear the open flag,     simulation, with a
-         so the first output may be a false            power-up asserts both, and the    planted fault that
-         closing beat, and ``m_axis_tvalid``           packetizer is reset with them.    asserts ``rst_n`` alone
-         is unknown after reset in a                   The counters are cleared by
-         four-state simulation.                        ``axil_rst_n``.
-   R17   Two 8K streams, luma at 11.9 and    high      The sign FIFO holds 184 words,    test ``workload``
-         chroma at 5.9 bits a coefficient              so every sign subpacket leaves    (``uneven_coef_per_
-         (7.9 on average). The 96-word                 at the full rate                  kcycle``)
-         FIFO adds 84 cycles to each luma              (section 5.1).
+   R16   The open flag is not reset by        high      Already handled: both resets       four-state reset
+         ``rst_n`` and powers up at random,             together clear the open flag,      simulation, with a
+         so the first output may be a false             power-up asserts both, and the     planted fault that
+         closing beat, and ``m_axis_tvalid``            packetizer is reset with them.     asserts ``rst_n`` alone
+         is unknown after reset in a                    The counters are cleared by
+         four-state simulation.                         ``axil_rst_n``.
+   R17   Two 8K streams, luma at 11.9 and     high      The sign FIFO holds 184 words,     test ``workload``
+         chroma at 5.9 bits a coefficient               so every sign subpacket leaves     (``uneven_coef_per_
+         (7.9 on average). The 96-word                  at the full rate                   kcycle``)
+         FIFO adds 84 cycles to each luma               (section 5.1).
          packet, and three packets take
          1,758 cycles against 1,736.
-   R18   ``axil_clk`` reaches its pin 40 ps  medium    The skew between the clock pins   sign-off slack in both
-         after ``clk``. A counter bit                  is limited to 20 ps, either way,  modes at every corner
-         signed off with 5 ps of hold slack            at every corner, and added to
-         into the register bank fails hold             the setup and hold uncertainty
-         by 25 ps, while the block's                   of paths between the clocks.
+   R18   ``axil_clk`` reaches its pin 40 ps   medium    The skew between the clock pins    sign-off slack in both
+         after ``clk``. A counter bit                   is limited to 20 ps, either way,   modes at every corner
+         signed off with 5 ps of hold slack             at every corner, and added to
+         into the register bank fails hold              the setup and hold uncertainty
+         by 25 ps, while the block's                    of paths between the clocks.
          sign-off stays clean.
-   ====  ==================================  ========  ================================  =========================
+   ====  ===================================  ========  =================================  =========================

@@ -16,48 +16,48 @@ ports are listed below.
 
 .. table:: Ports
 
-   =====================  =====  ======  ========  ====  =========================
-   Port                   Dir    Width   Clock     Edge  Function
-   =====================  =====  ======  ========  ====  =========================
-   ``clk``                in     1               west  core clock, 900 MHz
-   ``rst_n``              in     1       async     west  core reset, active low
-   ``axil_clk``           in     1               north register clock, 450 MHz
-   ``axil_rst_n``         in     1       async     north register reset, active low
-   ``coef_valid``         in     1       clk       west  coefficient beat valid
-   ``coef_ready``         out    1       clk       west  coefficient beat accepted
-   ``coef_data``          in     256     clk       west  four groups of four
-                                                         coefficients
-   ``coef_side``          in     24      clk       west  sideband
-   ``m_axis_tvalid``      out    1       clk       east  stream beat valid
-   ``m_axis_tready``      in     1       clk       east  stream beat accepted
-   ``m_axis_tdata``       out    128     clk       east  stream bytes
-   ``m_axis_tkeep``       out    16      clk       east  byte enables
-   ``m_axis_tlast``       out    1       clk       east  last beat of a packet
-   ``m_axis_tdest``       out    3       clk       east  stream number
-   ``s_axil_awvalid``     in     1       axil_clk  north write address valid
-   ``s_axil_awready``     out    1       axil_clk  north write address accepted
-   ``s_axil_awaddr``      in     12      axil_clk  north write byte address
-   ``s_axil_wvalid``      in     1       axil_clk  north write data valid
-   ``s_axil_wready``      out    1       axil_clk  north write data accepted
-   ``s_axil_wdata``       in     32      axil_clk  north write data
-   ``s_axil_wstrb``       in     4       axil_clk  north write byte strobes
-   ``s_axil_bvalid``      out    1       axil_clk  north write response valid
-   ``s_axil_bready``      in     1       axil_clk  north write response accepted
-   ``s_axil_bresp``       out    2       axil_clk  north write response
-   ``s_axil_arvalid``     in     1       axil_clk  north read address valid
-   ``s_axil_arready``     out    1       axil_clk  north read address accepted
-   ``s_axil_araddr``      in     12      axil_clk  north read byte address
-   ``s_axil_rvalid``      out    1       axil_clk  north read data valid
-   ``s_axil_rready``      in     1       axil_clk  north read data accepted
-   ``s_axil_rdata``       out    32      axil_clk  north read data
-   ``s_axil_rresp``       out    2       axil_clk  north read response
-   ``irq``                out    1       axil_clk  north interrupt, level, high
-   ``scan_en``            in     1       both      west  scan shift enable
-   ``test_mode``          in     1       both      west  test mode, bypasses the
-                                                         reset synchronizers
-   ``scan_in``            in     8       both      west  scan chain inputs
-   ``scan_out``           out    8       both      east  scan chain outputs
-   =====================  =====  ======  ========  ====  =========================
+   =====================  =====  ======  ========  =====  ==========================
+   Port                   Dir    Width   Clock     Edge   Function
+   =====================  =====  ======  ========  =====  ==========================
+   ``clk``                in     1       none      west   core clock, 900 MHz
+   ``rst_n``              in     1       async     west   core reset, active low
+   ``axil_clk``           in     1       none      north  register clock, 450 MHz
+   ``axil_rst_n``         in     1       async     north  register reset, active low
+   ``coef_valid``         in     1       clk       west   coefficient beat valid
+   ``coef_ready``         out    1       clk       west   coefficient beat accepted
+   ``coef_data``          in     256     clk       west   four groups of four
+                                                          coefficients
+   ``coef_side``          in     24      clk       west   sideband
+   ``m_axis_tvalid``      out    1       clk       east   stream beat valid
+   ``m_axis_tready``      in     1       clk       east   stream beat accepted
+   ``m_axis_tdata``       out    128     clk       east   stream bytes
+   ``m_axis_tkeep``       out    16      clk       east   byte enables
+   ``m_axis_tlast``       out    1       clk       east   last beat of a packet
+   ``m_axis_tdest``       out    3       clk       east   stream number
+   ``s_axil_awvalid``     in     1       axil_clk  north  write address valid
+   ``s_axil_awready``     out    1       axil_clk  north  write address accepted
+   ``s_axil_awaddr``      in     12      axil_clk  north  write byte address
+   ``s_axil_wvalid``      in     1       axil_clk  north  write data valid
+   ``s_axil_wready``      out    1       axil_clk  north  write data accepted
+   ``s_axil_wdata``       in     32      axil_clk  north  write data
+   ``s_axil_wstrb``       in     4       axil_clk  north  write byte strobes
+   ``s_axil_bvalid``      out    1       axil_clk  north  write response valid
+   ``s_axil_bready``      in     1       axil_clk  north  write response accepted
+   ``s_axil_bresp``       out    2       axil_clk  north  write response
+   ``s_axil_arvalid``     in     1       axil_clk  north  read address valid
+   ``s_axil_arready``     out    1       axil_clk  north  read address accepted
+   ``s_axil_araddr``      in     12      axil_clk  north  read byte address
+   ``s_axil_rvalid``      out    1       axil_clk  north  read data valid
+   ``s_axil_rready``      in     1       axil_clk  north  read data accepted
+   ``s_axil_rdata``       out    32      axil_clk  north  read data
+   ``s_axil_rresp``       out    2       axil_clk  north  read response
+   ``irq``                out    1       axil_clk  north  interrupt, level, high
+   ``scan_en``            in     1       both      west   scan shift enable
+   ``test_mode``          in     1       both      west   test mode, bypasses the
+                                                          reset synchronizers
+   ``scan_in``            in     8       both      west   scan chain inputs
+   ``scan_out``           out    8       both      east   scan chain outputs
+   =====================  =====  ======  ========  =====  ==========================
 
 In functional operation ``scan_en`` and ``test_mode`` are held at 0. Chain 7
 holds the ``axil_clk`` registers and chains 0 to 6 the ``clk`` registers.
@@ -146,9 +146,9 @@ The registers are listed below; they form the block's memory map.
 
 .. table:: Register map
 
-   ======  ===============  ====  ===========  ===============================
+   ======  ===============  ====  ===========  =================================
    Offset  Name             Type  Reset        Contents
-   ======  ===============  ====  ===========  ===============================
+   ======  ===============  ====  ===========  =================================
    0x000   ``ID``           RO    0x58534531   block identifier
    0x004   ``CTRL``         RW    0x00000002   bit 0 enable, bit 1 pred_enable
    0x008   ``STATUS``       RO    see below    core state
@@ -164,7 +164,7 @@ The registers are listed below; they form the block's memory map.
    0x100   ``SLOT[i]``      RW    0x00000000   bits 4:0 first slot, bit 8 valid;
    + 4i                                        i = 6 x stream + 2 x component +
                                                line, 0 to 47
-   ======  ===============  ====  ===========  ===============================
+   ======  ===============  ====  ===========  =================================
 
 RC registers are read-only counters that a write clears. The unused bits of
 every register read 0.
@@ -193,9 +193,9 @@ given below.
 
 .. table:: Concurrent requests
 
-   ================================  ===========================================
+   ================================  ============================================
    Case                              Outcome
-   ================================  ===========================================
+   ================================  ============================================
    Write address before write data   The address is held and ``awready`` is 0
                                      until the data arrives; the write is then
                                      performed as usual.
@@ -220,4 +220,4 @@ given below.
    Response not yet taken            While ``bvalid`` or ``rvalid`` waits for its
                                      ready, no further write or read of that
                                      kind is performed.
-   ================================  ===========================================
+   ================================  ============================================

@@ -59,12 +59,12 @@ A beat carries four code groups of four coefficients. Each coefficient is a
 
 .. table:: Coefficient word
 
-   =========================  ==================================================
-   Bits of ``coef_data``      Meaning
-   =========================  ==================================================
-   64g + 16k + 15             sign, 1 for negative
-   64g + 16k + 14 : 64g + 16k magnitude m, 0 to 32,767
-   =========================  ==================================================
+   ==========================  ==================================================
+   Bits of ``coef_data``       Meaning
+   ==========================  ==================================================
+   64g + 16k + 15              sign, 1 for negative
+   64g + 16k + 14 : 64g + 16k  magnitude m, 0 to 32,767
+   ==========================  ==================================================
 
 Every group of a beat belongs to the same band line. A band line starts on a
 new beat, so only its last beat can carry fewer than four groups. Groups beyond
@@ -77,9 +77,9 @@ The 24-bit sideband is sampled with each beat.
 
 .. table:: Sideband fields
 
-   ======  ============  ==================================================
+   ======  ============  ====================================================
    Bits    Field         Meaning
-   ======  ============  ==================================================
+   ======  ============  ====================================================
    2:0     stream        stream number, 0 to 7, sent as ``m_axis_tdest``
    4:3     component     colour component, 0 to 2
    5       line          line of the precinct, 0 or 1
@@ -92,7 +92,7 @@ The 24-bit sideband is sampled with each beat.
    19      packet_last   last beat of the packet
    20      packet_first  first beat of the packet
    23:21   reserved      zero
-   ======  ============  ==================================================
+   ======  ============  ====================================================
 
 2.3 Framing
 -----------
@@ -230,9 +230,9 @@ bits of that beat's ``m_axis_tdata``.
 
 .. table:: Header
 
-   =======  ===================  ==============================================
+   =======  ===================  ===============================================
    Bits     Field                Meaning
-   =======  ===================  ==============================================
+   =======  ===================  ===============================================
    2:0      stream               from the sideband
    4:3      component            from the sideband
    5        line                 from the sideband
@@ -246,7 +246,7 @@ bits of that beat's ``m_axis_tdata``.
    79:64    data_bytes           length of the data subpacket
    95:80    sign_bytes           length of the sign subpacket
    127:96   predicted            bit b set when band b was coded with prediction
-   =======  ===================  ==============================================
+   =======  ===================  ===============================================
 
 5 Memories
 ==========
@@ -353,12 +353,12 @@ own uncertainty, as shown in the table below.
 
 .. table:: Uncertainty of paths between the clocks
 
-   ======================  ==========  ==========
-   Path                    Setup, ps   Hold, ps
-   ======================  ==========  ==========
+   =======================  ==========  ==========
+   Path                     Setup, ps   Hold, ps
+   =======================  ==========  ==========
    ``clk`` to ``axil_clk``  87          30
    ``axil_clk`` to ``clk``  53          30
-   ======================  ==========  ==========
+   =======================  ==========  ==========
 
 6.2 Resets
 ----------
@@ -384,9 +384,9 @@ outcome given in the table below.
 
 .. table:: Reset of one domain
 
-   ==================  ========================================================
+   ==================  ==========================================================
    Event               Outcome
-   ==================  ========================================================
+   ==================  ==========================================================
    ``rst_n`` alone     The coding pipeline, line-above control, packers,
                        buffer state and assembler go idle, and the primed flags
                        are cleared. ``coef_ready`` and ``m_axis_tvalid`` fall
@@ -407,7 +407,7 @@ outcome given in the table below.
                        in progress and then holds ``coef_ready`` low.
    Both together       As both of the above, and the stream's open flag is
                        cleared.
-   ==================  ========================================================
+   ==================  ==========================================================
 
 The stream's open flag and its ``tdest`` live in flip-flops that ``rst_n``
 alone does not reset, so that the closing beat can be sent. They are cleared

@@ -20,6 +20,11 @@ standard-cell area without macros (20,365 um2 of macros in every run).
    r05   dc8f49a  RTL freeze          n/a         n/a     n/a          n/a             n/a    8,025 [3]
    r06   1ee642e  routed, sign-off    +67.1       0       +8.0         1,199 edges     0      10,241
                   from a clean clone                                   [4]
+   r07   b41cb60  synthesis to        +50.9 [6]   0       +5.4 [6]     [6]             0      9,079 [3]
+                  routing, partial
+                  sign-off
+   r08   b66d650  routed, sign-off    +114.5      0       +4.9         1,206 edges     0      11,757
+                  from a clean clone                                   [4]
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout
@@ -34,3 +39,6 @@ free tracks; detailed routing ended with 0 violations.
 
 [5] Only structure and crossings were rerun; the layout is that of r03 with
 the new reset bypass, and timing was not rerun on it.
+
+[6] Sign-off timing of the first routed layout after the second review, before
+the clock-tree and power-grid changes of r07; its overflow was not recorded.
