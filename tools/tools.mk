@@ -34,3 +34,7 @@ SIGNOFF_RUN   = signoff run
 # ----------------------------------------------------------------------------
 # Four-state event simulation; exits 1 on $$error.
 SIM_RUN       = poppy sim
+
+# Gate-level runs start from X on the kit's cell models, with their timing
+# paths and checks off: $(call SIM_NETLIST_RUN,TOP,INCLUDE_DIR,FILE_LISTS).
+SIM_NETLIST_RUN = $(SIM_RUN) -nospecify --seed 1 --top $(1) +incdir+$(2) $(addprefix -f ,$(3))
