@@ -223,9 +223,11 @@ routed-checks: $(BUILD)/final.gds $(VIEW_FILES)
 	python3 scripts/check_clocks.py --report $(CLOCK_REPORTS) --clocks clk axil_clk \
 	    --max-latency $(CLOCK_LATENCY_MAX) --max-skew $(CLOCK_SKEW_MAX)
 	python3 scripts/power_sources.py --def $(BUILD)/final.def --config $(SIGNOFF_CONFIG) --pitch $(BUMP_PITCH)
+	$(MAKE) --no-print-directory scan-shift
 
 routed-faults: $(BUILD)/final.gds $(VIEW_FILES)
 	scripts/check_faults.sh routed
+	$(MAKE) --no-print-directory scan-shift-fault
 
 # The whole sign-off, then the own checks, whose faults are shown whatever
 # the verdict; the target fails with the sign-off command.
