@@ -25,6 +25,9 @@ standard-cell area without macros (20,365 um2 of macros in every run).
                   sign-off
    r08   b66d650  routed, sign-off    +114.5      0       +4.9         1,206 edges     0      11,757
                   from a clean clone                                   [4]
+   r09   096be02  routed, sign-off    +114.5      0       +4.9         1,206 edges     0      11,757
+                  and scan shift                                       [4]
+                  from a clean clone
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout
