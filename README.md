@@ -71,9 +71,12 @@ Open:
 - The drop is worst at the sign SRAMs (VDD 2.80%). It rests on a bump plan
   that the requirements do not give (specification section 10), which chip
   integration must confirm.
-- One mutant survives: bit 1 of the aligner's byte offset stuck at 1 in a
-  mask comparator, which changes only bytes that are zero in every reachable
-  window (the byte-12 comparator was proved equivalent by k-induction).
+- One mutant survives (rtl/xse_aligner.sv:51, bit 1 of the fill offset stuck
+  at 1 in one byte-mask comparator). It can change only a byte at or just
+  above the fill offset, and those bytes are zero in every window that the
+  testbench reaches. A k-induction proof run outside the flow found the same
+  mutant in the byte-12 comparator equivalent under the assembler's limits;
+  that proof is not in the repository, and no test was found that kills it.
 - Known weakness, found by reasoning: a packet whose first beat is accepted
   at the link register in the last cycles before the synchronized core reset
   may be left out of `RESET_LOST`; the testbench accepts either count there.
