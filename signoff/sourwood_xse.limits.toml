@@ -89,3 +89,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_coef_per_kcycle"
 min    = 13271
+
+# Outline fixed at RTL freeze: 3:2 core at 56% utilization of the frozen
+# cell area (9,079.3 um2) and 20,365 um2 of macros, 191.59 x 285.39 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 54680
