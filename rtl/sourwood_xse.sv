@@ -168,6 +168,8 @@ module sourwood_xse
   logic               beat_entry_valid;
   logic [4:0]         beat_first_slot;
   logic               next_packet_first;
+  logic               lost_link_first;
+  logic [1:0]         lost_aborted;
   logic               next_entry_valid;
   logic [4:0]         next_first_slot;
 
@@ -223,7 +225,9 @@ module sourwood_xse
     .packet_info_predicted_mask (packet_info_predicted),
     .frame_err_inc              (frame_err_inc),
     .noslot_inc                 (noslot_inc),
-    .input_busy                 (input_busy)
+    .input_busy                 (input_busy),
+    .lost_link_first            (lost_link_first),
+    .lost_aborted               (lost_aborted)
   );
 
   assign coef_ready = coef_ready_q && rst_core_n;
@@ -555,6 +559,8 @@ module sourwood_xse
     .sign_done_bits         (sign_done_bits),
     .packet_start           (next_packet_first),
     .packet_abort           (beat_valid && beat_abort),
+    .lost_link_first        (lost_link_first),
+    .lost_aborted           (lost_aborted),
     .count_rd_en            (count_rd_en),
     .count_rd_half          (count_rd_half),
     .count_rd_addr          (count_rd_addr),

@@ -35,6 +35,8 @@ module xse_assembler (
   // Packets in the core
   input  logic         packet_start,
   input  logic         packet_abort,
+  input  logic         lost_link_first,
+  input  logic [1:0]   lost_aborted,
 
   // Buffer reads
   output logic         count_rd_en,
@@ -608,8 +610,13 @@ module xse_assembler (
   // Packets in the core
   // ==========================================================================
   // A packet counts from its start until its last byte is sent or it is
-  // aborted. At rst_n the count goes to RESET_LOST.
+  // aborted. At rst_n the packets held, those starting in this cycle and a
+  // good first beat in the link register, less those being aborted, go to
+  // RESET_LOST: every packet accepted at the port and neither sent whole nor
+  // aborted. A last byte taken inside the stream in this cycle is not sent,
+  // since m_axis_tvalid is already low at the port.
   logic [1:0] packets_held;
+  logic [3:0] packets_lost;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -621,7 +628,9 @@ module xse_assembler (
     end
   end
 
-  assign reset_lost_add = rst_n ? 2'd0 : packets_held;
+  assign packets_lost   = 4'(packets_held) + 4'(packet_start) + 4'(lost_link_first)
+                        - 4'(packet_abort) - 4'(lost_aborted);
+  assign reset_lost_add = rst_n ? 2'd0 : (packets_lost > 4'd3 ? 2'd3 : packets_lost[1:0]);
   assign busy           = (packets_held != 2'd0);
 
 endmodule

@@ -61,7 +61,11 @@ module xse_input
   // Counter pulses and status
   output logic         frame_err_inc,
   output logic         noslot_inc,
-  output logic         input_busy
+  output logic         input_busy,
+
+  // Packets ahead of the assembler's count, for RESET_LOST
+  output logic         lost_link_first,
+  output logic [1:0]   lost_aborted
 );
 
   // --------------------------------------------------------------------------
@@ -576,16 +580,24 @@ module xse_input
   // Counter pulses and status
   // --------------------------------------------------------------------------
 
+  // The pulses are not reset, so that a violation or band line in the link
+  // register when rst_n is asserted still counts; the counters survive rst_n.
+  // From the next edge the link register is empty and both pulses are 0.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      frame_err_inc <= 1'b0;
-      noslot_inc    <= 1'b0;
-    end else begin
-      frame_err_inc <= frame_error;
-      noslot_inc    <= link_moves && band_first && beat_noslot;
-    end
+    frame_err_inc <= frame_error;
+    noslot_inc    <= link_moves && band_first && beat_noslot;
   end
 
   assign input_busy = packet_open || (link_valid && link_packet_first) || (|half_busy);
+
+  // --------------------------------------------------------------------------
+  // Packets not yet counted by the assembler
+  // --------------------------------------------------------------------------
+  // The assembler counts a packet once its first beat leaves the skid head.
+  // A good first beat in the link register is a packet accepted at the port
+  // that is not counted yet; an abort in the link register or the skid head
+  // ends a counted packet that FRAME_ERR has already taken.
+  assign lost_link_first = link_valid && link_packet_first && basic_ok;
+  assign lost_aborted    = 2'(link_abort) + 2'(head_valid && head_abort);
 
 endmodule
