@@ -392,9 +392,16 @@ outcome given in the table below.
                        are cleared. ``coef_ready`` and ``m_axis_tvalid`` fall
                        when the synchronized reset is asserted and stay low
                        until the first cycle after it is released. Every packet
-                       that had started (its first beat had left the input skid
-                       buffer) and was not sent whole is lost, and ``RESET_LOST``
-                       counts it, at most three. The input resynchronizes on
+                       of which a beat was accepted at the coefficient port
+                       up to the last edge before ``coef_ready`` fell, and
+                       that by that edge was neither sent whole (its
+                       ``m_axis_tlast`` beat taken) nor aborted by a framing
+                       violation, is lost, and ``RESET_LOST`` counts it, at
+                       most three. The count is exact: a first beat still in
+                       the link register or the skid head counts, a
+                       last beat taken inside the stream when
+                       ``m_axis_tvalid`` is already low does not end its
+                       packet. The input resynchronizes on
                        ``packet_first``. If a packet was open on the stream, the
                        first beat after release closes it: ``m_axis_tlast`` 1,
                        ``m_axis_tkeep`` zero, ``m_axis_tdata`` zero, on the open
@@ -468,8 +475,16 @@ and a compare for a full word. Shifter selects take registered copies of the
 pointer in later cycles. A buffer read reaches the output port within four
 cycles: the address register, the capture register at the macro (read data
 registered at once), the alignment register and the output register. The
-header and the significance flags take the same four stages, so every byte of a
-packet leaves four cycles after its read is issued.
+header and the significance flags take the same four stages. The first byte of
+every read therefore leaves four cycles after the read is issued. The second
+16 bytes of a 256-bit word follow a cycle later, and a chunk that ends short
+of a 16-byte beat waits one cycle in the alignment register for the next chunk.
+
+The sign buffer is read ahead into the sign FIFO (section 5.1), so its macro
+read is not on the output path. A sign word read from the macro is registered
+at once and written into the FIFO at the next edge. The drain's read of a FIFO
+row then takes the same four stages to the port. How long a word waits in the
+FIFO depends on the packet, and is not a fixed path.
 
 At the ports both paths show in the fill latency, measured with the output
 idle and ``m_axis_tready`` high. When a packet's last beat is accepted at clock
