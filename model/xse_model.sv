@@ -110,9 +110,9 @@ package xse_model_pkg;
     bit [31:0]    predicted;
     byte unsigned bytes[$];
 
-    // Link edges of the first beat and of the next beat taken after it
+    // Link edge of the first beat, stream edge of the last
     longint       first_accept;
-    longint       start_seen;
+    longint       last_taken;
 
     function new();
       number = 0;
@@ -131,7 +131,7 @@ package xse_model_pkg;
       predicted = '0;
       bytes = {};
       first_accept = 0;
-      start_seen = -1;
+      last_taken = -1;
     endfunction
 
     function int beats();

@@ -187,6 +187,7 @@ module sourwood_xse_tb;
   longint      stream_beats    = 0;
   longint      packets_out     = 0;
   longint      closes_out      = 0;
+  longint      stream_last_edge = -1;
   bit          packets_ambiguous = 1'b0;
 
   // Packets as received, for decoding their fields
@@ -208,6 +209,7 @@ module sourwood_xse_tb;
   int          core_resets     = 0;
   int          register_resets = 0;
   longint      core_reset_edge = 0;
+  int          lost_at_reset   = 0;
 
   // --------------------------------------------------------------------------
   // Coefficient link driver and monitor
@@ -217,6 +219,8 @@ module sourwood_xse_tb;
   bit          link_pause        = 1'b0;
   longint      link_beats        = 0;
   longint      link_last_accept  = 0;
+  bit          log_accepts       = 1'b0;
+  longint      accept_edges[$];
   longint      start_cycle[$];
   xse_packet   made_packets[$];
   int          done_coefficients[$];
@@ -224,38 +228,26 @@ module sourwood_xse_tb;
   bit          measure_fill      = 1'b0;
   longint      fill_latency[$];
   longint      packet_first_accept = 0;
-  longint      packet_start_seen = -1;
-  xse_packet   start_unseen      = null;
   int          packet_beats      = 0;
   longint      beat_span[$];
   int          beat_count[$];
 
-  // A packet has left the link register by the time the next beat is taken,
-  // so that beat's edge bounds its start for the reset accounting.
   function automatic void accept_beat(bit [255:0] data, bit [23:0] side);
     xse_packet packet;
     link_beats++;
     link_last_accept = cycle;
-    if (start_unseen != null) begin
-      start_unseen.start_seen = cycle;
-      start_unseen = null;
-    end
-    if (model.packet_open() && packet_start_seen < 0)
-      packet_start_seen = cycle;
+    if (log_accepts)
+      accept_edges.push_back(cycle);
     model.push(data, side);
     if (model.last_start) begin
       start_cycle.push_back(cycle);
       packet_first_accept = cycle;
-      packet_start_seen = -1;
       packet_beats = 0;
     end
     packet_beats++;
     if (model.last_done) begin
       packet = model.sent[$];
       packet.first_accept = packet_first_accept;
-      packet.start_seen = packet_start_seen;
-      if (packet_start_seen < 0)
-        start_unseen = packet;
       made_packets.push_back(packet);
       done_coefficients.push_back(packet.coefficients);
       beat_span.push_back(cycle - packet_first_accept);
@@ -394,6 +386,10 @@ module sourwood_xse_tb;
     end
     out_offset += 16;
     if (last || m_axis_tlast) begin
+      packet.last_taken = cycle;
+      stream_last_edge = cycle;
+      if (capture_on && capturing != null)
+        capturing.last_taken = cycle;
       void'(model.sent.pop_front());
       if (done_cycle.size() > 0) void'(done_cycle.pop_front());
       out_offset = 0;
@@ -429,26 +425,18 @@ module sourwood_xse_tb;
   // Reset accounting
   // --------------------------------------------------------------------------
   // Runs at the edge where the synchronized rst_n is asserted, after that
-  // edge's handshakes. A packet counts in RESET_LOST when its first beat left
-  // the input skid buffer by this edge, which is certain once a later beat
-  // was taken an edge before and impossible when its first beat came in the
-  // last two edges.
+  // edge's handshakes. A beat taken on the link at this edge belongs to a
+  // lost packet, and a last stream beat taken here ends its packet whole.
+  // Every packet with a beat taken that has neither left whole nor been
+  // aborted is lost.
   function automatic void core_reset_asserted();
-    int low;
-    int high;
+    int lost;
     int noslot;
     core_reset_edge = cycle;
-    low = 0;
-    high = 0;
-    foreach (model.sent[i]) begin
-      if (model.sent[i].start_seen >= 0 && model.sent[i].start_seen < cycle) low++;
-      if (model.sent[i].first_accept <= cycle - 2) high++;
-    end
-    if (model.packet_open()) begin
-      if (packet_start_seen >= 0 && packet_start_seen < cycle) low++;
-      if (packet_first_accept <= cycle - 2) high++;
-    end
-    model.bump(RESET_LOST, low > 3 ? 3 : low, high > 3 ? 3 : high);
+    lost = model.sent.size() + (model.packet_open() ? 1 : 0);
+    lost_at_reset = lost;
+    if (lost > 3) lost = 3;
+    model.bump(RESET_LOST, lost, lost);
 
     // Band lines of the lost packet stay counted, except one whose first
     // beat had not left the link register
@@ -462,11 +450,10 @@ module sourwood_xse_tb;
     model.sent = {};
     done_cycle = {};
     out_offset = 0;
-    start_unseen = null;
     stream_waiting = 1'b0;
     model.reset_core();
     core_resets++;
-    step($sformatf("core reset asserted, RESET_LOST %0d to %0d, close %0b", low, high,
+    step($sformatf("core reset asserted, %0d packets lost, close %0b", lost_at_reset,
                    expect_close));
   endfunction
 

@@ -357,14 +357,20 @@
     drain("priming");
 
     // Two worst-case packets back to back fill both halves
+    captured = {};
+    capture_on = 1'b1;
     stimulus.flat_packet(link_queue, 0, 0, 0, 32, 60, 32767, 1);
     stimulus.flat_packet(link_queue, 0, 0, 1, 32, 60, 32767, 2);
     drain("worst case", 8000);
+    capture_on = 1'b0;
     for (int i = 5; i < 7; i++)
       if (made_packets.size() != 7 || made_packets[i].count_bytes != 7440 ||
           made_packets[i].data_bytes != 14400 || made_packets[i].sign_bytes != 960 ||
           made_packets[i].significance_bytes != 32)
         fail("stimulus is not the worst case");
+    if (made_packets.size() == 7)
+      report_worst_case(made_packets[5], made_packets[6], beat_span[6]);
+    captured = {};
 
     foreach (fill_latency[i])
       if (fill_latency[i] != 20)
@@ -418,6 +424,72 @@
         queue_runs(32, pattern);
     drain("significance flags", 30000);
     check_counters("worst_case");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Worst-case sizes as received on the stream
+  // --------------------------------------------------------------------------
+  // Subpackets in stream order. A significance word is one flag.
+  localparam int WORST_BITS [4] = '{256, 59520, 115200, 7680};
+  localparam int WORD_BITS  [4] = '{1, 256, 256, 32};
+  localparam int HALF_WORDS [4] = '{256, 256, 512, 256};
+
+  // The lengths come from each captured header and must add up to the bytes
+  // received. The second packet must be taken whole on the link before the
+  // first one's last stream beat, so both halves are in use at once.
+  task automatic report_worst_case(input xse_packet first, input xse_packet second,
+                                   input longint second_span);
+    string names[4];
+    names = '{"significance", "count", "data", "sign"};
+
+    if (captured.size() != 2) begin
+      fail($sformatf("worst case: %0d packets captured, expected 2", captured.size()));
+      return;
+    end
+    foreach (captured[p]) begin
+      xse_packet packet;
+      int        lengths[4];
+      int        total;
+      int        groups;
+      int        band_lines;
+      packet = captured[p];
+      if (packet.bytes.size() < 16) begin
+        fail($sformatf("worst case: packet %0d of %0d bytes", p, packet.bytes.size()));
+        continue;
+      end
+      groups = {packet.bytes[2][2:0], packet.bytes[1]};
+      band_lines = packet.bytes[3][5:0];
+      total = 16;
+      for (int s = 0; s < 4; s++) begin
+        lengths[s] = {packet.bytes[5 + 2 * s], packet.bytes[4 + 2 * s]};
+        total += lengths[s];
+      end
+      $display("WORST packet=%0d groups=%0d band_lines=%0d bytes=%0d", p, groups, band_lines,
+               packet.bytes.size());
+      if (total != packet.bytes.size())
+        fail($sformatf("worst case: packet %0d has %0d bytes, its header gives %0d", p,
+                       packet.bytes.size(), total));
+      for (int s = 0; s < 4; s++) begin
+        int bits;
+        int words;
+        bits = 8 * lengths[s];
+        words = (bits + WORD_BITS[s] - 1) / WORD_BITS[s];
+        $display("WORST packet=%0d subpacket=%s bytes=%0d bits=%0d words=%0d capacity=%0d specified_bits=%0d",
+                 p, names[s], lengths[s], bits, words, HALF_WORDS[s], WORST_BITS[s]);
+        if (bits != WORST_BITS[s])
+          fail($sformatf("worst case: packet %0d %s subpacket of %0d bits, specified %0d", p,
+                         names[s], bits, WORST_BITS[s]));
+        if (words > HALF_WORDS[s])
+          fail($sformatf("worst case: packet %0d %s subpacket of %0d words, half holds %0d", p,
+                         names[s], words, HALF_WORDS[s]));
+      end
+    end
+
+    $display("WORST halves second_taken=%0d..%0d first_sent=%0d", second.first_accept,
+             second.first_accept + second_span, first.last_taken);
+    if (first.last_taken < 0 || second.first_accept + second_span >= first.last_taken)
+      fail($sformatf("worst case: second packet taken by link edge %0d, first packet sent at stream edge %0d",
+                     second.first_accept + second_span, first.last_taken));
   endtask
 
   // Band lines of 60 groups, eight runs each, and a line of one group when
@@ -675,6 +747,215 @@
     drain("output hold");
     expect_read(ADDR_STATUS, 32'h0);
     check_counters("core_reset");
+
+    test_lost_edges();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Packets lost at the asserting edge of the core reset
+  // --------------------------------------------------------------------------
+  localparam int LOST_ENTRY    = 8;
+  localparam int RESTART_ENTRY = 21;
+
+  int          lost_before       = 0;
+  int          lost_model_before = 0;
+
+  // One band line without prediction, four groups a beat
+  function automatic void plain_packet(ref beat_t beats[$], input int entry, input int count);
+    xse_layout layout;
+    layout = new();
+    layout.add(2, 1, 1'b0, 4 * count, 3, 1);
+    stimulus.packet(beats, entry / 6, (entry % 6) / 2, entry % 2, layout);
+  endfunction
+
+  task automatic queue_plain(input int entry, input int count);
+    plain_packet(link_queue, entry, count);
+  endtask
+
+  // The first beats of a packet, then a packet_first beat on another entry,
+  // which is a single-beat packet or breaks F4
+  task automatic queue_restart(input int count, input bit broken);
+    beat_t beats[$];
+    beat_t restart[$];
+    plain_packet(beats, LOST_ENTRY, count + 4);
+    for (int i = 0; i < count; i++)
+      link_queue.push_back(beats[i]);
+    plain_packet(restart, RESTART_ENTRY, 1);
+    if (broken)
+      restart[0].side[22] = 1'b1;
+    link_queue.push_back(restart[0]);
+  endtask
+
+  task automatic lost_case_begin();
+    bit [31:0] value;
+    axil_read(ADDR_COUNTERS + 12'(4 * RESET_LOST), value);
+    lost_before = int'(value);
+    lost_model_before = model.count_low[RESET_LOST];
+  endtask
+
+  // The model counts by the reset rule, and expected is what the case was
+  // built to reach. A case that misses its timing therefore fails as well.
+  task automatic lost_case_end(input string name, input int expected);
+    bit [31:0] value;
+    int        counted;
+    int        measured;
+    release_core_reset(4, 1'b0);
+    drain(name);
+    axil_read(ADDR_COUNTERS + 12'(4 * RESET_LOST), value);
+    measured = int'(value) - lost_before;
+    counted = model.count_low[RESET_LOST] - lost_model_before;
+    $display("LOST case=%s edge=%0d packets=%0d counted=%0d measured=%0d", name,
+             core_reset_edge, lost_at_reset, counted, measured);
+    if (counted != expected)
+      fail($sformatf("%s: the rule gives %0d lost packets, the case expects %0d", name, counted,
+                     expected));
+    if (measured != counted)
+      fail($sformatf("%s: RESET_LOST rose by %0d at the reset of edge %0d, expected %0d", name,
+                     measured, core_reset_edge, counted));
+    check_counters(name);
+    link_pause = 1'b1;
+  endtask
+
+  // The queued beats wait behind link_pause. Lifting it between edges R and
+  // R + 1 offers the first beat from R + 1, so beat index is taken at edge
+  // R + 2 + index while coef_ready stays high. rst_n falls between two edges
+  // so that the synchronized reset is asserted lead edges after that beat is
+  // taken. A negative lead offers the beat only after the asserting edge.
+  task automatic lost_at_link_edge(input string name, input int index, input int lead,
+                                   input int expected);
+    int     resets;
+    int     fall;
+    longint taken;
+
+    lost_case_begin();
+    resets = core_resets;
+    fall = index + lead;
+    accept_edges = {};
+    log_accepts = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    if (fall >= 0)
+      link_pause = 1'b0;
+    else
+      rst_n = 1'b0;
+    repeat (fall >= 0 ? fall : -fall) @(posedge clk);
+    #(period_ns * 0.3);
+    if (fall >= 0)
+      rst_n = 1'b0;
+    else
+      link_pause = 1'b0;
+    wait_core_reset(resets);
+    log_accepts = 1'b0;
+
+    taken = accept_edges.size() > index ? accept_edges[index] : -1;
+    if (lead >= 0 ? taken != core_reset_edge - lead : taken >= 0)
+      fail($sformatf("%s: beat %0d taken at edge %0d with the reset asserted at %0d, lead %0d",
+                     name, index, taken, core_reset_edge, lead));
+    lost_case_end(name, expected);
+  endtask
+
+  // The packet alone on the stream gives up its second-to-last beat at edge
+  // X with tready falling after it, and rst_n falls after X, so the reset is
+  // asserted at X + 2. With taken set, tready is high again for that edge.
+  task automatic lost_at_stream_end(input string name, input bit taken, input int expected);
+    int resets;
+    int tries;
+
+    lost_case_begin();
+    tready_percent = 100;
+    link_pause = 1'b0;
+    tries = 0;
+    do begin
+      @(negedge clk);
+      tries++;
+    end while (!(m_axis_tvalid && m_axis_tready && !model.packet_open() &&
+                 model.sent.size() == 1 && stream_beats_left() == 2) && tries < 2000);
+    if (tries >= 2000) begin
+      fail($sformatf("%s: no stream beat with two beats left", name));
+      return;
+    end
+    tready_percent = 0;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    if (!(m_axis_tvalid && m_axis_tlast))
+      fail($sformatf("%s: last stream beat not on offer after edge %0d", name, cycle));
+    resets = core_resets;
+    rst_n = 1'b0;
+    if (taken)
+      tready_percent = 100;
+    wait_core_reset(resets);
+    tready_percent = 100;
+
+    if (taken ? stream_last_edge != core_reset_edge : !expect_close)
+      fail($sformatf("%s: last stream beat taken at edge %0d, reset asserted at %0d, closing beat %0b",
+                     name, stream_last_edge, core_reset_edge, expect_close));
+    lost_case_end(name, expected);
+  endtask
+
+  task automatic test_lost_edges();
+    int resets;
+
+    clear_slots();
+    tready_percent = 100;
+    link_pause = 1'b1;
+
+    // First beat of an eight-beat packet around the asserting edge
+    for (int lead = -1; lead <= 3; lead++) begin
+      queue_plain(LOST_ENTRY, 8);
+      lost_at_link_edge(lead >= 0 ? $sformatf("first_e-%0d", lead) : "first_e+1", 0, lead,
+                        lead >= 0 ? 1 : 0);
+    end
+
+    // Single-beat packet in the link register, the skid head, and sent whole
+    queue_plain(LOST_ENTRY, 1);
+    lost_at_link_edge("single_link", 0, 0, 1);
+    queue_plain(LOST_ENTRY, 1);
+    lost_at_link_edge("single_head", 0, 1, 1);
+    queue_plain(LOST_ENTRY, 1);
+    lost_at_link_edge("single_sent", 0, 40, 0);
+
+    // First beat held with enable 0
+    write_ctrl(1'b0, 1'b1);
+    queue_plain(LOST_ENTRY, 8);
+    lost_at_link_edge("held_enable", 0, 12, 1);
+    write_ctrl(1'b1, 1'b1);
+
+    // First beat held with no half free
+    // Nothing leaves with tready low. The first packet's two stream beats
+    // fit in the output queue, which frees its half, so the second and third
+    // packets take the halves and the fourth packet's beat is held.
+    tready_percent = 0;
+    link_pause = 1'b0;
+    lost_case_begin();
+    for (int p = 0; p < 4; p++)
+      queue_plain(LOST_ENTRY + p, 1);
+    wait_cycles(200);
+    if (model.sent.size() != 4 || coef_ready)
+      fail($sformatf("held_half: %0d packets taken, coef_ready %b", model.sent.size(),
+                     coef_ready));
+    @(posedge clk);
+    #(period_ns * 0.4);
+    resets = core_resets;
+    rst_n = 1'b0;
+    wait_core_reset(resets);
+    tready_percent = 100;
+    lost_case_end("held_half", 3);
+
+    // Last stream beat on offer, and taken, at the asserting edge
+    queue_plain(LOST_ENTRY, 8);
+    lost_at_stream_end("last_offered", 1'b0, 1);
+    queue_plain(LOST_ENTRY, 8);
+    lost_at_stream_end("last_taken", 1'b1, 0);
+
+    // Framing violations on the link around the asserting edge
+    for (int lead = 0; lead <= 2; lead++) begin
+      queue_restart(4, 1'b0);
+      lost_at_link_edge($sformatf("restart_e-%0d", lead), 4, lead, 1);
+      queue_restart(4, 1'b1);
+      lost_at_link_edge($sformatf("bad_first_e-%0d", lead), 4, lead, 0);
+    end
+    link_pause = 1'b0;
+    check_counters("lost edges");
   endtask
 
   // --------------------------------------------------------------------------
