@@ -14,8 +14,18 @@ SYNTH_REF_RUN = gatesyn ref --top $(DESIGN_NAME) --threads $(THREADS)
 # Every layout step is a plain OpenROAD script; the router reads it as is.
 LAYOUT_RUN    = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# The router's overflow, read from its closing congestion report
+GRT_OVERFLOW_RUN = python3 tools/route_overflow.py
+
 # Pictures come from the open tool, which the router cannot stand in for.
 VIEWER_RUN    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+# A second timer reads the hand-off SDC, so that no file passes only in the
+# tool that wrote it.
+TIMER_RUN     = sta -no_init -no_splash -threads $(THREADS) -exit
 
 # ----------------------------------------------------------------------------
 # Equivalence
