@@ -10,6 +10,8 @@ SHELL       := /bin/bash
 include flow/settings.mk
 include tools/tools.mk
 include tb/verify.mk
+include tb/unit.mk
+include tb/proof.mk
 
 DESIGN_JSON    ?= design.json
 PYTHON_EXE     ?= python3
@@ -28,7 +30,7 @@ export BUILD REPORTS
 
 RTL_FILES = $(shell python3 scripts/design_files.py $(DESIGN_JSON) files)
 
-.PHONY: all kit synth floorplan place cts grt route gds views images routed-checks routed-faults signoff timing image equiv early checks check-faults ci-flow clean FORCE
+.PHONY: all kit synth floorplan place cts grt route eco gds views images paths routed-checks routed-faults signoff timing image equiv early checks check-faults ci-flow clean FORCE
 all: place timing image checks equiv early
 
 # ----------------------------------------------------------------------------
@@ -103,6 +105,7 @@ CTS_WORDS := $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW)
 $(eval $(call hashed,cts,$(BUILD)/placed.def $(LOAD_TCL) flow/cts.tcl $(SDC_FILE),$(CTS_WORDS)))
 $(eval $(call hashed,grt,$(BUILD)/cts.odb $(LOAD_TCL) flow/global_route.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(GRT_SLEW_MARGIN) $(HOLD_BUFFER_PERCENT)))
 $(eval $(call hashed,route,$(BUILD)/grt.odb $(LOAD_TCL) flow/detail_route.tcl $(SDC_FILE),$(ROUTE_TIME_LIMIT) $(FILL_CELLS)))
+$(eval $(call hashed,eco,$(BUILD)/routed.odb $(LOAD_TCL) flow/eco_hold.tcl $(SDC_FILE),$(ECO_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(ROUTE_TIME_LIMIT) $(FILL_CELLS)))
 
 floorplan: $(BUILD)/floorplan.odb
 $(BUILD)/floorplan.odb: $(HASH)/floorplan.sha
@@ -131,9 +134,15 @@ $(BUILD)/grt.odb: $(HASH)/grt.sha
 	$(call layout_step,global_route)
 $(BUILD)/grt.def: $(BUILD)/grt.odb
 
-route: $(BUILD)/final.def
-$(BUILD)/final.def: $(HASH)/route.sha $(REPORTS)/congestion.txt
+route: $(BUILD)/routed.odb
+$(BUILD)/routed.odb: $(HASH)/route.sha $(REPORTS)/congestion.txt $(REPORTS)/grt_overflow.txt
 	$(call layout_step,detail_route)
+
+# Hold at FF on the routed, extracted wires, as an ECO of the routed database
+eco: $(BUILD)/final.def
+$(BUILD)/final.def: $(HASH)/eco.sha
+	$(call layout_step,eco_hold)
+	cat $(REPORTS)/eco_hold.txt
 	python3 scripts/check_withdrawn.py $(BUILD)/final.def $(BUILD)/final.v
 
 # ----------------------------------------------------------------------------
@@ -178,6 +187,18 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME)_%.spef $(VIEW_SDC) flow/v
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+# Worst paths and interface paths of each mode at SS and FF, in sessions of
+# their own, for the run record.
+PATH_REPORTS := $(foreach corner,SS FF,$(foreach mode,func shift,$(REPORTS)/paths_$(corner)_$(mode).txt))
+
+paths: $(PATH_REPORTS)
+	python3 scripts/path_excerpt.py $(PATH_REPORTS) > $(REPORTS)/paths_excerpt.txt
+	cat $(REPORTS)/paths_excerpt.txt
+$(REPORTS)/paths_%.txt: $(BUILD)/final.def flow/path_report.tcl $(SDC_FILE) $(foreach corner,SS FF,$(VIEWS)/$(DESIGN_NAME)_$(corner).spef)
+	TIMING_CORNER=$(word 1,$(subst _, ,$*)) XSE_SDC_MODE=$(word 2,$(subst _, ,$*)) \
+	    $(LAYOUT_RUN) -log $(LOGS)/paths_$*.log flow/path_report.tcl > /dev/null || { tail -30 $(LOGS)/paths_$*.log; exit 1; }
+	tools/check_log.sh $(LOGS)/paths_$*.log
+
 timing: $(REPORTS)/placed_timing.txt
 $(REPORTS)/placed_timing.txt: $(BUILD)/placed.def flow/report_timing.tcl $(SDC_FILE)
 	$(call layout_step,report_timing)
@@ -188,16 +209,23 @@ runs/placed.png: $(BUILD)/placed.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 IMAGE_HIDDEN="M1 M2 M3 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
 	    $(VIEWER_RUN) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
 
-images: runs/routed.png $(REPORTS)/congestion.txt
+images: runs/routed.png runs/congestion.png
+runs/congestion.png: $(REPORTS)/congestion.txt
+	cp $(REPORTS)/congestion.png $@
 runs/routed.png: $(BUILD)/final.def flow/image.tcl
 	@mkdir -p $(LOGS)
 	IMAGE_DEF=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 IMAGE_HIDDEN="M8 M9 V8" \
 	    $(VIEWER_RUN) flow/image.tcl > $(LOGS)/image_routed.log 2>&1 || { tail -20 $(LOGS)/image_routed.log; exit 1; }
 
-# Global routes are judged before detailed routing starts.
+# Global routes are judged before detailed routing starts: by the router's
+# own overflow, which must be zero, and by a map of the route guides.
+$(REPORTS)/grt_overflow.txt: $(BUILD)/grt.odb tools/route_overflow.py
+	$(GRT_OVERFLOW_RUN) --log $(LOGS)/global_route.log --max $(GRT_MAX_OVERFLOW) --report $@.tmp
+	mv $@.tmp $@
+
 $(REPORTS)/congestion.txt: $(BUILD)/grt.def scripts/congestion_map.py
 	python3 scripts/congestion_map.py --guides $(BUILD)/grt.guide --def $< --lef $(KIT_TECH_LEF) \
-	    --adjustment $(ROUTING_ADJUSTMENT) --max-overfull $(GRT_MAX_OVERFULL) --report $@.tmp --out runs/congestion.png
+	    --adjustment $(ROUTING_ADJUSTMENT) --max-overfull $(GRT_MAX_OVERFULL) --report $@.tmp --out $(REPORTS)/congestion.png
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------
@@ -229,12 +257,13 @@ routed-faults: $(BUILD)/final.gds $(VIEW_FILES)
 	scripts/check_faults.sh routed
 	$(MAKE) --no-print-directory scan-shift-fault
 
-# The whole sign-off, then the own checks, whose faults are shown whatever
-# the verdict; the target fails with the sign-off command.
+# The whole sign-off, then every own check, whose faults are shown whatever
+# the verdict; the target fails with the sign-off command or any own check.
 signoff: $(BUILD)/final.gds $(VIEW_FILES) images
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 && status=0 || status=$$?; \
 	    tail -40 $(LOGS)/signoff.log; \
 	    $(MAKE) --no-print-directory routed-checks routed-faults || status=1; \
+	    $(MAKE) --no-print-directory own-checks || status=1; \
 	    exit $$status
 
 equiv: $(BUILD)/equiv/passed

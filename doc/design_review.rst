@@ -62,7 +62,10 @@ of the top-level testbench; run names are records in runs/.
          upright core is 180.5 um wide,                 south band needs about 166 um;     placement run
          and four data pairs with 12-um                 the floorplan script checks the
          channels need 181.8 um.                        width and moves a pair north if
-                                                        it does not fit.
+                                                        it does not fit. The outline
+                                                        fixed at RTL freeze (187.27 um)
+                                                        later took 11-um channels
+                                                        (183.8 um, run record r10).
    R9    A dense 8K packet has 240 sign       medium    First none, since the packet       test ``workload``
          words. The 96-word FIFO drains at              alone still met 579 cycles. R17    (``coef_per_kcycle``)
          4 words a cycle and refills at 1,              showed a load that it misses, and

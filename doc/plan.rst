@@ -586,12 +586,16 @@ is fixed at RTL freeze from the measured cell area.
    um
    ================  ==========================================================
 
-Macros stay in R0 or MY. The two macros of a pair face a shared pin channel of
-8 um that holds the capture registers, write drivers, hold buffers and taps, and
-no cell lies more than 30 um from a tap. The south band needs
-4 x (2 x 16.72 + 8) = 166 um plus halos, which the floorplan script checks
-against the core width. If the core is too narrow, one data pair moves into the
-north band. The coefficient pins sit on the west edge of the logic band and the
+The two macros of a pair face a shared pin channel of 11 um that holds the
+capture registers, write drivers, hold buffers and taps, and no cell lies more
+than 30 um from a tap. North-band pairs stand in MY and R0. A macro's read
+ports lie in the lower 37 um of its pin edge, so south-band pairs stand in R180
+and MX, which turns the read ports towards the logic band. With 8-um channels
+and upright south pairs, the read select of the four data pairs sat at the
+channels' south ends and global routing overflowed there (run record r10). The
+south band needs 4 x (2 x 16.72 + 11) + 3 x 2 = 183.8 um of the 187.27-um core,
+which the floorplan script checks. If the core is too narrow, one data pair
+moves into the north band. The coefficient pins sit on the west edge of the logic band and the
 stream pins on its east edge; AXI4-Lite and ``irq`` sit on the north edge in the
 corridor.
 

@@ -41,5 +41,4 @@ puts $report [format "%-28s %8d" "antenna violations" $antenna_count]
 puts $report [format "%-28s %8d" "wiring faults" $wiring_faults]
 close $report
 
-save_stage final
-write_verilog $build/final.v
+save_stage routed

@@ -3,6 +3,10 @@
 # ============================================================================
 # A pair is two macros around a shared pin channel: the west one mirrored
 # (MY, pins on its east edge), the east one upright (R0, pins on its west edge).
+# The read ports lie in the lower 37 um of a macro's pin edge. South-band pairs
+# are turned upside down (R180 and MX) so that their read ports, capture
+# registers and read select face the logic band; upright, the select sat at
+# the channels' south ends and its wires between pairs overflowed there.
 
 # ----------------------------------------------------------------------------
 # Find the macros
@@ -104,13 +108,14 @@ proc snap {value step origin} {
     return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
 }
 
-proc place_pair {pair x y {widening 0}} {
+proc place_pair {pair x y {widening 0} {orients {MY R0}}} {
     lassign $pair name west east
+    lassign $orients west_orient east_orient
     set west_width [dbu [[$west getMaster] getWidth]]
     set x [snap $x $::site_width $::core_llx]
-    place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
+    place_macro -macro_name [$west getName] -location [list $x $y] -orientation $west_orient
     set east_x [snap [expr {$x + $west_width + $::channel + $widening}] $::site_width $::core_llx]
-    place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0
+    place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation $east_orient
     foreach inst [list $west $east] { $inst setPlacementStatus FIRM }
 }
 
@@ -120,7 +125,7 @@ set south_y   $core_lly
 set south_gap [expr {($core_width - $south_need - 0.5) / max(1, [llength $south_pairs] - 1) + $gap}]
 set x $core_llx
 foreach pair $south_pairs {
-    place_pair $pair $x $south_y
+    place_pair $pair $x $south_y 0 {R180 MX}
     set x [expr {$x + [pair_width $pair] + $south_gap}]
 }
 

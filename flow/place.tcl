@@ -7,9 +7,12 @@ load_stage $build/stitched.odb
 require_constrained place
 
 # ----------------------------------------------------------------------------
-# Global placement with timing
+# Global placement with timing and routes
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -skip_io
+# The pins are placed with the floorplan. -skip_io would turn the timing and
+# routability aims off, and the read select then crowded the mouths of the
+# south band's pin channels.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # ----------------------------------------------------------------------------
 # Repair

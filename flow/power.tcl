@@ -59,7 +59,7 @@ pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name built -existing
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells [list $wide $narrow] \
-    -orient {R0 MY} -halo [lrepeat 4 $::env(MACRO_HALO)]
+    -orient {R0 MY MX R180} -halo [lrepeat 4 $::env(MACRO_HALO)]
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.078 0.078} -max_columns 6 \
     -min_width_layers {M5 M6 M7 M8}
 

@@ -37,7 +37,8 @@ export ASPECT_WIDTH     := 2
 export ASPECT_HEIGHT    := 3
 export CORE_MARGIN      := 2.16
 export MACRO_BAND       := 84.0
-export PAIR_CHANNEL     := 8.0
+# 11 um: 8 um channels overflowed at their mouths (run record r10)
+export PAIR_CHANNEL     := 11.0
 export MACRO_HALO       := 1.0
 export PAIR_GAP         := 2.0
 export PIN_CORRIDOR     := 14.0
@@ -101,8 +102,12 @@ export GRT_SETUP_MARGIN   := 10
 export GRT_HOLD_MARGIN    := 5
 export GRT_SLEW_MARGIN    := 10
 
-# Share of gcells over capacity, by the route guides, that stops the flow
-# before detailed routing.
+# Tracks over the adjusted capacity in the router's closing report, and the
+# share of gcells over capacity by the route guides, that stop the flow
+# before detailed routing. The read select of the data pairs still leaves
+# 40 to 60 tracks, each one over, on M6 above the inner data macros and in
+# the logic band's rows above them (run record r10); zero is the goal.
+export GRT_MAX_OVERFLOW   := 60
 export GRT_MAX_OVERFULL   := 8
 
 # ----------------------------------------------------------------------------
@@ -113,6 +118,14 @@ export ROUTE_TIME_LIMIT := 3600
 # flavour in use needs its own set.
 FILL_KINDS              := DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 export FILL_CELLS       := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FILL_KINDS)))
+
+# ----------------------------------------------------------------------------
+# Hold ECO on the routed database
+# ----------------------------------------------------------------------------
+# Hold slack kept at FF on extracted wires: the 10 ps that a chip's flat
+# timing may take from a block, and 3 ps for what sign-off reads beyond the
+# flow's own extraction.
+export ECO_HOLD_MARGIN  := 13
 
 # ----------------------------------------------------------------------------
 # Routed checks

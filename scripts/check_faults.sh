@@ -45,8 +45,8 @@ if [[ $stage == routed ]]; then
     expect_failure clock_missing python3 scripts/check_clocks.py --report "$build/reports/final_sinks_SS.txt" \
         --clocks clk no_such_clock --max-latency 1000 --max-skew 1000
 
-    # macro turned R180 and a chain missing, on the routed DEF
-    sed -e '0,/\(u_data_h0_b0_w1.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) N/s//\1 S/' \
+    # south-band macro stood upright and a chain missing, on the routed DEF
+    sed -e '0,/\(u_data_h0_b0_w1.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) FS/s//\1 N/' \
         "$build/final.def" > "$work/turned.def"
     expect_failure routed_macro_orient python3 scripts/check_layout.py --def "$work/turned.def" \
         --chains "$build/reports/scan_chains.json" --settings flow/settings.mk \
@@ -89,8 +89,8 @@ sed '0,/^  fakeram_256x128 /s//  fakeram7_256x256 /' "$build/synth/synth.v" > "$
 expect_failure withdrawn_netlist python3 scripts/check_withdrawn.py "$work/withdrawn.v"
 expect_failure withdrawn_missing python3 scripts/check_withdrawn.py "$work/no_such.def"
 
-# macro turned R180
-sed -e '0,/\(u_data_h0_b0_w1.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) N/s//\1 S/' \
+# south-band macro stood upright
+sed -e '0,/\(u_data_h0_b0_w1.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) FS/s//\1 N/' \
     "$build/placed.def" > "$work/turned.def"
 expect_failure macro_orient python3 scripts/check_layout.py --def "$work/turned.def" \
     --chains "$build/reports/scan_chains.json" --settings flow/settings.mk \

@@ -9,7 +9,7 @@ import re
 import sys
 
 POWER_LAYERS = {"M1", "M2", "M8", "M9"}
-MACRO_ORIENTS = {"N", "FN"}
+MACRO_ORIENTS = {"N", "FN", "S", "FS"}
 SIDES = {
     "left": re.compile(r"^(clk|rst_n|coef_.*|scan_en|test_mode|scan_in.*)$"),
     "right": re.compile(r"^(m_axis_.*|scan_out.*)$"),
@@ -128,7 +128,7 @@ def main():
     boxes = []
     for macro in macros:
         if macro["orient"] not in MACRO_ORIENTS:
-            faults.append(f"{macro['name']} is in orientation {macro['orient']}, not R0 or MY")
+            faults.append(f"{macro['name']} is in orientation {macro['orient']}, not R0, MY, MX or R180")
         if macro["status"] not in ("FIXED", "FIRM"):
             faults.append(f"{macro['name']} is {macro['status']}, not fixed")
         width, height = (round(value * dbu) for value in sizes[macro["master"]])
@@ -147,11 +147,14 @@ def main():
             orient = {m["name"]: m["orient"] for m in macros}
             if not mate_box:
                 faults.append(f"{name} has no partner {mate}")
-            elif orient[name] != "FN" or orient[mate] != "N":
-                faults.append(f"pair {pair} is not MY then R0")
+            elif (orient[name], orient[mate]) not in (("FN", "N"), ("S", "FS")):
+                faults.append(f"pair {pair} is neither MY then R0 nor R180 then MX")
             else:
                 channel = (mate_box[0] - box[2]) / dbu
-                if abs(channel - float(settings["PAIR_CHANNEL"])) > 0.1:
+                nominal = float(settings["PAIR_CHANNEL"])
+                # The sign pair widens by up to a strap pitch to sit on the M9 grid
+                widening = float(settings["M9_STRAP_PITCH"]) if "sign_h" in name else 0.0
+                if channel < nominal - 0.1 or channel > nominal + widening + 0.1:
                     faults.append(f"pair {pair} has a {channel:.3f} um channel")
 
     # keep-outs: no row and no cell inside a macro's halo

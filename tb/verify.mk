@@ -80,7 +80,10 @@ scan-shift-fault: $(SCAN_WORK)/models/models.f
 # Continuous integration
 # ----------------------------------------------------------------------------
 # The bench and its mutants first, since they fail fastest, then the layout
-# flow through placement with its own checks.
-.PHONY: ci
-ci: bench reset-x reset-x-fault reset-x-core-only
+# flow through placement with its own checks. own-checks holds the checks of
+# the RTL that make signoff runs after the sign-off command.
+.PHONY: ci own-checks
+own-checks: reset-x reset-x-fault reset-x-core-only unit unit-faults proof-aligner proof-aligner-fault
+
+ci: bench own-checks
 	$(MAKE) ci-flow
