@@ -189,20 +189,36 @@ to 5.3. Such a run stalls the input, which the specification accepts.
 ====================
 
 Each buffer half must hold the worst-case packet (specification, section 5.1).
-The top testbench does not yet print a figure for these packets, so the rows
-below are open.
+The top testbench's ``worst_case`` run sends two such packets back to back, so
+that the second fills one half while the first drains from the other. It
+reads each subpacket's size from the packet header at the stream port, checks
+that the sizes add up to the bytes received, and fails unless each size equals
+the specified worst case and fits its half. The second packet was taken whole
+at the link (cycles 1,758 to 2,237) before the first packet's last beat left
+(cycle 3,205), so both halves were in use. Both packets gave the figures
+below.
 
 .. table:: Worst-case packets
 
-   ============  ====================  ========  ====================================================
-   Buffer        Worst case            Measured  Status
-   ============  ====================  ========  ====================================================
-   Data          115,200 bits          pending   the top testbench prints no figure for it yet
-   Count         59,520 bits           pending   the top testbench prints no figure for it yet
-   Sign          7,680 bits            pending   the top testbench prints no figure for it yet
-   Significance  256 flags             pending   the top testbench prints no figure for it yet
-   ============  ====================  ========  ====================================================
+   ============  =================  ======  ==========  ===============  ========
+   Subpacket     Specified (5.1)    Bytes   Words       Half's capacity  Fits
+   ============  =================  ======  ==========  ===============  ========
+   Significance  256 flags          32      256 flags   256 flags        yes
+   Count         59,520 bits        7,440   233         256 words        yes
+   Data          115,200 bits       14,400  450         512 words        yes
+   Sign          7,680 bits         960     240         256 words        yes
+   ============  =================  ======  ==========  ===============  ========
 
-Packet 3 of the read-path bench has these sizes and reaches the port intact,
-but it is written through the buffers' write ports. It shows the drain of a
-full half, not that the packers fill one.
+The figures come from ``make bench``, run ``test=worst_case,seed=1``, whose log
+lines read as below for each packet.
+
+.. code-block:: text
+
+   WORST packet=1 subpacket=count bytes=7440 bits=59520 words=233 capacity=256 specified_bits=59520
+   WORST packet=1 subpacket=data bytes=14400 bits=115200 words=450 capacity=512 specified_bits=115200
+   WORST packet=1 subpacket=sign bytes=960 bits=7680 words=240 capacity=256 specified_bits=7680
+   WORST halves second_taken=1758..2237 first_sent=3205
+
+Packet 3 of the read-path bench has the same sizes and reaches the port intact
+through the buffers' write ports, which shows the drain of a full half apart
+from the packers.
