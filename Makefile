@@ -12,6 +12,7 @@ include tools/tools.mk
 include tb/verify.mk
 include tb/unit.mk
 include tb/proof.mk
+include flow/handoff.mk
 
 DESIGN_JSON    ?= design.json
 PYTHON_EXE     ?= python3
@@ -175,7 +176,12 @@ $(VIEWS)/$(DESIGN_NAME)_%.spef: $(BUILD)/final.def flow/final_timing.tcl $(SDC_F
 VIEW_SDC   := $(VIEWS)/view.sdc
 VIEW_FILES := $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN_NAME)_$(corner).lib)
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(REPORTS)/lib_interfaces.txt
+
+# Interface timing as the views give it, for the integration notes
+$(REPORTS)/lib_interfaces.txt: $(VIEW_FILES) scripts/lib_interfaces.py
+	python3 scripts/lib_interfaces.py --lib $(foreach corner,SS TT FF,$(corner)=$(VIEWS)/$(DESIGN_NAME)_$(corner).lib) > $@.tmp
+	mv $@.tmp $@
 $(VIEW_SDC): $(SDC_FILE)
 	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
@@ -209,7 +215,13 @@ runs/placed.png: $(BUILD)/placed.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 IMAGE_HIDDEN="M1 M2 M3 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
 	    $(VIEWER_RUN) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
 
-images: runs/routed.png runs/congestion.png
+images: runs/routed.png runs/routed_small.png runs/congestion.png
+# The README's picture, at about a quarter of the full one's pixels
+runs/routed_small.png: $(BUILD)/final.def flow/image.tcl
+	@mkdir -p $(LOGS)
+	IMAGE_DEF=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.55 IMAGE_HIDDEN="M8 M9 V8" \
+	    $(VIEWER_RUN) flow/image.tcl > $(LOGS)/image_small.log 2>&1 || { tail -20 $(LOGS)/image_small.log; exit 1; }
+
 runs/congestion.png: $(REPORTS)/congestion.txt
 	cp $(REPORTS)/congestion.png $@
 runs/routed.png: $(BUILD)/final.def flow/image.tcl

@@ -10,13 +10,15 @@ set corner $corners
 set views  $build/views
 file mkdir $views
 
+# The constraints are read after the parasitics, as sign-off reads them, so
+# that the port budgets take their reference pin from the extracted tree.
 read_db $build/final.odb
-read_sdc $::env(SDC_FILE)
 set_wire_rates
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $views/${top}_$corner.spef
 read_spef $views/${top}_$corner.spef
+read_sdc $::env(SDC_FILE)
 
 set summary [open $reports/final_timing_$corner.txt w]
 puts $summary [format "%-26s %s" "corner" "$corner, extracted, propagated clocks, mode $::env(XSE_SDC_MODE)"]

@@ -10,9 +10,9 @@ set corner $corners
 set mode   $::env(XSE_SDC_MODE)
 
 read_db $build/final.odb
-read_sdc $::env(SDC_FILE)
 set_wire_rates
 read_spef $build/views/${top}_$corner.spef
+read_sdc $::env(SDC_FILE)
 
 set out [open $reports/paths_${corner}_$mode.txt w]
 puts $out "corner $corner, mode $mode, extracted, propagated clocks"

@@ -9,10 +9,12 @@ source flow/load.tcl
 set corner $corners
 set views  $build/views
 
+# The parasitics come before the constraints, as sign-off reads them, so
+# that the port budgets take their reference pin from the extracted tree.
 read_db $build/final.odb
-read_sdc $::env(VIEW_SDC)
 set_wire_rates
 read_spef $views/${top}_$corner.spef
+read_sdc $::env(VIEW_SDC)
 
 write_timing_model -library_name ${top}_$corner $views/${top}_$corner.lib
 
