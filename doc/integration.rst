@@ -7,27 +7,61 @@ Sourwood-XSE integration notes
 
 Sourwood-XSE is delivered as one hard block, ``sourwood_xse``, for the ASAP7
 kit. The gateway places two of them. Each block is a 3:2 rectangle standing
-upright, with the coefficient link on its west edge, the output stream on its
-east edge and the register port on its north edge. The views listed below are
-built by ``make views`` and ``make signoff`` from the repository.
+upright, 191.59 x 285.39 um, with the coefficient link on its west edge, the
+output stream on its east edge and the register port on its north edge. The
+hand-off folder is built by ``make handoff`` from the signed-off layout and
+holds the files listed below, with a manifest of their sizes and checksums.
 
-.. table:: Hand-off views
+.. table:: Hand-off files
 
    ===========================  =================================================
-   View                         Contents
+   File                         Contents
    ===========================  =================================================
    GDS                          the block's layout with the kit's cells and the
                                 SRAM macros as references
    LEF                          the block's abstract, pins on M4 and M5, supply
                                 on M9
    Liberty (SS, TT, FF)         one timing view per corner, each written in a
-                                session of its own
+                                session of its own and from constraints without
+                                driving cells
    netlist                      the final Verilog netlist with scan stitched
    SPEF (SS, TT, FF)            extracted parasitics per corner
-   SDC                          the block's constraints in both modes
+   SDC (func, shift)            the block's constraints, one file for each
+                                mode, with every value written out and the
+                                port budgets counted from a named register
+                                clock pin
+   memory map                   the Sourwood-XSE interface document
+   measurements                 the Sourwood-XSE measurements document
+   manifest                     every file's size, SHA-256, commit and run
    ===========================  =================================================
 
-2 Clocks and resets
+The withdrawn ``fakeram7_256x256`` appears in none of these files. The flow
+removes it from the macro set before synthesis, an own check fails any
+netlist, DEF or GDS of the flow that names it, and ``make handoff`` runs the
+same check on every file of the folder.
+
+2 Pins
+======
+
+Signal pins are on the die's edges, on M4 on the west and east edges and on
+M5 on the north edge. The supply reaches the block only through the M9 straps.
+
+.. table:: Pins by side
+
+   =====  =====  ==============================================================
+   Side   Layer  Pins
+   =====  =====  ==============================================================
+   West   M4     ``clk``, ``rst_n``, ``coef_valid``, ``coef_ready``,
+                 ``coef_data[255:0]``, ``coef_side[23:0]``, ``scan_en``,
+                 ``test_mode``, ``scan_in[7:0]``
+   East   M4     ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tdata[127:0]``,
+                 ``m_axis_tkeep[15:0]``, ``m_axis_tlast``,
+                 ``m_axis_tdest[2:0]``, ``scan_out[7:0]``
+   North  M5     ``axil_clk``, ``axil_rst_n``, the AXI4-Lite port
+                 (``s_axil_*``, 12-bit addresses, 32-bit data), ``irq``
+   =====  =====  ==============================================================
+
+3 Clocks and resets
 ===================
 
 ``axil_clk`` must be ``clk`` divided by two, with rising edges aligned at the
@@ -38,15 +72,83 @@ for exactly that skew on the paths between the register bank and the core
 (Sourwood-XSE specification, section 6.1), and a larger skew is not covered.
 The block contains no clock divider and no synchronizer between the two clocks.
 
+The clock trees inside the block add the insertion delays below, from the clock
+pin to the register and SRAM clock pins (run record r10). The chip's tree must
+allow for them when it balances the block against its neighbours.
+
+.. table:: Insertion delay inside the block
+
+   =========  ======  ================  ================
+   Clock      Corner  Earliest, ps      Latest, ps
+   =========  ======  ================  ================
+   clk        SS      208.3      253.6
+   clk        FF      133.8      172.7
+   axil_clk   SS      115.1      118.7
+   axil_clk   FF      71.5      74.4
+   =========  ======  ================  ================
+
 Both resets are asynchronous and active low. Each passes through its own
 two-stage synchronizer that samples the pin on its clock, for assertion as well
 as release, so a reset must be held for at least three cycles of its clock with
 the clock running, and the block's ready and valid outputs change only just
 after a clock edge. Both resets together clear the stream's open flag without a
 closing beat, so power-up must assert both together, and the RTP packetizer
-must be reset whenever both are asserted.
+must be reset whenever both are asserted. ``rst_n`` alone ends the packets in
+progress; ``RESET_LOST`` counts exactly those of which a beat was accepted and
+which were neither sent whole nor aborted (specification, section 6.2).
 
-3 Programming
+4 Interface timing
+==================
+
+The port budgets of the specification (section 6.1) are constraints of the
+block. The table below gives what the Liberty views require at the pins and
+deliver from them, relative to the clock at the block's clock pin, at a 20 ps
+clock and data slew and a 5 fF load. A setup or hold figure is the largest
+over the interface's pins; the output figures are the fastest and slowest
+clock-to-output delay. The figures include the block's own insertion delay,
+so the hold requirement at the inputs is large: data at an input must stay
+stable for that long after the edge reaches the block's clock pin, and a chip
+whose tree reaches the block early must pad its inputs.
+
+.. table:: Interface timing of the views (ps)
+
+   ==================  ======  ========  ========  ==========  ==========
+   Interface           Corner  Setup     Hold      Output min  Output max
+   ==================  ======  ========  ========  ==========  ==========
+   link inputs         SS      317.2     107.4     -           -
+   link inputs         FF      144.0     86.5      -           -
+   coef_ready          SS      -         -         443.8       521.1
+   coef_ready          FF      -         -         250.0       312.8
+   stream outputs      SS      -         -         354.2       498.0
+   stream outputs      FF      -         -         204.2       301.5
+   m_axis_tready       SS      173.2     106.7     -           -
+   m_axis_tready       FF      73.4      87.0      -           -
+   register inputs     SS      209.1     22.4      -           -
+   register inputs     FF      87.9      28.1      -           -
+   register outputs    SS      -         -         219.0       533.3
+   register outputs    FF      -         -         125.4       272.4
+   irq                 SS      -         -         227.2       244.1
+   irq                 FF      -         -         127.8       132.3
+   ==================  ======  ========  ========  ==========  ==========
+
+The Liberty views model the functional mode, in which ``scan_en`` and
+``test_mode`` are held at 0 and have no arcs. Scan shift at the chip is timed
+on the netlist and SPEF with the shift SDC.
+
+The block's own timing against its budgets is met in both modes at every corner
+(run record r10): worst setup slack +71.6 ps at SS and worst hold slack
++13.7 ps at FF in the functional mode.
+
+5 Hold margin for flat timing
+=============================
+
+A chip's flat timing reads hold inside an ASAP7 block 4 to 6 ps worse than the
+block alone. The flow therefore repairs hold on the routed block to 13 ps at FF,
+on the extracted wires, and the block signs off with +13.7 ps at FF. At
+least 10 ps of that is left for the chip's flat timing and its own clock
+uncertainty.
+
+6 Programming
 =============
 
 After reset, ``CTRL.enable`` is 0 and the block holds the first beat of the
@@ -60,33 +162,77 @@ when their band lines request it.
 The register map and the access timing are those of the interface document
 (Sourwood-XSE interface, section 4).
 
-4 Rate
+7 Rate
 ======
 
 Four lanes take 16 coefficients a cycle. Two 8Kp60 4:4:4 streams need 13.27 a
-cycle, and the testbench's sustained workload measures 13,690 coefficients a
-thousand cycles at 7.9 coded bits a coefficient with dense signs. The rate
-condition holds packet by packet: a packet whose coded size exceeds about 9.5
-bits a coefficient stalls the link while it drains, even when the stream's
-average is lower (Sourwood-XSE specification, section 8.2).
+cycle. The testbench's sustained workload measures 15,848 coefficients a
+thousand cycles at 7.8 coded bits a coefficient with dense signs, and an
+uneven mix of 11.9, 5.9 and 5.9 bits a coefficient 13,593. The rate condition
+holds packet by packet: a packet whose coded size exceeds about 9.5 bits a
+coefficient stalls the link while it drains, even when the stream's average is
+lower (Sourwood-XSE specification, section 8.2). The figures and the fixed
+paths are listed in the Sourwood-XSE measurements document.
 
-5 Power and IR drop
+8 Power and IR drop
 ===================
 
-The block's grid ends in VDD and VSS straps on M9 (vertical) over M8
-(horizontal). The chip connects to the M9 straps from its bumps. The block's
-static drop is signed off against feed points on the M9 straps at the bump
-pitch stated in the sign-off configuration, with 3 mW for each SRAM macro.
-The 3% limit of the specification is the block's whole budget; where the chip
-adds its own drop above the block, the two must be shared out so that their
-sum stays within the chip's limit.
+The block's power at the sustained workload is 113.2 mW at TT (run record
+r10). The 16 SRAM macros take 89.2 mW of it: what their typical views give,
+plus 3 mW added for each macro, the figure of the specification (section 10).
+The macros have a typical timing and power view only, so these figures are
+estimates.
 
-6 Test
+The block's grid ends in VDD and VSS straps on M9 (vertical) over M8
+(horizontal). The chip connects to the M9 straps from its bumps. The drop
+analysis assumes VDD and VSS bumps each at a 50 um pitch, VSS offset by half a
+pitch in both directions, on 16 um pads centred on the die, each bump feeding
+the M9 straps of its net across its pad (specification, section 10). The
+requirements give no bump plan, so chip integration must confirm it; a coarser
+plan needs the drop checked again. With it, the worst static drop is
+2.60% on VDD and 1.90% on VSS, against 3% per rail (run record r10,
+estimates on the typical-only SRAM model). The 3% limit of the specification is
+the block's whole budget; where the chip adds its own drop above the block, the
+two must be shared out so that their sum stays within the chip's limit.
+
+9 Test
 ======
 
-Full scan has eight chains. Chains 0 to 6 hold the ``clk`` registers and chain
-7 the ``axil_clk`` registers. ``scan_en`` and ``test_mode`` are both 1 in scan
-shift, which is timed at 10 ns on both clocks. ``test_mode`` bypasses both
-reset synchronizers, so the resets act straight from their pins in test. The
-kit's scan flip-flop has only an inverted output, so each chain inverts the
-data of every stage it passes; the chain order is in the build's scan report.
+Full scan has eight chains, listed below. ``scan_en`` and ``test_mode`` are
+both 1 in scan shift, which is timed at 100 MHz on both clocks. The kit's scan
+flip-flop has only an inverted output, so the data inverts at every stage, and
+a chain of odd length delivers its scan-in pattern inverted. The stitch order
+is in the build's scan record (``reports/scan_chains.json``). ``scan_en``
+opens every clock gate while it is 1. ``test_mode`` bypasses both reset
+synchronizers, so the resets act straight from their pins in test; it must be
+0 in functional use.
+
+.. table:: Scan chains
+
+   =====  ==============  ===============  =========  ========  ==========
+   Chain  Scan in         Scan out         Clock      Length    Output
+   =====  ==============  ===============  =========  ========  ==========
+   0-5    ``scan_in[i]``  ``scan_out[i]``  clk        2,632     as shifted
+   6      ``scan_in[6]``  ``scan_out[6]``  clk        2,631     inverted
+   7      ``scan_in[7]``  ``scan_out[7]``  axil_clk   377       inverted
+   =====  ==============  ===============  =========  ========  ==========
+
+Scan reaches the 18,800 flip-flops and no more. The SRAM arrays are not tested
+by scan, and the block has no memory self-test; the SRAMs' address, data and
+control inputs are observed only through functional patterns. The reset
+synchronizers' first stages are outside the chains.
+
+10 Not checked
+==============
+
+The items below were not checked, and the figures that rest on them are
+estimates.
+
+- The kit's technology LEF has no antenna rules, so the antenna check finds
+  nothing by construction and shows only that the rules are absent.
+- The SRAM macros have a typical view only. Their timing at SS and FF is the
+  typical view with a wider derate (10%), and their power is the specification's
+  3 mW a macro.
+- The static drop rests on the assumed bump plan of section 8.
+- The block's timing views are not checked against flat timing of the chip,
+  which does not exist here; section 5 gives the margin left for it.

@@ -119,6 +119,7 @@ $(HANDOFF)/measurements.rst: $(if $(wildcard $(MEASUREMENTS)),$(MEASUREMENTS),FO
 # Manifest
 # ----------------------------------------------------------------------------
 handoff: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	python3 scripts/check_withdrawn.py $(HANDOFF_FILES)
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) --out $(HANDOFF)/manifest.txt \
 	    --design $(DESIGN_NAME) --layout $(BUILD) --signoff $(SIGNOFF_REPORT) --record "$(HANDOFF_RECORD)" \
 	    --file $(DESIGN_NAME).gds=$(BUILD)/final.gds \

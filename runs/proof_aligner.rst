@@ -72,18 +72,18 @@ The invariants are given in the table below.
 
 .. table:: Invariants
 
-   ================================  =============================================
-   Assertion                         Content
-   ================================  =============================================
-   ``copies_equal``                  The eight copies of ``offset`` and
-                                     ``shift_down`` agree in each design.
-   ``states_equal``                  Window, offset, ``shift_down`` and output
-                                     registers are equal in the two designs.
-   ``reset_first``, ``reset_offset`` After a reset edge every offset copy is zero.
-   ``window_clean``                  Except just after a reset edge, every window
-                                     byte at or above the fill offset (plus 16
-                                     while ``shift_down`` is set) is zero.
-   ================================  =============================================
+   ==================================  =============================================
+   Assertion                           Content
+   ==================================  =============================================
+   ``copies_equal``                    The eight copies of ``offset`` and
+                                       ``shift_down`` agree in each design.
+   ``states_equal``                    Window, offset, ``shift_down`` and output
+                                       registers are equal in the two designs.
+   ``reset_first``, ``reset_offset``   After a reset edge every offset copy is zero.
+   ``window_clean``                    Except just after a reset edge, every window
+                                       byte at or above the fill offset (plus 16
+                                       while ``shift_down`` is set) is zero.
+   ==================================  =============================================
 
 A cover task must also reach ``mask_differs``, a state in which the two masks
 differ, so the proof cannot pass on assumptions that exclude the mutant's

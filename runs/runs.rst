@@ -28,6 +28,9 @@ standard-cell area without macros (20,365 um2 of macros in every run).
    r09   096be02  routed, sign-off    +114.5      0       +4.9         1,206 edges     0      11,757
                   and scan shift                                       [4]
                   from a clean clone
+   r10   2b1e82b  routed, hold ECO,   +71.6       0       +13.7        49 tracks       0      12,010
+                  sign-off from a                                      [7]
+                  clean clone
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout
@@ -45,3 +48,8 @@ the new reset bypass, and timing was not rerun on it.
 
 [6] Sign-off timing of the first routed layout after the second review, before
 the clock-tree and power-grid changes of r07; its overflow was not recorded.
+
+[7] The router's own figure: tracks over the adjusted capacity in its closing
+report, on 46 gcell edges (1,831 tracks on 1,267 edges with the r09
+floorplan). The own map of the route guides put 2.13% of the gcells over
+100% (3.57% with the r09 floorplan).
