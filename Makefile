@@ -12,7 +12,6 @@ include tools/tools.mk
 include tb/verify.mk
 include tb/unit.mk
 include tb/proof.mk
-include flow/handoff.mk
 
 DESIGN_JSON    ?= design.json
 PYTHON_EXE     ?= python3
@@ -292,5 +291,8 @@ ci-flow: place checks check-faults equiv early
 
 clean:
 	rm -rf $(BUILD) $(KIT)
+
+# The hand-off names the layout's folders, so it comes after them.
+include flow/handoff.mk
 
 FORCE:
