@@ -31,6 +31,11 @@ standard-cell area without macros (20,365 um2 of macros in every run).
    r10   2b1e82b  routed, hold ECO,   +71.6       0       +13.7        49 tracks       0      12,010
                   sign-off from a                                      [7]
                   clean clone
+   r11   0b799f8  release 1.0: sign-  +71.6       0       +13.7        49 tracks       0      12,010
+                  off with the                                         [7]
+                  release bars and
+                  hand-off from a
+                  clean clone
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout

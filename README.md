@@ -13,20 +13,20 @@ error counters. The block is one flat level, `sourwood_xse`, on ASAP7 at
 
 ## Release 1.0
 
-Release 1.0 is the design as signed off by run record r10, from a clean clone
-of commit 2b1e82b: **SIGNOFF PASS**, 28 checks passing with the lock
-comparison and the die-area goal, and every own script passing with its
-planted faults. The RTL, constraints and layout flow of the release are those of
-that commit; later commits change only the hand-off views, reports and
-documents. The
-release run, a whole `make signoff` and `make handoff` from a clean checkout of
-the release commit, is recorded in runs/ (see the table of runs). The RTL was
-last changed at commit 938f3b1, for the exact `RESET_LOST` count.
+Release 1.0 is tag `v1.0`, commit 0b799f8. Its release run, r11, built every
+stage from a clean checkout of that commit and ran the whole sign-off with the
+release bars, `make paths` and `make handoff`: **SIGNOFF PASS**, 29 checks
+passing with the lock comparison, the die-area goal and the comparison of
+every recorded figure, and every own script passing with its planted faults.
+The figures below are those of r10, a whole `make signoff --record` from a
+clean clone of commit 2b1e82b with the same RTL, constraints and layout flow,
+which r11 reproduced. The RTL was last changed at commit 938f3b1, for the
+exact `RESET_LOST` count.
 
 ### Targets
 
 The table gives each target of the specification against its measured value
-in run r10.
+in run r10, which the release run r11 reproduced.
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
