@@ -18,7 +18,7 @@ stage from a clean checkout of that commit and ran the whole sign-off with the
 release bars, `make paths` and `make handoff`: **SIGNOFF PASS**, 29 checks
 passing with the lock comparison, the die-area goal and the comparison of
 every recorded figure, and every own script passing with its planted faults.
-The figures below are those of r10, a whole `make signoff --record` from a
+The figures below are those of r10, a whole `make signoff` with `--record` from a
 clean clone of commit 2b1e82b with the same RTL, constraints and layout flow,
 which r11 reproduced. The RTL was last changed at commit 938f3b1, for the
 exact `RESET_LOST` count.
