@@ -161,6 +161,9 @@ The registers are listed below; they form the block's memory map.
                                                ``rst_n``
    0x02C   ``RESET_CLOSE``  RC    0            bits 15:0, closing beats
    0x030   ``PACKETS``      RC    0            bits 15:0, packets sent
+   0x034   ``FRAME_ERR_     RO    0            bits 23:0 sideband of the first
+           SIDE``                              beat counted by ``FRAME_ERR``,
+                                               bit 31 valid (added in 1.1)
    0x100   ``SLOT[i]``      RW    0x00000000   bits 4:0 first slot, bit 8 valid;
    + 4i                                        i = 6 x stream + 2 x component +
                                                line, 0 to 47
@@ -168,6 +171,13 @@ The registers are listed below; they form the block's memory map.
 
 RC registers are read-only counters that a write clears. The unused bits of
 every register read 0.
+
+``FRAME_ERR_SIDE`` is loaded at the ``clk`` edge at which ``FRAME_ERR`` counts
+while its bit 31 is 0, and is cleared with ``FRAME_ERR``, by ``axil_rst_n`` and
+by a write to ``FRAME_ERR``. Specification section 2.3 gives the beat whose
+sideband it takes for each kind of violation. ``rst_n`` leaves it unchanged.
+A write to it is ignored and answers OKAY. It was added in release 1.1, in
+which 0x034 is no longer an unmapped address.
 
 ``IRQ_ENABLE`` and ``IRQ_STATUS`` bits 0 to 3 stand for ``FRAME_ERR``,
 ``NOSLOT_ERR``, ``RESET_LOST`` and ``RESET_CLOSE``. ``irq`` is a flip-flop on
@@ -213,6 +223,15 @@ given below.
    Counter read and increment        The read returns the value at the
                                      performing ``axil_clk`` edge, which leaves
                                      out an increment at that same edge.
+   ``FRAME_ERR`` clear and a         ``FRAME_ERR_SIDE`` is cleared and takes the
+   framing error in one ``clk``      sideband of that cycle's counted beat, with
+   cycle (added in 1.1)              bit 31 set, as the counter keeps the count.
+   ``FRAME_ERR_SIDE`` read and its   The read returns the value before the
+   loading at one edge (added in     loading, as for a counter.
+   1.1)
+   A second framing error before a   ``FRAME_ERR`` counts it and
+   clear (added in 1.1)              ``FRAME_ERR_SIDE`` keeps the first beat's
+                                     sideband.
    Write to ``CTRL`` or a slot       The packet in progress keeps the values it
    entry during a packet             sampled; the next packet's first beat takes
                                      the new ones. A slot-table write clears

@@ -133,6 +133,27 @@ beat with ``packet_first`` that breaks F3 to F6 while no packet is open is
 discarded and counted once. These rules hold whatever the value of
 ``CTRL.enable``.
 
+Each count of ``FRAME_ERR`` is made for one beat, whose sideband the
+``FRAME_ERR_SIDE`` register takes if it is the first count since the counter
+was cleared (added in release 1.1, section 7). The beat is the one in the link
+register when the violation is seen, as listed below.
+
+.. table:: Beat whose sideband is taken
+
+   ===========================================  ================================
+   Violation                                    Beat taken
+   ===========================================  ================================
+   A beat of an open packet breaks F2 to F8     the violating beat
+   ``packet_first`` while a packet is open      the beat with ``packet_first``,
+   (F1)                                         which may start the next packet
+   A beat with ``packet_first`` breaks F3 to    that beat
+   F6 while no packet is open
+   A run of beats discarded in the wait after   the first beat of the run
+   ``rst_n``
+   ===========================================  ================================
+
+A beat that breaks several rules is counted once and taken once.
+
 3 Coding rules
 ==============
 
@@ -457,6 +478,15 @@ address.
    ``PACKETS``      packets sent whole
    ===============  =================================================
 
+``FRAME_ERR_SIDE`` (added in release 1.1) keeps the sideband of the beat
+counted first by ``FRAME_ERR`` since it was last cleared, with a valid bit. It
+is loaded at the ``clk`` edge at which ``FRAME_ERR`` takes that count, and is
+cleared with the counter by ``axil_rst_n`` and by a write to ``FRAME_ERR``.
+When the clear and a count meet at one edge, the count's beat is taken, as
+the counter keeps the count. Later counts leave it unchanged. Like the
+counters, it survives ``rst_n``. It holds no count of its own, so it does not
+feed ``IRQ_STATUS``.
+
 ``irq`` is high while any error counter whose bit is set in ``IRQ_ENABLE`` is
 not zero. The counters are held at zero while ``axil_rst_n`` is asserted, so an
 event in that time is lost. When both resets are released together, the core
@@ -640,3 +670,85 @@ inverted output, so the chains invert. The reset synchronizers stay out of the
 chains and are bypassed by ``test_mode``. Clock gates are ICG cells with their
 test enable on ``scan_en``, on the lane pipelines, packers, capture registers
 and register bank.
+
+12 Release 1.1 change
+=====================
+
+12.1 Logic
+----------
+
+Release 1.1 adds the ``FRAME_ERR_SIDE`` register (sections 2.3 and 7) and
+changes no port, pin, clock, macro or mode. The input keeps a copy of the
+link register's sideband for one cycle, next to the ``FRAME_ERR`` pulse, so
+that the sideband and the pulse reach the register bank at the same ``clk``
+edge. Like the pulse, the copy is not reset. The bank holds the 24 sideband
+bits and a valid bit on ``clk``, cleared by the synchronized ``axil_rst_n``
+and by the same clear pulse as ``FRAME_ERR``. The read multiplexer gains the
+word address 0x00D, and the response logic answers OKAY there.
+
+.. table:: Registers added in release 1.1
+
+   ===========================  =====  ======  ====================================
+   Register                     Bits   Clock   Next state
+   ===========================  =====  ======  ====================================
+   sideband copy (input)        24     clk     the link register's sideband
+   ``FRAME_ERR_SIDE`` sideband  24     clk     0 on reset or a clear without a
+                                               count; the copy on a count while
+                                               valid is 0 or with a clear
+   ``FRAME_ERR_SIDE`` valid     1      clk     0 on reset; set by a count; on a
+                                               clear, the clearing cycle's count
+   ===========================  =====  ======  ====================================
+
+12.2 Layout change
+------------------
+
+Release 1.0 has no spare cells, so the change is an all-layer ECO on its
+routed database. The frozen design's RTL and scripts stay as they are and
+still build the 1.0 database. The RTL and testbench change is a patch that
+is applied to a copy, and the copy is synthesized with the unchanged
+synthesis script. That netlist is the reference for equivalence.
+
+The ECO script finds the existing objects by query (the link register's
+sideband flip-flops, the ``FRAME_ERR`` pulse, the clear pulse's toggle
+flip-flops, the synchronized ``axil_rst_n``, the read address, write address
+and go flip-flops, and the data and response flip-flops of the AXI4-Lite
+channels) and builds the logic of section 12.1 around them. The existing
+data and response flip-flops keep their cones. A new gate ORs the new read
+term into each data input, and the response inputs are masked at 0x00D,
+because the old cones read 0 and SLVERR there. Every new cell is named with
+the prefix ``eco1_``.
+
+No 1.0 cell moves or is removed. Fill is taken out, the new cells start at
+the centre of their pins and are legalized into free sites with every other
+cell locked, and fill is put back. Each new flip-flop is a scan flip-flop on
+the leaf clock net of the nearest register of its own clock, and the new
+flip-flops join the nearest ``clk`` chain as one segment. Only nets that gain
+or lose a pin are routed again. Setup at SS and hold at FF are judged on the
+global routes and again on the extracted routed wires, and hold is padded
+in the same stage, to the margin of the 1.0 hold ECO.
+
+12.3 Estimate
+-------------
+
+The change's cell count is estimated below from the gates that section 12.1
+needs in the kit's cells. The kit's scan flip-flop has only an inverted
+output, so the bank's select gate works on inverted data.
+
+.. table:: Estimate of added cells
+
+   ===================================  =====  ==========================================
+   Part                                 Cells  Basis
+   ===================================  =====  ==========================================
+   sideband copy                        48     24 scan flip-flops, and at most 24
+                                               inverters for a true sideband bit
+   ``FRAME_ERR_SIDE``                   25     24 sideband and 1 valid scan flip-flops
+   load, hold and clear control         8      clear pulse, load and hold enables
+   sideband select                      24     one OAI22 a bit
+   read address decode                  4      10 address bits
+   read data                            50     an AND and an OR for each of 25 bits
+   responses                            4      mask of the read and write responses
+   hold and drive buffers               20     one for each new flip-flop input in five
+   **Total**                            183
+   ===================================  =====  ==========================================
+
+The ECO's goal is at most twice the estimate, 366 cells.
