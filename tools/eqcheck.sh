@@ -26,6 +26,12 @@ for lib in $EQUIV_LIBS; do libs+=(--lib "$(realpath "$lib")"); done
 gatesyn ref --top "$top" "${libs[@]}" --remove-port scan_out --findings "$work/in/findings.txt" \
     -o "$work/in/ref.v" $EQUIV_FILES > "$work/ref.log" 2>&1 || { tail -20 "$work/ref.log"; exit 1; }
 python3 tools/drop_port.py "$netlist" scan_out > "$work/in/net.v"
+
+# An ECO is proved against the synthesis of its patched RTL, whose boxes
+# the reference run above still gives.
+if [[ -n "$EQUIV_REFERENCE" ]]; then
+    python3 tools/drop_port.py "$EQUIV_REFERENCE" scan_out > "$work/in/ref.v"
+fi
 cp -r "$stages" "$work/in/stages"
 
 lib_list=$(for lib in $EQUIV_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)

@@ -19,6 +19,8 @@ GRT_OVERFLOW_RUN = python3 tools/route_overflow.py
 
 # Pictures come from the open tool, which the router cannot stand in for.
 VIEWER_RUN    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+# A picture that marks selected cells needs the window's code, off screen.
+VIEWER_GUI_RUN = $(VIEWER_RUN) -gui
 
 # ----------------------------------------------------------------------------
 # Timing
