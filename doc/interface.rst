@@ -128,6 +128,9 @@ one address or resource have the outcomes listed in section 4.3.
 - A write to a counter clears it at the first ``clk`` edge after the write takes
   effect, and the counter then holds the increment of the ``clk`` cycle that ends
   at that edge.
+- A violating beat that the link register takes at ``clk`` edge a is counted
+  by ``FRAME_ERR`` at edge a + 2, and ``FRAME_ERR_SIDE`` is loaded at the same
+  edge (added in 1.1).
 - ``s_axil_wstrb`` selects the bytes written to a read-write register. A write
   to a counter with any strobe bit set clears it; a write with no strobe bit set
   changes nothing.
@@ -174,7 +177,8 @@ every register read 0.
 
 ``FRAME_ERR_SIDE`` is loaded at the ``clk`` edge at which ``FRAME_ERR`` counts
 while its bit 31 is 0, and is cleared with ``FRAME_ERR``, by ``axil_rst_n`` and
-by a write to ``FRAME_ERR``. Specification section 2.3 gives the beat whose
+by a write that clears ``FRAME_ERR`` (a write with no strobe bit set clears
+neither). Specification section 2.3 gives the beat whose
 sideband it takes for each kind of violation. ``rst_n`` leaves it unchanged.
 A write to it is ignored and answers OKAY. It was added in release 1.1, in
 which 0x034 is no longer an unmapped address.

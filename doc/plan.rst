@@ -152,7 +152,9 @@ register when the violation is seen, as listed below.
    ``rst_n``
    ===========================================  ================================
 
-A beat that breaks several rules is counted once and taken once.
+A beat that breaks several rules is counted once and taken once. A violating
+beat that is still in the link register when ``rst_n`` is asserted is counted
+and taken like any other, since the count and the copy are not reset.
 
 3 Coding rules
 ==============
@@ -481,7 +483,8 @@ address.
 ``FRAME_ERR_SIDE`` (added in release 1.1) keeps the sideband of the beat
 counted first by ``FRAME_ERR`` since it was last cleared, with a valid bit. It
 is loaded at the ``clk`` edge at which ``FRAME_ERR`` takes that count, and is
-cleared with the counter by ``axil_rst_n`` and by a write to ``FRAME_ERR``.
+cleared with the counter by ``axil_rst_n`` and by a write that clears
+``FRAME_ERR``.
 When the clear and a count meet at one edge, the count's beat is taken, as
 the counter keeps the count. Later counts leave it unchanged. Like the
 counters, it survives ``rst_n``. It holds no count of its own, so it does not
@@ -490,8 +493,10 @@ feed ``IRQ_STATUS``.
 ``irq`` is high while any error counter whose bit is set in ``IRQ_ENABLE`` is
 not zero. The counters are held at zero while ``axil_rst_n`` is asserted, so an
 event in that time is lost. When both resets are released together, the core
-leaves reset two ``clk`` cycles before the register bank, and a ``FRAME_ERR``
-for beats discarded in between is lost.
+leaves reset about two ``clk`` cycles before the register bank. A beat is
+counted two edges after it is taken (interface section 4.1), so the first
+beat that the core can take is counted after the bank has left reset, and no
+count is lost.
 
 8 Latency, throughput and sizes
 ===============================
@@ -683,7 +688,8 @@ link register's sideband for one cycle, next to the ``FRAME_ERR`` pulse, so
 that the sideband and the pulse reach the register bank at the same ``clk``
 edge. Like the pulse, the copy is not reset. The bank holds the 24 sideband
 bits and a valid bit on ``clk``, cleared by the synchronized ``axil_rst_n``
-and by the same clear pulse as ``FRAME_ERR``. The read multiplexer gains the
+and by the same clear pulse as ``FRAME_ERR``. Every new register is clocked
+by the ungated ``clk`` tree, as the pulse and the counters are. The read multiplexer gains the
 word address 0x00D, and the response logic answers OKAY there.
 
 .. table:: Registers added in release 1.1
@@ -718,37 +724,62 @@ term into each data input, and the response inputs are masked at 0x00D,
 because the old cones read 0 and SLVERR there. Every new cell is named with
 the prefix ``eco1_``.
 
-No 1.0 cell moves or is removed. Fill is taken out, the new cells start at
-the centre of their pins and are legalized into free sites with every other
-cell locked, and fill is put back. Each new flip-flop is a scan flip-flop on
-the leaf clock net of the nearest register of its own clock, and the new
-flip-flops join the nearest ``clk`` chain as one segment. Only nets that gain
-or lose a pin are routed again. Setup at SS and hold at FF are judged on the
-global routes and again on the extracted routed wires, and hold is padded
-in the same stage, to the margin of the 1.0 hold ECO.
+No 1.0 cell moves or is removed. The sideband copy and its inverters start
+beside the link register, and the other new cells at the mean of the pins
+that they share. They are legalized into the fill's sites with every other
+cell locked. After routing, the 1.0 fill is put back with its names and
+places wherever no new cell stands, and the gaps are filled with new fill
+cells.
+
+Each new flip-flop is a scan flip-flop on the leaf clock net and the scan
+enable net of the nearest register of the ungated ``clk`` tree, and a leaf
+takes at most two new sinks, so that its other sinks move by about a
+picosecond. The new flip-flops form one segment in nearest-neighbour order
+from the northernmost, which joins a ``clk`` chain just ahead of the chain's
+register nearest to the segment's end (never a chain's first register). That
+chain grows by 49 stages and so changes polarity. Only nets that gain or lose
+a pin are routed again.
+
+The stage times the new logic with ``scan_en`` left free, as the flow does,
+so that shift paths are timed too. Setup at SS and hold at FF are judged on
+the global routes and again on the extracted routed wires, and hold is padded
+in the same stage to the margin of the 1.0 hold ECO (13 ps). Repair may
+change only new cells and the nets that the change touches. Sign-off times
+both modes at every corner.
 
 12.3 Estimate
 -------------
 
 The change's cell count is estimated below from the gates that section 12.1
 needs in the kit's cells. The kit's scan flip-flop has only an inverted
-output, so the bank's select gate works on inverted data.
+output, so the bank's select gate works on inverted data, and each address
+decode takes its bits from inverted outputs.
 
 .. table:: Estimate of added cells
 
    ===================================  =====  ==========================================
    Part                                 Cells  Basis
    ===================================  =====  ==========================================
-   sideband copy                        48     24 scan flip-flops, and at most 24
-                                               inverters for a true sideband bit
+   sideband copy                        48     24 scan flip-flops and 24 inverters for a
+                                               true sideband bit
    ``FRAME_ERR_SIDE``                   25     24 sideband and 1 valid scan flip-flops
-   load, hold and clear control         8      clear pulse, load and hold enables
+   load, hold and clear control         12     clear pulse in both polarities, valid,
+                                               load and hold enables, two copies of each
+                                               enable for 12 loads a copy
    sideband select                      24     one OAI22 a bit
-   read address decode                  4      10 address bits
-   read data                            50     an AND and an OR for each of 25 bits
-   responses                            4      mask of the read and write responses
+   read address decode                  7      10 address bits, go and reset, two copies
+                                               of the result
+   read data                            50     a NOR2 and an OR2 for each of 25 bits
+   write address decode                 6      as for reads, one copy
+   responses                            2      one AND2 for each response
    hold and drive buffers               20     one for each new flip-flop input in five
-   **Total**                            183
+   **Total**                            194
    ===================================  =====  ==========================================
 
-The ECO's goal is at most twice the estimate, 366 cells.
+The ECO's goal is at most twice the estimate, 388 cells. Nets routed again
+are bounded from the same count. Each added cell drives one new net, at most
+388. The 1.0 nets that gain or lose a pin are the 24 sideband outputs, the
+``FRAME_ERR`` pulse, 2 toggles, the reset, 20 address bits, 2 go flags, 25
+read data inputs, 2 response inputs, 2 scan links, and at most 49 clock
+leaves and 49 scan enable nets, 177 in all. The bound is 388 + 177 = 565
+nets.
