@@ -28,9 +28,15 @@ gatesyn ref --top "$top" "${libs[@]}" --remove-port scan_out --findings "$work/i
 python3 tools/drop_port.py "$netlist" scan_out > "$work/in/net.v"
 
 # An ECO is proved against the synthesis of its patched RTL, whose boxes
-# the reference run above still gives.
+# the reference run above still gives. Its new registers carry the ECO's
+# prefix before their RTL names, which the checked copy drops so that eqcheck
+# pairs them by name.
 if [[ -n "$EQUIV_REFERENCE" ]]; then
     python3 tools/drop_port.py "$EQUIV_REFERENCE" scan_out > "$work/in/ref.v"
+fi
+if [[ -n "$EQUIV_STRIP_PREFIX" ]]; then
+    sed -i -E "s/\\\\${EQUIV_STRIP_PREFIX}(u_[A-Za-z0-9_.]+(\\[[0-9]+\\])?) /\\\\\\1 /g" "$work/in/net.v"
+    grep -q "\\\\${EQUIV_STRIP_PREFIX}u_" "$work/in/net.v" && { echo "eqcheck.sh: ${EQUIV_STRIP_PREFIX} names left"; exit 1; }
 fi
 cp -r "$stages" "$work/in/stages"
 
