@@ -13,6 +13,10 @@ specification was written, by working the same kind of cases through it.
 Findings R14 to R18 came from a second review of the plan, after the RTL was
 first frozen. R14 and R16 were already handled by the specification; the
 others changed the design, and the RTL was frozen again with them.
+Findings R19 to R28 came from a review of the release 1.1 change
+(specification section 12) before its RTL was written, by a reviewer who had
+no part in the change and was given the requirements, the specification
+change and the ECO plan.
 
 The table below gives each finding with its failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Test names are runs
@@ -127,4 +131,49 @@ of the top-level testbench; run names are records in runs/.
          into the register bank fails hold              the setup and hold uncertainty
          by 25 ps, while the block's                    of paths between the clocks.
          sign-off stays clean.
+   R19   Read data bits 31:16 come from       high      Already handled: synthesis keeps   the ECO stage's queries;
+         ``ID`` alone in 1.0, so synthesis              every register, constant and       sign-off ``equiv``; test
+         would tie five of them low and                 equal ones too, so each of the 32  ``registers`` (all 32
+         merge four with bits 27, 28 and 30.            data bits has a flip-flop and a    bits of 0x034)
+         An F5 error then reads 0x5853 in               cone of its own. The ECO stage
+         bits 31:16 of 0x034 instead of                 finds each by name and stops if
+         0x800E.                                        one is missing.
+   R20   A sideband copy placed among the     high      Every new register is clocked by   sign-off ``equiv``
+         lanes takes the clock leaf of a                the ungated ``clk`` tree (section  (clocks) and ``frozen``
+         gated register, which is off while             12.1), and the ECO stage takes     (clock tree)
+         beats are discarded, and keeps the             only leaves of that tree. The
+         sideband of an older beat.                     copy stands beside the link
+                                                        register.
+   R21   Section 7 says that a count after    medium    The interface states that a beat   tests ``framing`` and
+         both resets are released together              taken at edge a is counted and     ``axil_reset``
+         is lost, but with the pulse stage              taken at edge a + 2, and section
+         it comes at the fourth edge, after             7 now says that no count is lost.
+         the bank has left reset. The clear
+         cases of interface section 4.3
+         cannot be set up without the count
+         edge.
+   R22   A violating beat is in the link      medium    The specification states that it   test ``core_reset``
+         register when the synchronized                 is counted and its sideband
+         ``rst_n`` asserts. One reader                  taken, since the pulse and the
+         counts it and takes its sideband,              copy are not reset (section 2.3).
+         another drops it.
+   R23   Taking out all fill and putting it   medium    The 1.0 fill is put back with its  sign-off ``frozen``
+         back removes and adds more than                names and places, except under     (placement) and ``goals``
+         100,000 instances, against no cell             the new cells, and gaps get new
+         removed and a goal of 366 cells.               fill cells with the ECO's prefix.
+   R24   No bound is set on the nets routed   low       Derived in section 12.3 as 565     sign-off ``goals``
+         again.                                         nets.                              (``nets_rerouted``)
+   R25   The estimate leaves out the write    low       Added. The estimate is 194 cells   sign-off ``goals``
+         address decode.                                and the goal 388.                  (``cells_added``)
+   R26   The scan join of 49 flip-flops has   low       Defined in section 12.2. The       scan shift simulation of
+         no single answer, and the chain's              chain record gives the new         the ECO's netlist
+         polarity flips.                                length, and the shift test the
+                                                        polarity.
+   R27   The ECO's timing is judged in one    low       The stage times with ``scan_en``   sign-off ``slack``
+         mode, so a hold miss on a scan join            free, so that shift paths are
+         shows only at sign-off.                        timed too. Sign-off times both
+                                                        modes at every corner.
+   R28   "Cleared by a write to               low       Worded as a write that clears      test ``registers``
+         ``FRAME_ERR``" leaves a write with             ``FRAME_ERR``. A write with no
+         no strobe bit set open.                        strobe bit set clears neither.
    ====  ===================================  ========  =================================  =========================

@@ -87,7 +87,7 @@ eco-equiv: $(BUILD)/equiv_eco/passed
 $(BUILD)/equiv_eco/passed: $(BUILD)/final.def $(SYNTH_OUT)/synth.v
 	rm -f $@
 	EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(KIT_LIBS_SS)" EQUIV_MACRO_LIBS="$(KIT_MACRO_LIBS_SS)" \
-	EQUIV_REFERENCE=$(SYNTH_OUT)/synth.v \
+	EQUIV_REFERENCE=$(SYNTH_OUT)/synth.v EQUIV_STRIP_PREFIX=eco1_ \
 	    $(EQUIV_HOOK) $(DESIGN_NAME) $(BUILD)/final.v $(SYNTH_OUT)/stages $(BUILD)/equiv_eco
 	touch $@
 

@@ -188,13 +188,13 @@ dict for {bit source} $link_side {
 }
 
 # Capture register in the bank: 24 sideband bits and the valid bit.
-set valid_n [new_net u_regs.frame_err_side_valid_n]
-set valid_d [new_net u_regs.frame_err_side_valid_d]
-set valid_flop [add_cell $flop u_regs.frame_err_side_valid [list D $valid_d QN $valid_n]]
+set valid_n [new_net u_regs.frame_side_valid_n]
+set valid_d [new_net u_regs.frame_side_valid_d]
+set valid_flop [add_cell $flop u_regs.frame_side_valid [list D $valid_d QN $valid_n]]
 dict for {bit source} $link_side {
-    set side_n [new_net [escaped "u_regs.frame_err_side_n\[$bit\]"]]
-    set side_d [new_net [escaped "u_regs.frame_err_side_d\[$bit\]"]]
-    dict set side_flop $bit [add_cell $flop [escaped "u_regs.frame_err_side\[$bit\]"] [list D $side_d QN $side_n]]
+    set side_n [new_net [escaped "u_regs.frame_side_n\[$bit\]"]]
+    set side_d [new_net [escaped "u_regs.frame_side_d\[$bit\]"]]
+    dict set side_flop $bit [add_cell $flop [escaped "u_regs.frame_side\[$bit\]"] [list D $side_d QN $side_n]]
     dict set side_out $bit $side_n
     dict set side_in $bit $side_d
 }
