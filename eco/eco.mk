@@ -56,7 +56,7 @@ eco-layout: eco-synth
 # ECO stage, in the 1.1 folder
 # ----------------------------------------------------------------------------
 ifneq ($(ECO_BASE),)
-ECO_WORDS := $(ECO_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(ROUTE_TIME_LIMIT) $(FILL_CELLS) $(ECO_SETUP_MARGIN)
+ECO_WORDS := $(ECO_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(GRT_SLEW_MARGIN) $(ROUTE_TIME_LIMIT) $(FILL_CELLS)
 $(eval $(call hashed,frame_err_side,$(ECO_BASE)/final.odb $(ECO_BASE)/reports/scan_chains.json $(ECO_BASE)/reports/floorplan.json \
     $(LOAD_TCL) $(ECO_SCRIPT) $(SDC_FILE) $(SYNTH_OUT)/synth.v,$(ECO_WORDS)))
 

@@ -579,12 +579,13 @@ puts $report [format "%-44s %8.1f ps" "new logic hold slack, global routes, FF" 
 # ----------------------------------------------------------------------------
 # Repair, routing and fill
 # ----------------------------------------------------------------------------
-# Hold of the new paths is padded to the margin of the 1.0 hold ECO; the
-# buffers join the new cells and are legalized the same way.
-proc repair_new_paths {} {
+# Long new wires are buffered for slew, and hold of the new paths is padded to
+# the margin of the 1.0 hold ECO. The buffers join the new cells and are
+# legalized the same way.
+proc repair_new_paths {command} {
     remove_fillers
     global_route -start_incremental
-    repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+    {*}$command
     set added {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match $::prefix* [$inst getName]]} {
@@ -659,7 +660,12 @@ proc route_and_fill {} {
     global_connect
 }
 
-set buffers [repair_new_paths]
+set buffers [repair_new_paths [list repair_design -slew_margin $::env(GRT_SLEW_MARGIN)]]
+estimate_parasitics -global_routing
+puts $report [format "%-44s %8d" "drive buffers, global routes" $buffers]
+
+set hold_repair [list repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)]
+set buffers [repair_new_paths $hold_repair]
 estimate_parasitics -global_routing
 puts $report [format "%-44s %8d" "hold buffers, global routes" $buffers]
 puts $report [format "%-44s %8.1f ps" "new logic hold slack after repair, FF" [worst min FF $through]]
@@ -670,9 +676,13 @@ extract_both $build/eco.spef
 set through [get_pins -of_objects [get_cells ${prefix}*]]
 set short [worst min FF $through]
 puts $report [format "%-44s %8.1f ps" "new logic hold slack, extracted, FF" $short]
-if {$short < $hold_margin} {
-    remove_fillers
-    set buffers [repair_new_paths]
+with_output_to_variable electrical { report_check_types -max_slew -max_capacitance -violators }
+set over_limit [regexp {VIOLATED} $electrical]
+puts $report [format "%-44s %8s" "slew or load over a limit, extracted" [expr {$over_limit ? "yes" : "no"}]]
+if {$short < $hold_margin || $over_limit} {
+    set buffers [repair_new_paths [list repair_design -slew_margin $::env(GRT_SLEW_MARGIN)]]
+    puts $report [format "%-44s %8d" "drive buffers, extracted" $buffers]
+    set buffers [repair_new_paths $hold_repair]
     puts $report [format "%-44s %8d" "hold buffers, extracted" $buffers]
     route_and_fill
     extract_both $build/eco.spef
