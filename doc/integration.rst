@@ -35,6 +35,12 @@ holds the files listed below, with a manifest of their sizes and checksums.
    manifest                     every file's size, SHA-256, commit and run
    ===========================  =================================================
 
+Release 1.1 adds the ``FRAME_ERR_SIDE`` register and changes no pin, clock,
+macro or mode, so its LEF pins equal those of release 1.0 (run record r12).
+It was made as an ECO on the routed 1.0 layout, whose fill sites took the new
+cells. The block has no spare cells, so a later change after tape-out would
+need a new base-layer release.
+
 The withdrawn ``fakeram7_256x256`` appears in none of these files. The flow
 removes it from the macro set before synthesis, an own check fails any
 netlist, DEF or GDS of the flow that names it, and ``make handoff`` runs the
@@ -161,6 +167,13 @@ when their band lines request it.
 
 The register map and the access timing are those of the interface document
 (Sourwood-XSE interface, section 4).
+
+From release 1.1, ``FRAME_ERR_SIDE`` (0x034) tells software which stream,
+component and line raised the first framing error since ``FRAME_ERR`` was
+last cleared. Bit 31 is set with the first count, and bits 23:0 hold that
+beat's sideband. An error handler reads ``FRAME_ERR`` and ``FRAME_ERR_SIDE``
+and then clears ``FRAME_ERR`` by a write, which clears both. Software written
+for release 1.0 sees no change, except that 0x034 now answers OKAY.
 
 7 Rate
 ======
