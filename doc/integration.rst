@@ -114,27 +114,29 @@ over the interface's pins; the output figures are the fastest and slowest
 clock-to-output delay. The figures include the block's own insertion delay,
 so the hold requirement at the inputs is large: data at an input must stay
 stable for that long after the edge reaches the block's clock pin, and a chip
-whose tree reaches the block early must pad its inputs.
+whose tree reaches the block early must pad its inputs. The figures are those
+of the release 1.1 views (run r12), which differ from those of release 1.0 by
+at most 17.4 ps, at the slowest register output at SS.
 
 .. table:: Interface timing of the views (ps)
 
    ==================  ======  ========  ========  ==========  ==========
    Interface           Corner  Setup     Hold      Output min  Output max
    ==================  ======  ========  ========  ==========  ==========
-   link inputs         SS      317.2     107.4     -           -
-   link inputs         FF      144.0     86.5      -           -
-   coef_ready          SS      -         -         443.8       521.1
-   coef_ready          FF      -         -         250.0       312.8
-   stream outputs      SS      -         -         354.2       498.0
-   stream outputs      FF      -         -         204.2       301.5
-   m_axis_tready       SS      173.2     106.7     -           -
-   m_axis_tready       FF      73.4      87.0      -           -
-   register inputs     SS      209.1     22.4      -           -
-   register inputs     FF      87.9      28.1      -           -
-   register outputs    SS      -         -         219.0       533.3
-   register outputs    FF      -         -         125.4       272.4
-   irq                 SS      -         -         227.2       244.1
-   irq                 FF      -         -         127.8       132.3
+   link inputs         SS      317.2     108.5     -           -
+   link inputs         FF      144.0     86.6      -           -
+   coef_ready          SS      -         -         444.4       521.0
+   coef_ready          FF      -         -         250.3       312.7
+   stream outputs      SS      -         -         354.2       497.8
+   stream outputs      FF      -         -         204.2       301.4
+   m_axis_tready       SS      172.8     106.7     -           -
+   m_axis_tready       FF      73.3      87.0      -           -
+   register inputs     SS      209.2     22.5      -           -
+   register inputs     FF      87.9      28.2      -           -
+   register outputs    SS      -         -         219.4       550.7
+   register outputs    FF      -         -         125.7       281.3
+   irq                 SS      -         -         227.6       244.5
+   irq                 FF      -         -         128.0       132.5
    ==================  ======  ========  ========  ==========  ==========
 
 The Liberty views model the functional mode, in which ``scan_en`` and
