@@ -133,8 +133,10 @@ signoff-1.1: $(BUILD)/final.gds $(VIEW_FILES) $(SYNTH_OUT)/synth.v runs/eco_regi
 	    $(MAKE) --no-print-directory own-checks-1.1 || status=1; \
 	    exit $$status
 
+# The copy's checks run with its own defaults, so the 1.1 layout's variables
+# are kept out of the inner make.
 own-checks-1.1: eco-source
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) KIT=$(abspath $(KIT)) own-checks
+	env -u MAKEFLAGS -u MFLAGS $(foreach pair,$(ECO_VARS),-u $(firstword $(subst =, ,$(pair)))) $(MAKE) --no-print-directory -C $(ECO_SOURCE) KIT=$(abspath $(KIT)) own-checks
 
 # ----------------------------------------------------------------------------
 # Continuous integration of 1.1
