@@ -447,7 +447,7 @@ index 9ea6160..f00263f 100644
    endtask
  
 diff --git a/tb/xse_tests.svh b/tb/xse_tests.svh
-index 9792f1e..3bb7804 100644
+index 9792f1e..e67784d 100644
 --- a/tb/xse_tests.svh
 +++ b/tb/xse_tests.svh
 @@ -186,6 +186,81 @@
@@ -532,7 +532,7 @@ index 9792f1e..3bb7804 100644
    // --------------------------------------------------------------------------
    // workload: two 8K streams, three components, one-line precincts
    // --------------------------------------------------------------------------
-@@ -647,6 +722,33 @@
+@@ -647,6 +722,34 @@
    // --------------------------------------------------------------------------
    int          stream_cases[] = '{1, 2, 5};
  
@@ -543,6 +543,7 @@ index 9792f1e..3bb7804 100644
 +    bit [23:0] side;
 +    int        resets;
 +
++    clear_frame_err();
 +    side = queue_stream_change(entry_of(3'd6, 2'd0, 1'b1), 2);
 +    queue_plain(entry_of(3'd0, 2'd1, 1'b0), 40);
 +    wait_open_beats(10);
@@ -566,7 +567,7 @@ index 9792f1e..3bb7804 100644
    task automatic test_core_reset();
      standard_setup();
  
-@@ -749,6 +851,7 @@
+@@ -749,6 +852,7 @@
      check_counters("core_reset");
  
      test_lost_edges();
@@ -574,7 +575,7 @@ index 9792f1e..3bb7804 100644
    endtask
  
    // --------------------------------------------------------------------------
-@@ -948,12 +1051,20 @@
+@@ -948,12 +1052,20 @@
      lost_at_stream_end("last_taken", 1'b1, 0);
  
      // Framing violations on the link around the asserting edge
@@ -601,7 +602,7 @@ index 9792f1e..3bb7804 100644
      link_pause = 1'b0;
      check_counters("lost edges");
    endtask
-@@ -964,6 +1075,7 @@
+@@ -964,6 +1076,7 @@
    task automatic test_axil_reset();
      longint beats_before;
      bit [31:0] value;
@@ -609,7 +610,7 @@ index 9792f1e..3bb7804 100644
  
      standard_setup();
      write_slot(entry_of(3'd1, 2'd0, 1'b0), 1'b1, 0);
-@@ -977,6 +1089,16 @@
+@@ -977,6 +1090,16 @@
      queue_line(1, 1, 0, layout_8k(3, 1, 1'b1));
      drain("priming");
      clear_counters();
@@ -626,7 +627,7 @@ index 9792f1e..3bb7804 100644
      queue_line(1, 0, 0, layout_8k(4, 1, 1'b1));
      queue_line(1, 1, 0, layout_8k(3, 1, 1'b1));
      queue_line(1, 0, 0, layout_8k(4, 1, 1'b1));
-@@ -989,7 +1111,9 @@
+@@ -989,7 +1112,9 @@
      repeat (6) @(posedge axil_clk);
      #(period_ns * 1.5);
      axil_rst_n = 1'b1;
@@ -637,7 +638,7 @@ index 9792f1e..3bb7804 100644
      packets_ambiguous = 1'b0;
  
      // Registers are back to their defaults while the packet finishes
-@@ -1016,6 +1140,13 @@
+@@ -1016,6 +1141,13 @@
      write_ctrl(1'b1, 1'b1);
      drain("after register reset");
      check_counters("axil_reset");
@@ -651,7 +652,7 @@ index 9792f1e..3bb7804 100644
      axil_read(ADDR_STATUS, value);
      if (value[2:0] != 3'b000)
        fail($sformatf("STATUS %08h when idle", value));
-@@ -1116,9 +1247,6 @@
+@@ -1116,9 +1248,6 @@
      write_ctrl(1'b1, 1'b1);
      drain("after both resets");
  
@@ -661,7 +662,7 @@ index 9792f1e..3bb7804 100644
      check_counters("reset_edges");
  
      // Test mode takes each reset straight from its pin
-@@ -1252,6 +1380,7 @@
+@@ -1252,6 +1381,7 @@
      expect_read(ADDR_IRQ_STATUS, 32'h0);
      for (int i = 0; i < COUNTERS; i++)
        expect_read(ADDR_COUNTERS + 12'(4 * i), 32'h0);
@@ -669,7 +670,7 @@ index 9792f1e..3bb7804 100644
      for (int i = 0; i < ENTRIES; i++)
        expect_read(ADDR_SLOT + 12'(4 * i), 32'h0);
      if (irq !== 1'b0)
-@@ -1271,6 +1400,8 @@
+@@ -1271,6 +1401,8 @@
      expect_write(ADDR_IRQ_ENABLE, 32'h0);
      expect_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
      expect_read(ADDR_IRQ_STATUS, 32'h0);
@@ -678,7 +679,7 @@ index 9792f1e..3bb7804 100644
      for (int i = 0; i < ENTRIES; i++)
        expect_write(ADDR_SLOT + 12'(4 * i), ($urandom & ~32'h11F) | ((i % 2) ? 32'h100 : 32'h0) | 32'(i % 32),
                     4'hF, OKAY, i % 3, i % 4);
-@@ -1323,7 +1454,7 @@
+@@ -1323,7 +1455,7 @@
      expect_write(ADDR_SLOT + 12'h4, 32'h0);
  
      // Unmapped addresses
@@ -687,7 +688,7 @@ index 9792f1e..3bb7804 100644
                   12'h1C0, 12'h1FC, 12'h200, 12'h400, 12'h800, 12'hFFC};
      foreach (unmapped[i]) begin
        expect_read(unmapped[i], 32'h0, SLVERR);
-@@ -1370,6 +1501,14 @@
+@@ -1370,6 +1502,14 @@
      stimulus.packet(link_queue, 0, 0, 0, layout_random(8, 2));
      drain("frame error");
      check_counters("frame error");
@@ -702,7 +703,7 @@ index 9792f1e..3bb7804 100644
      expect_write(ADDR_IRQ_ENABLE, 32'h0);
      irq_enable_value = 32'h0;
      repeat (3) @(posedge axil_clk);
-@@ -1380,14 +1519,33 @@
+@@ -1380,14 +1520,33 @@
      if (irq !== 1'b1) fail("irq not high two cycles after FRAME_ERR was unmasked");
      expect_write(ADDR_COUNTERS, 32'h0, 4'h0);
      expect_read(ADDR_COUNTERS, 32'h1);
@@ -738,7 +739,7 @@ index 9792f1e..3bb7804 100644
      // Counter clear meets increments: one band line without slot a cycle
      tready_percent = 100;
      for (int p = 0; p < 40; p++)
-@@ -1433,8 +1591,7 @@
+@@ -1433,8 +1592,7 @@
        fail($sformatf("clear meeting an increment read other than one in %0d of %0d trials", trials - ones, trials));
      drain("noslot burst");
      expect_write(ADDR_COUNTERS + 12'h4, 32'h0);
@@ -748,7 +749,7 @@ index 9792f1e..3bb7804 100644
      check_counters("registers");
    endtask
  
-@@ -1525,11 +1682,13 @@
+@@ -1525,11 +1683,13 @@
    // --------------------------------------------------------------------------
    // framing: every rule broken, the counters, the recovery
    // --------------------------------------------------------------------------
@@ -763,7 +764,7 @@ index 9792f1e..3bb7804 100644
  
      layout = new();
      layout.add(1, 1, 1'b1, 24, 4, 2);
-@@ -1537,6 +1696,7 @@
+@@ -1537,6 +1697,7 @@
      layout.add(6, 0, 1'b0, 9, 3, 1);
      stimulus.packet(beats, stream, component, line, layout);
      k = 2 + $urandom_range(1);
@@ -771,7 +772,7 @@ index 9792f1e..3bb7804 100644
      case (rule)
        1: beats[k].side[20] = 1'b1;
        2: beats[k].side[2:0] = beats[k].side[2:0] + 3'd1;
-@@ -1550,6 +1710,7 @@
+@@ -1550,6 +1711,7 @@
          // Second band line with the first one's band number
          for (int i = 6; i < 10; i++)
            beats[i].side[10:6] = 5'd1;
@@ -779,7 +780,7 @@ index 9792f1e..3bb7804 100644
        end
        10: begin
          // Line one beat too long
-@@ -1561,24 +1722,175 @@
+@@ -1561,24 +1723,175 @@
          beats[479].side[19] = 1'b0;
          beats.push_back(beat_t'({make_side(3'(stream), 2'(component), 1'(line), 5'd0, 4'd0,
                                             1'b0, 1'b1, 4, 1'b1, 1'b0), 256'h0}));
@@ -955,7 +956,7 @@ index 9792f1e..3bb7804 100644
    task automatic test_framing();
      int a;
      int b;
-@@ -1593,31 +1905,51 @@
+@@ -1593,31 +1906,51 @@
      expect_write(ADDR_IRQ_ENABLE, 32'h3);
      irq_enable_value = 32'h3;
  
