@@ -16,6 +16,9 @@ expect_failure() {
     if "$@" > "$work/$name.log" 2>&1; then
         echo "check_faults: $name passed a doctored input"
         failed=1
+    elif grep -q "^Traceback" "$work/$name.log"; then
+        echo "check_faults: $name crashed instead of finding the fault: $(tail -1 "$work/$name.log")"
+        failed=1
     else
         echo "check_faults: $name failed as it must: $(tail -1 "$work/$name.log")"
     fi
@@ -68,9 +71,14 @@ MOVE
         --config signoff/sourwood_xse.toml --pitch "$BUMP_PITCH"
 
     # congestion over its bound stops the flow at global route
-    expect_failure congestion python3 scripts/congestion_map.py --guides "$build/grt.guide" --def "$build/grt.def" \
-        --lef "$KIT_TECH_LEF" --adjustment "$ROUTING_ADJUSTMENT" --max-overfull 0.5 \
-        --report "$work/congestion.txt" --out "$work/congestion.png"
+    # An ECO layout routes incrementally and has no such gate.
+    if [[ ! -f $build/grt.def ]]; then
+        echo "check_faults: congestion not run, since $build has no global-route DEF"
+    else
+        expect_failure congestion python3 scripts/congestion_map.py --guides "$build/grt.guide" --def "$build/grt.def" \
+            --lef "$KIT_TECH_LEF" --adjustment "$ROUTING_ADJUSTMENT" --max-overfull 0.5 \
+            --report "$work/congestion.txt" --out "$work/congestion.png"
+    fi
 
     # withdrawn macro in the GDS
     python3 -c "import sys; open(sys.argv[2], 'wb').write(open(sys.argv[1], 'rb').read().replace(b'fakeram_256x128', b'fakeram7_256x256', 1))" \
