@@ -176,9 +176,10 @@ RC registers are read-only counters that a write clears. The unused bits of
 every register read 0.
 
 ``FRAME_ERR_SIDE`` is loaded at the ``clk`` edge at which ``FRAME_ERR`` counts
-while its bit 31 is 0, and is cleared with ``FRAME_ERR``, by ``axil_rst_n`` and
-by a write that clears ``FRAME_ERR`` (a write with no strobe bit set clears
-neither). Specification section 2.3 gives the beat whose
+while its bit 31 is 0, or in the cycle of a clear. It is cleared with
+``FRAME_ERR``, by ``axil_rst_n`` and by a write that clears ``FRAME_ERR`` (a
+write with no strobe bit set clears neither). It keeps its value while the
+counter saturates. Specification section 2.3 gives the beat whose
 sideband it takes for each kind of violation. ``rst_n`` leaves it unchanged.
 A write to it is ignored and answers OKAY. It was added in release 1.1, in
 which 0x034 is no longer an unmapped address.
