@@ -17,3 +17,21 @@ sourwood_xse,setup_slack_ns,0.071633
 sourwood_xse,synth_cells,53354
 sourwood_xse,timed_endpoints,80026
 sourwood_xse,wire_length_um,601240
+sourwood_xse-1v1,bench_beat_interval_cycles,1
+sourwood_xse-1v1,bench_coef_per_kcycle,15848
+sourwood_xse-1v1,bench_fill_latency_cycles,20
+sourwood_xse-1v1,bench_luma_heavy_coef_per_kcycle,12929
+sourwood_xse-1v1,bench_uneven_coef_per_kcycle,13609
+sourwood_xse-1v1,cell_area_um2,12040.9
+sourwood_xse-1v1,core_area_um2,52636.5
+sourwood_xse-1v1,die_area_um2,54678.4
+sourwood_xse-1v1,excepted_endpoints,1870
+sourwood_xse-1v1,exceptions,6
+sourwood_xse-1v1,hold_slack_ns,0.013014
+sourwood_xse-1v1,max_delays_ns,11.111
+sourwood_xse-1v1,period_ns,1.111
+sourwood_xse-1v1,power_mw,113.288
+sourwood_xse-1v1,setup_slack_ns,0.071566
+sourwood_xse-1v1,synth_cells,53280
+sourwood_xse-1v1,timed_endpoints,80222
+sourwood_xse-1v1,wire_length_um,607667
