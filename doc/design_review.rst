@@ -16,7 +16,8 @@ others changed the design, and the RTL was frozen again with them.
 Findings R19 to R28 came from a review of the release 1.1 change
 (specification section 12) before its RTL was written, by a reviewer who had
 no part in the change and was given the requirements, the specification
-change and the ECO plan.
+change and the ECO plan. Findings R29 and R30 came from writing the 1.1
+model and testbench.
 
 The table below gives each finding with its failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Test names are runs
@@ -176,4 +177,15 @@ of the top-level testbench; run names are records in runs/.
    R28   "Cleared by a write to               low       Worded as a write that clears      test ``registers``
          ``FRAME_ERR``" leaves a write with             ``FRAME_ERR``. A write with no
          no strobe bit set open.                        strobe bit set clears neither.
+   R29   A beat with ``packet_first`` that    low       Not changed. The model counts it   none: listed as open
+         breaks F3 to F6 arrives inside the             on its own, and the RTL was not
+         run of beats discarded after                   seen in this case.
+         ``rst_n``. Section 2.3 does not say
+         whether it counts on its own or as
+         part of the run.
+   R30   Interface section 4.2 loaded         low       Section 4.2 now names the          test ``framing`` (clear
+         ``FRAME_ERR_SIDE`` only while bit              clearing cycle too.                meets count)
+         31 is 0, but a count in the cycle
+         of a clear must load it too
+         (section 4.3).
    ====  ===================================  ========  =================================  =========================

@@ -79,7 +79,7 @@ for exactly that skew on the paths between the register bank and the core
 The block contains no clock divider and no synchronizer between the two clocks.
 
 The clock trees inside the block add the insertion delays below, from the clock
-pin to the register and SRAM clock pins (run record r10). The chip's tree must
+pin to the register and SRAM clock pins (run record r12, release 1.1). The chip's tree must
 allow for them when it balances the block against its neighbours.
 
 .. table:: Insertion delay inside the block
@@ -87,10 +87,10 @@ allow for them when it balances the block against its neighbours.
    =========  ======  ================  ================
    Clock      Corner  Earliest, ps      Latest, ps
    =========  ======  ================  ================
-   clk        SS      208.3      253.6
-   clk        FF      133.8      172.7
-   axil_clk   SS      115.1      118.7
-   axil_clk   FF      71.5      74.4
+   clk        SS      208.5             253.7
+   clk        FF      133.8             172.8
+   axil_clk   SS      115.3             118.8
+   axil_clk   FF      71.6              74.5
    =========  ======  ================  ================
 
 Both resets are asynchronous and active low. Each passes through its own
@@ -144,15 +144,15 @@ The Liberty views model the functional mode, in which ``scan_en`` and
 on the netlist and SPEF with the shift SDC.
 
 The block's own timing against its budgets is met in both modes at every corner
-(run record r10): worst setup slack +71.6 ps at SS and worst hold slack
-+13.7 ps at FF in the functional mode.
+(run record r12, release 1.1): worst setup slack +71.6 ps at SS and worst
+hold slack +13.0 ps at FF in the functional mode.
 
 5 Hold margin for flat timing
 =============================
 
 A chip's flat timing reads hold inside an ASAP7 block 4 to 6 ps worse than the
 block alone. The flow therefore repairs hold on the routed block to 13 ps at FF,
-on the extracted wires, and the block signs off with +13.7 ps at FF. At
+on the extracted wires, and the block signs off with +13.0 ps at FF. At
 least 10 ps of that is left for the chip's flat timing and its own clock
 uncertainty.
 
@@ -192,8 +192,8 @@ paths are listed in the Sourwood-XSE measurements document.
 8 Power and IR drop
 ===================
 
-The block's power at the sustained workload is 113.2 mW at TT (run record
-r10). The 16 SRAM macros take 89.2 mW of it: what their typical views give,
+The block's power at the sustained workload is 113.3 mW at TT (run record
+r12). The 16 SRAM macros take 89.2 mW of it: what their typical views give,
 plus 3 mW added for each macro, the figure of the specification (section 10).
 The macros have a typical timing and power view only, so these figures are
 estimates.
@@ -205,7 +205,7 @@ pitch in both directions, on 16 um pads centred on the die, each bump feeding
 the M9 straps of its net across its pad (specification, section 10). The
 requirements give no bump plan, so chip integration must confirm it; a coarser
 plan needs the drop checked again. With it, the worst static drop is
-2.60% on VDD and 1.90% on VSS, against 3% per rail (run record r10,
+2.60% on VDD and 1.90% on VSS, against 3% per rail (run record r12,
 estimates on the typical-only SRAM model). The 3% limit of the specification is
 the block's whole budget; where the chip adds its own drop above the block, the
 two must be shared out so that their sum stays within the chip's limit.

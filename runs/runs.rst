@@ -36,6 +36,10 @@ standard-cell area without macros (20,365 um2 of macros in every run).
                   release bars and
                   hand-off from a
                   clean clone
+   r12   2249331  release 1.1 ECO on  +71.6       0       +13.0        [8]             0      12,041
+                  the 1.0 layout,
+                  sign-off with
+                  record
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout
@@ -58,3 +62,7 @@ the clock-tree and power-grid changes of r07; its overflow was not recorded.
 report, on 46 gcell edges (1,831 tracks on 1,267 edges with the r09
 floorplan). The own map of the route guides put 2.13% of the gcells over
 100% (3.57% with the r09 floorplan).
+
+[8] The ECO routes only the nets that it touches, incrementally on the 1.0
+routes, so it has no global-route overflow figure of its own; the 1.0 layout
+under it has 49 tracks (r10).
