@@ -40,6 +40,11 @@ standard-cell area without macros (20,365 um2 of macros in every run).
                   the 1.0 layout,
                   sign-off with
                   record
+   r13   96eee2a  release 1.1: sign-  +71.6       0       +13.0        [8]             0      12,041
+                  off with the
+                  release bars and
+                  hand-off from a
+                  clean clone
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout

@@ -13,7 +13,7 @@ error counters. The block is one flat level, `sourwood_xse`, on ASAP7 at
 
 ## Release 1.1
 
-Release 1.1 is tag `v1.1`. It adds one read-only register, `FRAME_ERR_SIDE` at
+Release 1.1 is tag `v1.1`, commit 96eee2a. It adds one read-only register, `FRAME_ERR_SIDE` at
 0x034, which holds the sideband (stream, component, line and the rest of
 `coef_side`) of the beat that raised the first framing error since
 `FRAME_ERR` was last cleared, with bit 31 set once an error is captured. It is
@@ -35,11 +35,16 @@ region. The ECO has its own sign-off configuration,
 signoff/sourwood_xse_1v1.toml, with the same limits, a [frozen] table whose
 start is the 1.0 routed layout, and the ECO's goals.
 
-Run r12, a whole `make signoff` with `--record` at commit 2249331, gave
-**SIGNOFF PASS** for sourwood_xse-1v1 with the [frozen] table and goals, and
-every own check passed on the result. The release run of 1.1, r13, repeats it
-from a clean checkout of the release commit with the release bars. The run
-record is runs/r12_eco_1v1.rst.
+The release run of 1.1, r13, ran `make signoff SIGNOFF_FLAGS=--release` and
+`make handoff` in a clean checkout of commit 96eee2a with an empty build
+folder. It built the 1.0 layout, showed that its LEF, netlist and SPEF equal
+release 1.0's, applied the ECO and gave **SIGNOFF PASS** for
+sourwood_xse-1v1 with the release bars: 30 checks passing, the [frozen]
+table and the goals among them, and every recorded figure equal to r12's.
+Every own script passed with its planted faults. The figures below are those
+of r12, a whole `make signoff` with `--record` at commit 2249331, which r13
+reproduced. The run records are runs/r12_eco_1v1.rst (the ECO) and
+runs/r13_release_1v1.rst (the release run).
 
 ### Targets
 
