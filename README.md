@@ -13,8 +13,8 @@ error counters. The block is one flat level, `sourwood_xse`, on ASAP7 at
 
 ## Release 1.1
 
-Release 1.1 is tag `v1.1`, commit 96eee2a. It adds one read-only register, `FRAME_ERR_SIDE` at
-0x034, which holds the sideband (stream, component, line and the rest of
+Release 1.1 is tag `v1.1`, commit 96eee2a. It adds one read-only register,
+`FRAME_ERR_SIDE` at 0x034, which holds the sideband (stream, component, line and the rest of
 `coef_side`) of the beat that raised the first framing error since
 `FRAME_ERR` was last cleared, with bit 31 set once an error is captured. It is
 cleared with `FRAME_ERR`. No port, pin, clock, macro or mode changed, and
@@ -41,7 +41,8 @@ folder. It built the 1.0 layout, showed that its LEF, netlist and SPEF equal
 release 1.0's, applied the ECO and gave **SIGNOFF PASS** for
 sourwood_xse-1v1 with the release bars: 30 checks passing, the [frozen]
 table and the goals among them, and every recorded figure equal to r12's.
-Every own script passed with its planted faults. The figures below are those
+Every own script passed, and every planted fault failed as it must, but for
+the congestion fault, which was not run on the ECO layout. The figures below are those
 of r12, a whole `make signoff` with `--record` at commit 2249331, which r13
 reproduced. The run records are runs/r12_eco_1v1.rst (the ECO) and
 runs/r13_release_1v1.rst (the release run).
