@@ -30,7 +30,7 @@ export BUILD REPORTS
 
 RTL_FILES = $(shell python3 scripts/design_files.py $(DESIGN_JSON) files)
 
-.PHONY: all kit synth floorplan place cts grt route eco gds views images paths routed-checks routed-faults signoff signoff-1.0 timing image equiv early checks check-faults ci-flow clean FORCE
+.PHONY: all kit synth floorplan place cts grt route eco gds views images paths routed-checks routed-faults signoff timing image equiv early checks check-faults ci-flow clean FORCE
 all: place timing image checks equiv early
 
 # ----------------------------------------------------------------------------
@@ -139,15 +139,11 @@ $(BUILD)/routed.odb: $(HASH)/route.sha $(REPORTS)/congestion.txt $(REPORTS)/grt_
 	$(call layout_step,detail_route)
 
 # Hold at FF on the routed, extracted wires, as an ECO of the routed database.
-# A later release's layout starts from this one (ECO_BASE) and is made by its
-# own ECO stage.
 eco: $(BUILD)/final.def
-ifeq ($(ECO_BASE),)
 $(BUILD)/final.def: $(HASH)/eco.sha
 	$(call layout_step,eco_hold)
 	cat $(REPORTS)/eco_hold.txt
 	python3 scripts/check_withdrawn.py $(BUILD)/final.def $(BUILD)/final.v
-endif
 
 # ----------------------------------------------------------------------------
 # GDS and hand-off views
@@ -272,15 +268,9 @@ routed-faults: $(BUILD)/final.gds $(VIEW_FILES)
 	scripts/check_faults.sh routed
 	$(MAKE) --no-print-directory scan-shift-fault
 
-# Release 1.1: the 1.0 layout, the ECO on it, and the ECO's sign-off
-signoff: eco-source
-	$(MAKE) --no-print-directory eco views release-1.0-check
-	$(MAKE) --no-print-directory $(ECO_VARS) signoff-1.1
-
-# Release 1.0: the whole sign-off, then every own check, whose faults are
-# shown whatever the verdict. The target fails with the sign-off command or
-# any own check.
-signoff-1.0: $(BUILD)/final.gds $(VIEW_FILES) images
+# The whole sign-off, then every own check, whose faults are shown whatever
+# the verdict. The target fails with the sign-off command or any own check.
+signoff: $(BUILD)/final.gds $(VIEW_FILES) images
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 && status=0 || status=$$?; \
 	    tail -40 $(LOGS)/signoff.log; \
 	    $(MAKE) --no-print-directory routed-checks routed-faults || status=1; \
@@ -299,24 +289,15 @@ early: $(BUILD)/placed.def
 
 ci-flow: place checks check-faults equiv early
 
-# The test command: release 1.0 as CI has always run it, then 1.1's copy
+# The test command
 .PHONY: test
-test: ci ci-1.1
+test: ci
 
 clean:
 	rm -rf $(BUILD) $(KIT)
 
-# The ECO and the hand-off name the layout's folders, so they come after them.
-# make handoff hands off release 1.1, and make handoff-1.0 the release before.
-include eco/eco.mk
-ifeq ($(ECO_BASE)$(RELEASE),)
-.PHONY: handoff handoff-1.0 sdc-check
-handoff sdc-check:
-	$(MAKE) --no-print-directory $(ECO_VARS) $@
-handoff-1.0:
-	$(MAKE) --no-print-directory RELEASE=1.0 handoff
-else
+# The hand-off names the layout's folders, so it comes after them.
 include flow/handoff.mk
-endif
+include releases/releases.mk
 
 FORCE:

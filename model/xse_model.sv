@@ -164,6 +164,11 @@ package xse_model_pkg;
     int           count_low[COUNTERS];
     int           count_high[COUNTERS];
 
+    // FRAME_ERR_SIDE as {valid, sideband}, and the count of the last beat
+    bit [24:0]    first_side;
+    bit           last_frame_count;
+    bit [23:0]    last_frame_side;
+
     // Output
     xse_packet    sent[$];
     int           packets_made;
@@ -173,7 +178,6 @@ package xse_model_pkg;
     typedef enum int {WAIT_RESET, WAIT_FIRST, IN_PACKET} state_e;
     state_e       state;
     bit           run_counted;
-    bit           after_abort;
 
     // Packet being accepted
     bit [255:0]   beat_data[$];
@@ -198,6 +202,7 @@ package xse_model_pkg;
     bit           last_abort;
     bit           last_start;
     bit           last_done;
+    bit [23:0]    beat_now;
 
     function new();
       reset_all();
@@ -212,6 +217,9 @@ package xse_model_pkg;
       foreach (store_known[i]) store_known[i] = 0;
       foreach (count_low[i]) count_low[i] = 0;
       foreach (count_high[i]) count_high[i] = 0;
+      first_side = '0;
+      last_frame_count = 0;
+      last_frame_side = '0;
       sent = {};
       packets_made = 0;
       indeterminate = 0;
@@ -220,7 +228,6 @@ package xse_model_pkg;
       clear_packet();
       state = WAIT_RESET;
       run_counted = 0;
-      after_abort = 0;
       last_abort = 0;
       last_start = 0;
       last_done = 0;
@@ -244,8 +251,15 @@ package xse_model_pkg;
     function void reset_registers();
       pred_enable = 1;
       foreach (slot_table[i]) slot_table[i] = '0;
-      foreach (count_low[i]) count_low[i] = 0;
-      foreach (count_high[i]) count_high[i] = 0;
+      foreach (count_low[i]) clear_counter(counter_e'(i));
+    endfunction
+
+    // A write with a strobe bit set; FRAME_ERR_SIDE goes with FRAME_ERR
+    function void clear_counter(counter_e counter);
+      count_low[counter] = 0;
+      count_high[counter] = 0;
+      if (counter == FRAME_ERR)
+        first_side = '0;
     endfunction
 
     function void write_ctrl(bit [31:0] value);
@@ -285,6 +299,21 @@ package xse_model_pkg;
     function void bump(counter_e counter, int low, int high);
       count_low[counter] += low;
       count_high[counter] += high;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // FRAME_ERR and its first sideband
+    // ------------------------------------------------------------------------
+    function void frame_count(bit [23:0] side);
+      bump(FRAME_ERR, 1, 1);
+      last_frame_count = 1;
+      last_frame_side = side;
+      if (!first_side[24])
+        first_side = {1'b1, side};
+    endfunction
+
+    function bit [31:0] frame_err_side();
+      return {first_side[24], 7'd0, first_side[23:0]};
     endfunction
 
     // ------------------------------------------------------------------------
@@ -328,18 +357,18 @@ package xse_model_pkg;
       last_abort = 0;
       last_start = 0;
       last_done = 0;
+      last_frame_count = 0;
+      beat_now = side;
       case (state)
         WAIT_RESET, WAIT_FIRST: begin
           if (side_packet_first(side) && first_beat_ok(side)) begin
             start_packet(data, side);
-          end else if (state == WAIT_RESET) begin
-            if (!run_counted) bump(FRAME_ERR, 1, 1);
+          end else if (side_packet_first(side)) begin
+            // A broken first beat counts on its own, inside a discard run too
+            frame_count(side);
             run_counted = 1;
-          end else begin
-            // Beats between packets abort nothing, but the input may still
-            // count them as a violation.
-            if (side_packet_first(side) || (!after_abort && !run_counted))
-              bump(FRAME_ERR, 0, 1);
+          end else if (state == WAIT_RESET) begin
+            if (!run_counted) frame_count(side);
             run_counted = 1;
           end
         end
@@ -352,7 +381,6 @@ package xse_model_pkg;
               start_packet(data, side);
             else begin
               state = WAIT_FIRST;
-              after_abort = 1;
               run_counted = 0;
             end
           end
@@ -416,7 +444,7 @@ package xse_model_pkg;
 
     // Band lines already seen may or may not have been counted
     function void abort_packet();
-      bump(FRAME_ERR, 1, 1);
+      frame_count(beat_now);
       bump(NOSLOT_ERR, 0, noslot_pending);
       if (sampled_valid)
         forget_positions(sampled_first_slot, packet_groups + 4);
@@ -597,7 +625,6 @@ package xse_model_pkg;
       sent.push_back(packet);
       clear_packet();
       state = WAIT_FIRST;
-      after_abort = 0;
       run_counted = 0;
     endfunction
 

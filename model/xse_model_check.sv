@@ -100,6 +100,7 @@ module xse_model_check;
 
     for (int rule = 1; rule <= 8; rule++) begin
       int count_before;
+      model.clear_counter(FRAME_ERR);
       count_before = model.count_low[FRAME_ERR];
       if (!model.packet_open())
         model.push('0, good);
@@ -121,6 +122,8 @@ module xse_model_check;
       end else
         model.push('0, bad);
       expect_equal($sformatf("F%0d abort", rule), model.count_low[FRAME_ERR], count_before + 1);
+      expect_equal($sformatf("F%0d side", rule), int'(model.frame_err_side()),
+                   int'({1'b1, 7'd0, bad}));
       expect_equal($sformatf("F%0d open after", rule), int'(model.packet_open()), int'(rule == 1));
     end
 
@@ -145,6 +148,57 @@ module xse_model_check;
     expect_equal("run limit met", model.sent.size(), 1);
   endtask
 
+  // FRAME_ERR_SIDE keeps the beat of the first count since the clear
+  task automatic check_first_side();
+    bit [23:0] good;
+    bit [23:0] stray;
+    bit [23:0] broken;
+    bit [23:0] run_first;
+    model.reset_all();
+    expect_equal("side after reset", int'(model.frame_err_side()), 0);
+    good = make_side(3'd2, 2'd1, 1'b1, 5'd6, 4'd2, 1'b0, 1'b0, 4, 1'b0, 1'b1);
+    stray = good;
+    stray[20] = 0;
+    broken = good;
+    broken[23] = 1;
+
+    // Discard run after reset: its first beat
+    model.push('0, stray);
+    run_first = stray;
+    stray[10:6] = 5'd8;
+    model.push('0, stray);
+    expect_equal("discard run side", int'(model.frame_err_side()), int'({1'b1, 7'd0, run_first}));
+
+    // A broken first beat inside the run counts on its own
+    model.push('0, broken);
+    expect_equal("broken first beat in the run", model.count_low[FRAME_ERR], 2);
+    model.clear_counter(FRAME_ERR);
+    expect_equal("side cleared", int'(model.frame_err_side()), 0);
+
+    // Violation in a packet, then a second one that leaves the side
+    model.push('0, good);
+    stray[2:0] = 3'd5;
+    model.push('0, stray);
+    expect_equal("F2 side", int'(model.frame_err_side()), int'({1'b1, 7'd0, stray}));
+    model.push('0, broken);
+    expect_equal("second count", model.count_low[FRAME_ERR], 2);
+    expect_equal("second count keeps the side", int'(model.frame_err_side()),
+                 int'({1'b1, 7'd0, stray}));
+
+    // Broken first beat while no packet is open
+    model.clear_counter(FRAME_ERR);
+    model.push('0, broken);
+    expect_equal("broken first beat side", int'(model.frame_err_side()),
+                 int'({1'b1, 7'd0, broken}));
+
+    // Register reset clears it, core reset leaves it
+    model.reset_core();
+    expect_equal("side after core reset", int'(model.frame_err_side()),
+                 int'({1'b1, 7'd0, broken}));
+    model.reset_registers();
+    expect_equal("side after register reset", int'(model.frame_err_side()), 0);
+  endtask
+
   // No valid entry: vpred band lines count, nothing is predicted
   task automatic check_noslot();
     model.reset_all();
@@ -163,6 +217,7 @@ module xse_model_check;
     check_known_answer();
     check_worst_case();
     check_framing();
+    check_first_side();
     check_noslot();
     if (errors == 0)
       $display("MODEL PASS");

@@ -87,6 +87,7 @@ module sourwood_xse
   logic [4:0] slot_first_slot;
   logic       slot_table_written;
   logic       frame_err_inc;
+  logic [23:0] frame_err_side;
   logic       noslot_inc;
   logic [1:0] reset_lost_add;
   logic       close_inc;
@@ -129,6 +130,7 @@ module sourwood_xse
     .slot_first_slot    (slot_first_slot),
     .slot_table_written (slot_table_written),
     .frame_err_inc      (frame_err_inc),
+    .frame_err_side     (frame_err_side),
     .noslot_inc         (noslot_inc),
     .reset_lost_add     (reset_lost_add),
     .close_inc          (close_inc),
@@ -224,6 +226,7 @@ module sourwood_xse
     .packet_info_band_lines     (packet_info_band_lines),
     .packet_info_predicted_mask (packet_info_predicted),
     .frame_err_inc              (frame_err_inc),
+    .frame_err_side             (frame_err_side),
     .noslot_inc                 (noslot_inc),
     .input_busy                 (input_busy),
     .lost_link_first            (lost_link_first),

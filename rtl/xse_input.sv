@@ -60,6 +60,7 @@ module xse_input
 
   // Counter pulses and status
   output logic         frame_err_inc,
+  output logic [23:0]  frame_err_side,
   output logic         noslot_inc,
   output logic         input_busy,
 
@@ -580,12 +581,14 @@ module xse_input
   // Counter pulses and status
   // --------------------------------------------------------------------------
 
-  // The pulses are not reset, so that a violation or band line in the link
-  // register when rst_n is asserted still counts; the counters survive rst_n.
+  // The pulses and the violating beat's sideband are not reset, so that a
+  // violation or band line in the link register when rst_n is asserted still
+  // counts; the counters survive rst_n.
   // From the next edge the link register is empty and both pulses are 0.
   always_ff @(posedge clk) begin
-    frame_err_inc <= frame_error;
-    noslot_inc    <= link_moves && band_first && beat_noslot;
+    frame_err_inc  <= frame_error;
+    frame_err_side <= link_side;
+    noslot_inc     <= link_moves && band_first && beat_noslot;
   end
 
   assign input_busy = packet_open || (link_valid && link_packet_first) || (|half_busy);

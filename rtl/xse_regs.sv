@@ -38,6 +38,7 @@ module xse_regs (
 
   // Core events and state, clk domain
   input  logic        frame_err_inc,
+  input  logic [23:0] frame_err_side,
   input  logic        noslot_inc,
   input  logic [1:0]  reset_lost_add,
   input  logic        close_inc,
@@ -61,6 +62,7 @@ module xse_regs (
   localparam logic [9:0] ADDR_IRQ_ENABLE  = 10'h003;
   localparam logic [9:0] ADDR_IRQ_STATUS  = 10'h004;
   localparam logic [9:0] ADDR_COUNTER     = 10'h008;
+  localparam logic [9:0] ADDR_FRAME_SIDE  = 10'h00D;
   localparam logic [9:0] ADDR_SLOT        = 10'h040;
 
   // ==========================================================================
@@ -140,6 +142,7 @@ module xse_regs (
   function automatic logic is_mapped(input logic [9:0] address);
     return (address <= ADDR_IRQ_STATUS)
         || ((address >= ADDR_COUNTER) && (address < ADDR_COUNTER + 10'(COUNTERS)))
+        || (address == ADDR_FRAME_SIDE)
         || ((address >= ADDR_SLOT) && (address < ADDR_SLOT + 10'(SLOTS)));
   endfunction
 
@@ -283,6 +286,30 @@ module xse_regs (
     end
   end
 
+  // ==========================================================================
+  // First framing error, clk
+  // ==========================================================================
+  // Loaded with the count that FRAME_ERR takes while empty, and cleared with
+  // FRAME_ERR; a count in the clearing cycle is kept, as the counter keeps it.
+  logic        frame_side_valid;
+  logic [23:0] frame_side;
+  logic        frame_side_load;
+
+  assign frame_side_load = frame_err_inc && (pulse[0] || !frame_side_valid);
+
+  always_ff @(posedge clk) begin
+    if (!axil_rst_n) begin
+      frame_side_valid <= 1'b0;
+      frame_side       <= 24'd0;
+    end else if (frame_side_load) begin
+      frame_side_valid <= 1'b1;
+      frame_side       <= frame_err_side;
+    end else if (pulse[0]) begin
+      frame_side_valid <= 1'b0;
+      frame_side       <= 24'd0;
+    end
+  end
+
   logic [3:0] error_nonzero;
 
   always_comb begin
@@ -304,6 +331,7 @@ module xse_regs (
       ADDR_STATUS:     read_value = {29'd0, stream_open, busy, core_reset};
       ADDR_IRQ_ENABLE: read_value = {28'd0, irq_enable};
       ADDR_IRQ_STATUS: read_value = {28'd0, error_nonzero};
+      ADDR_FRAME_SIDE: read_value = {frame_side_valid, 7'd0, frame_side};
       default: begin
         for (int i = 0; i < COUNTERS; i++) begin
           read_value = read_value | ({32{read_addr == ADDR_COUNTER + 10'(i)}} & {16'd0, counter[i]});

@@ -18,6 +18,7 @@ module sourwood_xse_tb;
   localparam bit [11:0] ADDR_IRQ_ENABLE  = 12'h00C;
   localparam bit [11:0] ADDR_IRQ_STATUS  = 12'h010;
   localparam bit [11:0] ADDR_COUNTERS    = 12'h020;
+  localparam bit [11:0] ADDR_FRAME_SIDE  = 12'h034;
   localparam bit [11:0] ADDR_SLOT        = 12'h100;
   localparam bit [31:0] ID_VALUE         = 32'h5853_4531;
   localparam bit [1:0]  OKAY             = 2'b00;
@@ -231,6 +232,8 @@ module sourwood_xse_tb;
   int          packet_beats      = 0;
   longint      beat_span[$];
   int          beat_count[$];
+  longint      frame_count_edge  = -1;
+  bit [23:0]   frame_count_side  = '0;
 
   function automatic void accept_beat(bit [255:0] data, bit [23:0] side);
     xse_packet packet;
@@ -239,6 +242,10 @@ module sourwood_xse_tb;
     if (log_accepts)
       accept_edges.push_back(cycle);
     model.push(data, side);
+    if (model.last_frame_count) begin
+      frame_count_edge = cycle;
+      frame_count_side = model.last_frame_side;
+    end
     if (model.last_start) begin
       start_cycle.push_back(cycle);
       packet_first_accept = cycle;
@@ -677,6 +684,8 @@ module sourwood_xse_tb;
   bit [1:0]    last_resp  = '0;
   longint      last_b_latency = 0;
   longint      last_ar_cycle = 0;
+  longint      last_ar_edge = 0;
+  longint      last_write_edge = 0;
 
   // Sequences drive the ports a little after the edge. The simulator lets a
   // non-blocking assignment made by a process resumed at an edge reach logic
@@ -694,6 +703,7 @@ module sourwood_xse_tb;
     aw_done = 1'b0;
     w_done = 1'b0;
     held_at = 0;
+    last_write_edge = 0;
     fork
       begin
         if (order == 2) begin
@@ -705,6 +715,7 @@ module sourwood_xse_tb;
         @(posedge axil_clk);
         while (!s_axil_awready) @(posedge axil_clk);
         if (held_at < axil_cycle) held_at = axil_cycle;
+        if (last_write_edge < cycle) last_write_edge = cycle;
         aw_done = 1'b1;
         s_axil_awvalid <= #(DRIVE_SKEW) 1'b0;
         s_axil_awaddr <= #(DRIVE_SKEW) 12'($urandom);
@@ -720,6 +731,7 @@ module sourwood_xse_tb;
         @(posedge axil_clk);
         while (!s_axil_wready) @(posedge axil_clk);
         if (held_at < axil_cycle) held_at = axil_cycle;
+        if (last_write_edge < cycle) last_write_edge = cycle;
         w_done = 1'b1;
         s_axil_wvalid <= #(DRIVE_SKEW) 1'b0;
         s_axil_wdata <= #(DRIVE_SKEW) $urandom;
@@ -742,6 +754,7 @@ module sourwood_xse_tb;
     @(posedge axil_clk);
     while (!s_axil_arready) @(posedge axil_clk);
     last_ar_cycle = axil_cycle;
+    last_ar_edge = cycle;
     s_axil_arvalid <= #(DRIVE_SKEW) 1'b0;
     s_axil_araddr <= #(DRIVE_SKEW) 12'($urandom);
     repeat (r_delay) @(posedge axil_clk);
@@ -822,6 +835,10 @@ module sourwood_xse_tb;
         status_high[i] = high != 0;
       end
     end
+    axil_read(ADDR_FRAME_SIDE, value);
+    if (value != model.frame_err_side() || last_resp != OKAY)
+      fail($sformatf("%s: FRAME_ERR_SIDE %08h resp %0d, expected %08h", where, value, last_resp,
+                     model.frame_err_side()));
     axil_read(ADDR_IRQ_STATUS, value);
     if (value[31:4] != 0 || (value[3:0] & status_low) != status_low ||
         (value[3:0] & ~status_high) != 0)
@@ -835,8 +852,7 @@ module sourwood_xse_tb;
   task automatic clear_counters();
     for (int i = 0; i < COUNTERS; i++) begin
       expect_write(ADDR_COUNTERS + 12'(4 * i), 32'h0, 4'h1);
-      model.count_low[i] = 0;
-      model.count_high[i] = 0;
+      model.clear_counter(counter_e'(i));
     end
   endtask
 

@@ -187,6 +187,81 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // FRAME_ERR_SIDE
+  // --------------------------------------------------------------------------
+  function automatic bit [31:0] side_word(input bit [23:0] side);
+    return {1'b1, 7'd0, side};
+  endfunction
+
+  task automatic clear_frame_err();
+    expect_write(ADDR_COUNTERS, 32'h0, 4'h1);
+    model.clear_counter(FRAME_ERR);
+  endtask
+
+  // The value that the case was built for, which the model must give too
+  task automatic expect_frame_side(input string where, input bit [31:0] expected);
+    bit [31:0] value;
+    if (model.frame_err_side() != expected)
+      fail($sformatf("%s: model gives FRAME_ERR_SIDE %08h, the case expects %08h", where,
+                     model.frame_err_side(), expected));
+    axil_read(ADDR_FRAME_SIDE, value);
+    if (value != expected || last_resp != OKAY)
+      fail($sformatf("%s: FRAME_ERR_SIDE %08h resp %0d, expected %08h resp 0", where, value,
+                     last_resp, expected));
+  endtask
+
+  task automatic expect_frame_err(input string where, input int count);
+    bit [31:0] value;
+    if (model.count_low[FRAME_ERR] != count || model.count_high[FRAME_ERR] != count)
+      fail($sformatf("%s: model counts FRAME_ERR %0d to %0d, the case expects %0d", where,
+                     model.count_low[FRAME_ERR], model.count_high[FRAME_ERR], count));
+    axil_read(ADDR_COUNTERS, value);
+    if (value != 32'(count))
+      fail($sformatf("%s: FRAME_ERR %0d, expected %0d", where, value, count));
+  endtask
+
+  // A write of all ones and a read of FRAME_ERR_SIDE, both offered from now
+  // and taken at the next axil_clk edge. The write is performed first and
+  // ignored, and the read gives expected.
+  task automatic access_frame_side(input string where, input bit [31:0] expected);
+    bit [31:0] value;
+    bit [1:0]  write_resp;
+    bit [1:0]  read_resp;
+    longint    edge_due;
+
+    edge_due = cycle + (axil_clk ? 2 : 1);
+    fork
+      begin
+        axil_write(ADDR_FRAME_SIDE, 32'hFFFF_FFFF);
+        write_resp = last_resp;
+      end
+      begin
+        axil_read(ADDR_FRAME_SIDE, value);
+        read_resp = last_resp;
+      end
+    join
+    if (last_write_edge != edge_due || last_ar_edge != edge_due)
+      fail($sformatf("%s: write taken at edge %0d and read at %0d, expected both at %0d", where,
+                     last_write_edge, last_ar_edge, edge_due));
+    if (write_resp != OKAY || read_resp != OKAY || value != expected)
+      fail($sformatf("%s: FRAME_ERR_SIDE write resp %0d, read %08h resp %0d, expected OKAY and %08h",
+                     where, write_resp, value, read_resp, expected));
+    expect_frame_side({where, ", after the write"}, expected);
+  endtask
+
+  // A packet of one entry whose beat index breaks F2, by its stream
+  function automatic bit [23:0] queue_stream_change(input int entry, input int index);
+    beat_t beats[$];
+    xse_layout layout;
+    layout = new();
+    layout.add(2, 1, 1'b0, 4 * (index + 3), 3, 1);
+    stimulus.packet(beats, entry / 6, (entry % 6) / 2, entry % 2, layout);
+    beats[index].side[2:0] = beats[index].side[2:0] + 3'd1;
+    foreach (beats[i]) link_queue.push_back(beats[i]);
+    return beats[index].side;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // workload: two 8K streams, three components, one-line precincts
   // --------------------------------------------------------------------------
   localparam int UNEVEN_LUMA   = 10;
@@ -647,6 +722,34 @@
   // --------------------------------------------------------------------------
   int          stream_cases[] = '{1, 2, 5};
 
+  // rst_n alone while a packet is open, with a framing error already taken.
+  // FRAME_ERR_SIDE keeps it, and an access in the first cycle after the
+  // release reads it.
+  task automatic core_reset_keeps_side();
+    bit [23:0] side;
+    int        resets;
+
+    clear_frame_err();
+    side = queue_stream_change(entry_of(3'd6, 2'd0, 1'b1), 2);
+    queue_plain(entry_of(3'd0, 2'd1, 1'b0), 40);
+    wait_open_beats(10);
+    expect_frame_side("before rst_n", side_word(side));
+
+    @(posedge clk);
+    #(period_ns * 0.4);
+    resets = core_resets;
+    rst_n = 1'b0;
+    wait_core_reset(resets);
+    wait_cycles(6);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    access_frame_side("first cycle after rst_n", side_word(side));
+    drain("rst_n with FRAME_ERR_SIDE valid");
+    expect_frame_side("after rst_n", side_word(side));
+    check_counters("rst_n with FRAME_ERR_SIDE valid");
+  endtask
+
   task automatic test_core_reset();
     standard_setup();
 
@@ -749,6 +852,7 @@
     check_counters("core_reset");
 
     test_lost_edges();
+    core_reset_keeps_side();
   endtask
 
   // --------------------------------------------------------------------------
@@ -948,12 +1052,20 @@
     lost_at_stream_end("last_taken", 1'b1, 0);
 
     // Framing violations on the link around the asserting edge
-    for (int lead = 0; lead <= 2; lead++) begin
-      queue_restart(4, 1'b0);
-      lost_at_link_edge($sformatf("restart_e-%0d", lead), 4, lead, 1);
-      queue_restart(4, 1'b1);
-      lost_at_link_edge($sformatf("bad_first_e-%0d", lead), 4, lead, 0);
-    end
+    // The restarting beat is counted and taken even when it is still in the
+    // link register as the reset asserts.
+    for (int lead = 0; lead <= 2; lead++)
+      for (int broken = 0; broken < 2; broken++) begin
+        bit [23:0] side;
+        string     name;
+        name = $sformatf("%s_e-%0d", broken ? "bad_first" : "restart", lead);
+        clear_frame_err();
+        queue_restart(4, 1'(broken));
+        side = link_queue[$].side;
+        lost_at_link_edge(name, 4, lead, broken ? 0 : 1);
+        expect_frame_err(name, 1);
+        expect_frame_side(name, side_word(side));
+      end
     link_pause = 1'b0;
     check_counters("lost edges");
   endtask
@@ -964,6 +1076,7 @@
   task automatic test_axil_reset();
     longint beats_before;
     bit [31:0] value;
+    bit [23:0] side;
 
     standard_setup();
     write_slot(entry_of(3'd1, 2'd0, 1'b0), 1'b1, 0);
@@ -977,6 +1090,16 @@
     queue_line(1, 1, 0, layout_8k(3, 1, 1'b1));
     drain("priming");
     clear_counters();
+
+    // A framing error taken ahead of the traffic that the reset cuts
+    // The reset also returns the write toggles to zero, so after an odd
+    // number of FRAME_ERR writes it clears the register through the clear
+    // pulse as well. A second write makes the number even, so that the reset
+    // alone clears it.
+    clear_frame_err();
+    side = queue_stream_change(entry_of(3'd5, 2'd2, 1'b0), 3);
+    drain("framing error before the register reset");
+    expect_frame_side("before the register reset", side_word(side));
     queue_line(1, 0, 0, layout_8k(4, 1, 1'b1));
     queue_line(1, 1, 0, layout_8k(3, 1, 1'b1));
     queue_line(1, 0, 0, layout_8k(4, 1, 1'b1));
@@ -989,7 +1112,9 @@
     repeat (6) @(posedge axil_clk);
     #(period_ns * 1.5);
     axil_rst_n = 1'b1;
-    repeat (5) @(posedge axil_clk);
+    repeat (2) @(posedge axil_clk);
+    access_frame_side("first cycle after axil_rst_n", 32'h0);
+    repeat (2) @(posedge axil_clk);
     packets_ambiguous = 1'b0;
 
     // Registers are back to their defaults while the packet finishes
@@ -1015,6 +1140,13 @@
     model.resample_held();
     write_ctrl(1'b1, 1'b1);
     drain("after register reset");
+    check_counters("axil_reset");
+
+    // Taken again once the bank is out of reset
+    side = queue_stream_change(entry_of(3'd1, 2'd1, 1'b0), 1);
+    drain("framing error after the register reset");
+    expect_frame_err("after the register reset", 1);
+    expect_frame_side("after the register reset", side_word(side));
     check_counters("axil_reset");
     axil_read(ADDR_STATUS, value);
     if (value[2:0] != 3'b000)
@@ -1116,9 +1248,6 @@
     write_ctrl(1'b1, 1'b1);
     drain("after both resets");
 
-    // The core leaves reset two clk cycles before the register bank, so the
-    // count of the beats discarded in between may be lost.
-    model.count_low[FRAME_ERR] = 0;
     check_counters("reset_edges");
 
     // Test mode takes each reset straight from its pin
@@ -1252,6 +1381,7 @@
     expect_read(ADDR_IRQ_STATUS, 32'h0);
     for (int i = 0; i < COUNTERS; i++)
       expect_read(ADDR_COUNTERS + 12'(4 * i), 32'h0);
+    expect_read(ADDR_FRAME_SIDE, 32'h0);
     for (int i = 0; i < ENTRIES; i++)
       expect_read(ADDR_SLOT + 12'(4 * i), 32'h0);
     if (irq !== 1'b0)
@@ -1271,6 +1401,8 @@
     expect_write(ADDR_IRQ_ENABLE, 32'h0);
     expect_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
     expect_read(ADDR_IRQ_STATUS, 32'h0);
+    expect_write(ADDR_FRAME_SIDE, 32'hFFFF_FFFF);
+    expect_read(ADDR_FRAME_SIDE, 32'h0);
     for (int i = 0; i < ENTRIES; i++)
       expect_write(ADDR_SLOT + 12'(4 * i), ($urandom & ~32'h11F) | ((i % 2) ? 32'h100 : 32'h0) | 32'(i % 32),
                    4'hF, OKAY, i % 3, i % 4);
@@ -1323,7 +1455,7 @@
     expect_write(ADDR_SLOT + 12'h4, 32'h0);
 
     // Unmapped addresses
-    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h034, 12'h038, 12'h040, 12'h0FC,
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h038, 12'h040, 12'h0FC,
                  12'h1C0, 12'h1FC, 12'h200, 12'h400, 12'h800, 12'hFFC};
     foreach (unmapped[i]) begin
       expect_read(unmapped[i], 32'h0, SLVERR);
@@ -1370,6 +1502,14 @@
     stimulus.packet(link_queue, 0, 0, 0, layout_random(8, 2));
     drain("frame error");
     check_counters("frame error");
+    expect_frame_side("discard run", 32'h8006_0000);
+
+    // Writes elsewhere leave FRAME_ERR_SIDE as it is
+    expect_write(ADDR_FRAME_SIDE, 32'h0);
+    expect_frame_side("write to FRAME_ERR_SIDE", 32'h8006_0000);
+    expect_write(ADDR_COUNTERS + 12'h4, 32'h0);
+    model.clear_counter(NOSLOT_ERR);
+    expect_frame_side("NOSLOT_ERR cleared", 32'h8006_0000);
     expect_write(ADDR_IRQ_ENABLE, 32'h0);
     irq_enable_value = 32'h0;
     repeat (3) @(posedge axil_clk);
@@ -1380,13 +1520,32 @@
     if (irq !== 1'b1) fail("irq not high two cycles after FRAME_ERR was unmasked");
     expect_write(ADDR_COUNTERS, 32'h0, 4'h0);
     expect_read(ADDR_COUNTERS, 32'h1);
+    expect_frame_side("FRAME_ERR written with no strobe", 32'h8006_0000);
     expect_write(ADDR_COUNTERS, 32'h0, 4'h8);
-    model.count_low[FRAME_ERR] = 0;
-    model.count_high[FRAME_ERR] = 0;
+    model.clear_counter(FRAME_ERR);
     repeat (2) @(posedge axil_clk);
     if (irq !== 1'b0) fail("irq not low two cycles after FRAME_ERR was cleared");
     expect_read(ADDR_COUNTERS, 32'h0);
+    expect_frame_side("FRAME_ERR cleared", 32'h0);
     check_counters("counter cleared");
+
+    // Every bit of FRAME_ERR_SIDE, first all sideband bits set, then an F5
+    // beat whose word has 0x800E in bits 31:16
+    link_queue.push_back(beat_t'({24'hFF_FFFF, 256'h0}));
+    drain("all sideband bits");
+    expect_frame_err("all sideband bits", 1);
+    expect_frame_side("all sideband bits", 32'h80FF_FFFF);
+    clear_frame_err();
+    expect_frame_side("cleared after all bits", 32'h0);
+    link_queue.push_back(beat_t'({make_side(3'd6, 2'd2, 1'b1, 5'd5, 4'd9, 1'b0, 1'b0, 4, 1'b0, 1'b1),
+                                  256'h0}));
+    link_queue.push_back(beat_t'({make_side(3'd6, 2'd2, 1'b1, 5'd5, 4'd9, 1'b0, 1'b0, 4, 1'b1, 1'b0),
+                                  256'h0}));
+    drain("F5 beat");
+    expect_frame_err("F5 beat", 1);
+    expect_frame_side("F5 beat", 32'h800E_4976);
+    check_counters("FRAME_ERR_SIDE bits");
+    clear_frame_err();
 
     // Counter clear meets increments: one band line without slot a cycle
     tready_percent = 100;
@@ -1433,8 +1592,7 @@
       fail($sformatf("clear meeting an increment read other than one in %0d of %0d trials", trials - ones, trials));
     drain("noslot burst");
     expect_write(ADDR_COUNTERS + 12'h4, 32'h0);
-    model.count_low[NOSLOT_ERR] = 0;
-    model.count_high[NOSLOT_ERR] = 0;
+    model.clear_counter(NOSLOT_ERR);
     check_counters("registers");
   endtask
 
@@ -1525,11 +1683,13 @@
   // --------------------------------------------------------------------------
   // framing: every rule broken, the counters, the recovery
   // --------------------------------------------------------------------------
+  // taken is the sideband that FRAME_ERR_SIDE takes for the violation
   task automatic queue_violation(input int rule, input int stream, input int component,
-                                 input int line);
+                                 input int line, output bit [23:0] taken);
     beat_t     beats[$];
     xse_layout layout;
     int        k;
+    int        index;
 
     layout = new();
     layout.add(1, 1, 1'b1, 24, 4, 2);
@@ -1537,6 +1697,7 @@
     layout.add(6, 0, 1'b0, 9, 3, 1);
     stimulus.packet(beats, stream, component, line, layout);
     k = 2 + $urandom_range(1);
+    index = k;
     case (rule)
       1: beats[k].side[20] = 1'b1;
       2: beats[k].side[2:0] = beats[k].side[2:0] + 3'd1;
@@ -1550,6 +1711,7 @@
         // Second band line with the first one's band number
         for (int i = 6; i < 10; i++)
           beats[i].side[10:6] = 5'd1;
+        index = 6;
       end
       10: begin
         // Line one beat too long
@@ -1561,22 +1723,173 @@
         beats[479].side[19] = 1'b0;
         beats.push_back(beat_t'({make_side(3'(stream), 2'(component), 1'(line), 5'd0, 4'd0,
                                            1'b0, 1'b1, 4, 1'b1, 1'b0), 256'h0}));
+        index = 480;
       end
       11: begin
         // 258 significance runs in 1,840 groups
+        // Run 257 starts at group 64 of the last band line, in its 17th beat
         beats = {};
         layout = new();
         for (int b = 0; b < 31; b++)
           layout.add(b, 0, 1'b0, 57, 2, 1);
         layout.add(31, 0, 1'b0, 73, 2, 1);
         stimulus.packet(beats, stream, component, line, layout);
+        index = 31 * 15 + 16;
       end
       12: begin
         // First beat broken while waiting for one
         beats[0].side[22] = 1'b1;
+        index = 0;
       end
     endcase
+    taken = beats[index].side;
     foreach (beats[i]) link_queue.push_back(beats[i]);
+  endtask
+
+  // Both resets released together with discarded beats waiting on the link.
+  // The first beat is taken at the first edge that the core allows, and its
+  // count comes after the register bank has left reset.
+  task automatic both_resets_with_strays(input int phase);
+    bit [23:0] first;
+    longint    pins_edge;
+    string     name;
+
+    name = $sformatf("both resets, phase %0d", phase);
+    @(posedge axil_clk);
+    repeat (phase) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    model.reset_all();
+    model.write_ctrl(32'h2);
+    ctrl_value = 32'h2;
+    irq_enable_value = '0;
+
+    // Offered only once both synchronized resets are asserted
+    repeat (4) @(posedge clk);
+    for (int i = 0; i < 3; i++)
+      link_queue.push_back(beat_t'({make_side(3'd2, 2'd1, 1'b0, 5'(9 + i), 4'd3, 1'b0, 1'b0, 4,
+                                              1'b0, 1'b0), {8{$urandom}}}));
+    first = link_queue[0].side;
+    repeat (6) @(posedge clk);
+    pins_edge = cycle;
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+
+    // Access in the first axil_clk cycle after the release
+    repeat (2) @(posedge axil_clk);
+    access_frame_side(name, side_word(first));
+    if (frame_count_edge != pins_edge + 3 || frame_count_side != first)
+      fail($sformatf("%s: first discarded beat taken at edge %0d, expected %0d", name,
+                     frame_count_edge, pins_edge + 3));
+    drain(name);
+    expect_frame_err(name, 1);
+    check_counters(name);
+    write_ctrl(1'b1, 1'b1);
+  endtask
+
+  // A violating beat held back behind link_pause, after a good first beat
+  task automatic queue_held_violation(input bit [23:0] side);
+    link_pause = 1'b1;
+    link_queue.push_back(beat_t'({make_side(3'd4, 2'd1, 1'b0, 5'd2, 4'd1, 1'b0, 1'b0, 4, 1'b0,
+                                            1'b1), 256'h0}));
+    link_queue.push_back(beat_t'({side, 256'h0}));
+  endtask
+
+  task automatic release_link(input int edges);
+    repeat (edges) @(posedge clk);
+    #(period_ns * 0.3);
+    link_pause = 1'b0;
+  endtask
+
+  // FRAME_ERR cleared as a violating beat is counted
+  // The write is held at edge h and clears at h + 5. The violating beat is
+  // taken at edge a and counted at a + 2. Each lift moves the count by one
+  // edge, from two edges before the clear to two after it. FRAME_ERR_SIDE is
+  // valid before each clear, so a count at the clearing edge must load it.
+  task automatic clear_meets_frame_error();
+    bit seen[int];
+
+    for (int lift = 0; lift <= 4; lift++) begin
+      bit [23:0] side;
+      bit [23:0] prior;
+      longint    clear_edge;
+      int        offset;
+      string     name;
+
+      name = $sformatf("clear meets count, lift %0d", lift);
+      prior = queue_stream_change(entry_of(3'd3, 2'd0, 1'b0), 1 + lift % 2);
+      drain({name, ", prior error"});
+      if (model.first_side[24] != 1'b1)
+        fail({name, ": FRAME_ERR_SIDE not valid before the clear"});
+
+      side = make_side(3'd4, 2'd1, 1'b0, 5'd2, 4'd1, 1'b0, 1'b0, 4, 1'b0, 1'b0);
+      side[21 + lift % 3] = 1'b1;
+      queue_held_violation(side);
+      @(posedge axil_clk);
+      fork
+        expect_write(ADDR_COUNTERS, 32'h0, 4'h1);
+        release_link(lift);
+      join
+      drain(name);
+      if (frame_count_side != side)
+        fail($sformatf("%s: last count on sideband %06h, expected %06h", name, frame_count_side,
+                       side));
+
+      // The model counted at the beat; the clear goes before or after it
+      clear_edge = last_write_edge + 5;
+      offset = int'(frame_count_edge + 2 - clear_edge);
+      seen[offset] = 1'b1;
+      model.clear_counter(FRAME_ERR);
+      if (offset >= 0)
+        model.frame_count(side);
+      name = $sformatf("%s, count %0d edges from the clear", name, offset);
+      expect_frame_err(name, offset >= 0 ? 1 : 0);
+      expect_frame_side(name, offset >= 0 ? side_word(side) : 32'h0);
+      check_counters(name);
+    end
+    for (int offset = -2; offset <= 1; offset++)
+      if (!seen.exists(offset))
+        fail($sformatf("clear meets count: no case with the count %0d edges from the clear", offset));
+  endtask
+
+  // A read of FRAME_ERR_SIDE performed as it loads
+  // The read held at edge r returns the value of edge r + 4, before that
+  // edge's loading.
+  task automatic read_meets_frame_error();
+    bit seen[int];
+
+    for (int lift = 0; lift <= 3; lift++) begin
+      bit [23:0] side;
+      bit [31:0] value;
+      bit [31:0] expected;
+      int        offset;
+      string     name;
+
+      clear_frame_err();
+      side = make_side(3'd4, 2'd1, 1'b0, 5'd2, 4'd1, 1'b0, 1'b0, 4, 1'b0, 1'b0);
+      side[2:0] = 3'(lift);
+      side[23] = 1'b1;
+      queue_held_violation(side);
+      @(posedge axil_clk);
+      fork
+        axil_read(ADDR_FRAME_SIDE, value);
+        release_link(lift);
+      join
+      drain("read meets count");
+      offset = int'(frame_count_edge + 2 - (last_ar_edge + 4));
+      seen[offset] = 1'b1;
+      expected = offset < 0 ? side_word(side) : 32'h0;
+      name = $sformatf("read meets count, lift %0d, count %0d edges from the read", lift, offset);
+      if (frame_count_side != side || value != expected || last_resp != OKAY)
+        fail($sformatf("%s: read %08h resp %0d, expected %08h", name, value, last_resp, expected));
+      expect_frame_side(name, side_word(side));
+    end
+    for (int offset = -1; offset <= 0; offset++)
+      if (!seen.exists(offset))
+        fail($sformatf("read meets count: no case with the count %0d edges from the read", offset));
+    check_counters("read meets count");
   endtask
 
   task automatic test_framing();
@@ -1593,30 +1906,50 @@
     expect_write(ADDR_IRQ_ENABLE, 32'h3);
     irq_enable_value = 32'h3;
 
-    // A run of discarded beats after reset counts once
+    // A run of discarded beats after reset counts once, on its first beat
     pulse_core_reset(4, 1'b0);
     for (int i = 0; i < 3; i++)
-      link_queue.push_back(beat_t'({make_side(3'd1, 2'd2, 1'b0, 5'd3, 4'd0, 1'b0, 1'b0, 4,
+      link_queue.push_back(beat_t'({make_side(3'd1, 2'd2, 1'b0, 5'(3 + i), 4'd0, 1'b0, 1'b0, 4,
                                               1'b0, 1'b0), {8{$urandom}}}));
     drain("discard run");
     check_counters("discard run");
+    expect_frame_side("discard run",
+                      side_word(make_side(3'd1, 2'd2, 1'b0, 5'd3, 4'd0, 1'b0, 1'b0, 4, 1'b0, 1'b0)));
 
+    // Each rule broken in traffic, twice: the first violation is kept
     for (int rule = 1; rule <= 12; rule++) begin
       xse_layout layout;
+      bit [23:0] first;
+      bit [23:0] second;
       layout = new();
       layout.add(1, 1, 1'b1, 24, 4, 2);
       layout.add(3, 2, 1'b1, 13, 5, 2);
       layout.add(6, 0, 1'b0, 9, 3, 1);
+      clear_frame_err();
       queue_line(1, 2, 0, layout);
       queue_line(1, 2, 0, layout);
-      queue_violation(rule, 1, 2, 0);
+      queue_violation(rule, 1, 2, 0, first);
       queue_line(1, 2, 0, layout);
       queue_line(5, 0, 1, layout);
-      queue_violation(rule, 7, 1, 1);
+      queue_violation(rule, 7, 1, 1, second);
       queue_line(5, 0, 1, layout);
       drain($sformatf("rule %0d", rule));
       check_counters($sformatf("rule %0d", rule));
+      expect_frame_err($sformatf("rule %0d", rule), 2);
+      expect_frame_side($sformatf("rule %0d", rule), side_word(first));
+      if (frame_count_side != second)
+        fail($sformatf("rule %0d: second count on sideband %06h, expected %06h", rule,
+                       frame_count_side, second));
     end
+    check_counters("framing");
+
+    // Clear and read against the count edge
+    clear_meets_frame_error();
+    read_meets_frame_error();
+
+    // Both resets, then discarded beats at once
+    for (int phase = 0; phase < 2; phase++)
+      both_resets_with_strays(phase);
     check_counters("framing");
   endtask
 
