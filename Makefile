@@ -89,7 +89,7 @@ define layout_step
 endef
 
 export SYNTH_NETLIST := $(SYNTH_OUT)/synth.v
-LOAD_TCL := flow/load.tcl
+LOAD_TCL := flow/load.tcl tools/layout_hooks.tcl
 
 FLOORPLAN_WORDS := $(CORE_UTILIZATION) $(FROZEN_CELL_AREA) $(ASPECT_WIDTH) $(ASPECT_HEIGHT) $(CORE_MARGIN) $(MACRO_BAND) $(PAIR_CHANNEL) \
                    $(MACRO_HALO) $(PAIR_GAP) $(PIN_CORRIDOR) $(TAP_CELL) $(TAP_DISTANCE) $(MIN_ROW_WIDTH) $(PIN_LAYER_HOR) \
@@ -98,12 +98,13 @@ $(eval $(call hashed,floorplan,$(SYNTH_OUT)/synth.v $(LOAD_TCL) flow/floorplan.t
 $(eval $(call hashed,scan_swap,$(BUILD)/floorplan.odb $(LOAD_TCL) flow/scan_swap.tcl,))
 $(eval $(call hashed,first_place,$(BUILD)/scan.odb $(LOAD_TCL) flow/first_place.tcl $(SDC_FILE),$(PLACE_DENSITY) $(PLACE_SEED)))
 $(eval $(call hashed,scan_stitch,$(BUILD)/first_place.odb $(LOAD_TCL) flow/scan_stitch.tcl,$(SCAN_CHAINS)))
-$(eval $(call hashed,place,$(BUILD)/stitched.odb $(LOAD_TCL) flow/place.tcl $(SDC_FILE),$(PLACE_DENSITY) $(PLACE_SEED) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_DONT_USE)))
+$(eval $(call hashed,place,$(BUILD)/stitched.odb $(LOAD_TCL) flow/place.tcl flow/spares.tcl $(SDC_FILE),$(PLACE_DENSITY) $(PLACE_SEED) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_DONT_USE) \
+    $(SPARE_PREFIX) $(SPARE_REACH) $(SPARE_CELLS) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH)))
 
 CTS_WORDS := $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_MAX_SINK_SLEW) $(CTS_CLUSTER_SPAN) $(CTS_SETUP_MARGIN) \
-             $(CTS_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(SRAM_CLOCK_BUFFER)
-$(eval $(call hashed,cts,$(BUILD)/placed.def $(LOAD_TCL) flow/cts.tcl $(SDC_FILE),$(CTS_WORDS)))
-$(eval $(call hashed,grt,$(BUILD)/cts.odb $(LOAD_TCL) flow/global_route.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(GRT_SLEW_MARGIN) $(HOLD_BUFFER_PERCENT)))
+             $(CTS_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(SRAM_CLOCK_LEAD) $(INPUT_CLOCK_LEAD) $(INPUT_CLOCK_SLACK) $(AXIL_DELAY_BUFFER) $(AXIL_CLOCK_TOLERANCE) $(SPARE_PREFIX) $(SCAN_CHAINS)
+$(eval $(call hashed,cts,$(BUILD)/placed.def $(LOAD_TCL) flow/cts.tcl flow/scan_order.tcl $(SDC_FILE),$(CTS_WORDS)))
+$(eval $(call hashed,grt,$(BUILD)/cts.odb $(LOAD_TCL) flow/global_route.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(GRT_SLEW_MARGIN) $(HOLD_BUFFER_PERCENT) $(POWER_SETUP_MARGIN)))
 $(eval $(call hashed,route,$(BUILD)/grt.odb $(LOAD_TCL) flow/detail_route.tcl $(SDC_FILE),$(ROUTE_TIME_LIMIT) $(FILL_CELLS)))
 $(eval $(call hashed,eco,$(BUILD)/routed.odb $(LOAD_TCL) flow/eco_hold.tcl $(SDC_FILE),$(ECO_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(ROUTE_TIME_LIMIT) $(FILL_CELLS)))
 
@@ -242,30 +243,37 @@ $(REPORTS)/congestion.txt: $(BUILD)/grt.def scripts/congestion_map.py
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+SPARE_CHECK = python3 scripts/check_spares.py --json $(REPORTS)/spares.json --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+
 checks: $(BUILD)/placed.def
 	python3 scripts/check_withdrawn.py $(SYNTH_OUT)/synth.v $(BUILD)/placed.v $(BUILD)/floorplan.def $(BUILD)/placed.def
 	python3 scripts/check_layout.py --def $(BUILD)/placed.def --chains $(REPORTS)/scan_chains.json \
 	    --settings flow/settings.mk --floorplan $(REPORTS)/floorplan.json --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
+	$(SPARE_CHECK) --def $(BUILD)/placed.def
 
 check-faults: $(BUILD)/placed.def
 	LAYOUT_CHECK="$(LAYOUT_RUN)" EQUIV_HOOK=$(EQUIV_HOOK) EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(KIT_LIBS_SS)" \
 	    scripts/check_faults.sh
+	$(SPARE_CHECK) --def $(BUILD)/placed.def --fault $(BUILD)/faults/spares_placed
 
-CLOCK_REPORTS := $(foreach corner,SS TT FF,$(REPORTS)/final_sinks_$(corner).txt)
+CLOCK_TABLES := $(foreach corner,SS TT FF,$(corner)=$(REPORTS)/final_clock_sinks_$(corner).txt)
+CLOCK_BARS   := --max-insertion $(CLOCK_INSERTION_MAX) --max-spread $(CLOCK_SPREAD_MAX) --max-leaf-skew $(CLOCK_LEAF_SKEW_MAX) \
+                --leaf-distance $(CLOCK_LEAF_DISTANCE) --sram-lead-max $(CLOCK_SRAM_LEAD_MAX) --sram-lead-min $(CLOCK_SRAM_LEAD_MIN) --max-axil-offset $(CLOCK_AXIL_OFFSET)
 
 routed-checks: $(BUILD)/final.gds $(VIEW_FILES)
 	python3 scripts/check_withdrawn.py $(BUILD)/final.v $(BUILD)/final.def $(BUILD)/final.gds
-	python3 scripts/check_layout.py --def $(BUILD)/final.def --chains $(REPORTS)/scan_chains.json \
+	python3 scripts/check_layout.py --def $(BUILD)/final.def --chains $(REPORTS)/scan_chains_tree.json \
 	    --settings flow/settings.mk --floorplan $(REPORTS)/floorplan.json --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 	python3 scripts/routed_figures.py --def $(BUILD)/final.def --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
 	    --max-utilization $(UTILIZATION_MAX) --max-slvt $(SLVT_SHARE_MAX) --json $(REPORTS)/routed_figures.json
-	python3 scripts/check_clocks.py --report $(CLOCK_REPORTS) --clocks clk axil_clk \
-	    --max-latency $(CLOCK_LATENCY_MAX) --max-skew $(CLOCK_SKEW_MAX)
+	$(SPARE_CHECK) --def $(BUILD)/final.def
+	python3 scripts/check_clocks.py --sinks $(CLOCK_TABLES) $(CLOCK_BARS)
 	python3 scripts/power_sources.py --def $(BUILD)/final.def --config $(SIGNOFF_CONFIG) --pitch $(BUMP_PITCH)
 	$(MAKE) --no-print-directory scan-shift
 
 routed-faults: $(BUILD)/final.gds $(VIEW_FILES)
 	scripts/check_faults.sh routed
+	$(SPARE_CHECK) --def $(BUILD)/final.def --fault $(BUILD)/faults/spares_final
 	$(MAKE) --no-print-directory scan-shift-fault
 
 # The whole sign-off, then every own check, whose faults are shown whatever
@@ -299,5 +307,6 @@ clean:
 # The hand-off names the layout's folders, so it comes after them.
 include flow/handoff.mk
 include releases/releases.mk
+include tests/mutants.mk
 
 FORCE:

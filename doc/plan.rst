@@ -460,6 +460,135 @@ free, while ``enable`` is 0, or while the previous packet of its slot-table
 entry is still writing back, and at most one beat of the held packet is
 accepted.
 
+6.4 Clock trees
+---------------
+
+The ``clk`` tree is rooted at the ``clk`` pin on the west edge of the logic
+band. One root buffer drives a balanced tree of BUFx4 to BUFx12 levels over the
+whole core, and its leaves drive clusters of sinks at most 30 um across. The
+logic band's registers hang on leaves inside the band. The four data columns of
+the south band and the pairs of the north band are reached by branches of the
+same tree, whose leaves in the pair channels drive the capture registers, and
+the 16 SRAM clock pins are sinks of that tree too. The 235 clock gates are
+placed at the centre of the registers that they clock before the tree is built,
+so that each gated branch starts inside its own cluster. The ``axil_clk`` tree
+is rooted at the ``axil_clk`` pin on the north edge and serves the 379
+registers of the register bank. The tree is built with a skew limit of 30 ps at
+SS, and three groups of sinks are given a planned offset from the mean
+register arrival, as listed below.
+
+.. table:: Planned offsets in the clock trees, at SS
+
+   ========================  ==========  ==================================================
+   Sinks                     Offset, ps  Reason
+   ========================  ==========  ==================================================
+   SRAM clock pins           -40         hold of the SRAMs' inputs, see below
+   Registers fed from data   -20         hold of the input ports, where the register's
+   ports                                 setup slack at placement is at least 150 ps
+   ``axil_clk`` registers    0 (+-10)    hold of the paths between the clocks
+   ========================  ==========  ==================================================
+
+Hold is met at its cause where the tree allows it. The slack kept at the end of
+layout is 13 ps at FF, which is the 10 ps that the chip's flat timing may take
+from the block and 3 ps for what sign-off extraction reads beyond the flow's
+own. The hold arithmetic at FF for a path from one scan flip-flop to the next,
+with no cell between them, is given below.
+
+.. table:: Hold budget of a register pair at FF
+
+   ==============================================  ===========  ================================
+   Term                                            ps           Source
+   ==============================================  ===========  ================================
+   Clock-to-output of SDFH, QN, light load         +24 to +35   Liberty, SLVT to RVT
+   Hold time of D or SI, falling data              -10          Liberty, 20 to 80 ps data slew
+   Hold uncertainty                                -10          constraints
+   Slack kept at the end of layout                 -13          this section
+   Derate on the clock paths below their last      -3 to -15    5% of each side, sibling
+   common buffer                                                leaves to a split two levels up
+   Left for skew                                   -12 to -1
+   ==============================================  ===========  ================================
+
+A pair with nothing between its flip-flops therefore needs one hold buffer
+unless both share a leaf and the launching flip-flop is not SLVT. No D pin of
+the design is fed straight from a QN, so such pairs are shift paths only. One
+cell with its wire adds about 12 ps at FF, so a path through one cell meets
+hold between sibling leaves and may need a buffer where its leaves split
+higher. The arithmetic would ask for a tree skew of about 15 ps at SS, but a
+tree built to 15 ps took 3,651 clock buffers against 1,965 at 30 ps, and the
+hold repair at the tree step then added about as many buffers (1,139 against
+1,132, run record r14, section 2), because the ends that miss lie on leaves
+that split high or at the input ports, which no skew limit removes. The limit
+therefore stays at the 30 ps of release 1.0.
+
+The scan chains are ordered after the tree is built, leaf by leaf in the order
+of a walk through the tree, so that each shift path joins two flip-flops on one
+leaf, or on two sibling leaves at a leaf boundary. The walk is cut into seven
+near-equal ``clk`` chains, and the ``axil_clk`` chain takes that tree's
+registers. A chain starts and ends wherever the walk is cut, so the nets to the
+scan pins can be long. Placement repair buffers them, and they are timed in
+both modes.
+
+The SRAMs hold their inputs for 50 ps after the clock, and their view is
+typical only (section 5). For write data launched by a register, the hold
+slack at FF is the SRAM's lead plus the register's clock-to-output and the path
+delay, less 50 ps of hold, 10 ps of uncertainty, the 13 ps kept and about 5 ps
+of derate on the two clock paths. With no lead, a path must take about 43 ps
+beyond the clock-to-output, which in release 1.0 cost 545 endpoints at the
+clock tree step, where the SRAM clock pins came 22 ps after the registers. The
+lead of 40 ps at SS comes to at least 20 ps at FF, which leaves a path about
+23 ps, and most write paths have that in wire alone. At SS the lead takes 40 ps
+from write paths, which keep over 600 ps of setup, and gives 40 ps to read
+paths, which start with the SRAM's read delay of 218 ps (240 ps with the
+constraints' 10% derate) and also keep over 600 ps. The lead lengthens the
+tree, because the SRAM clock pins lie about 120 um from the nearest registers
+and the registers' side of the tree waits for them.
+
+Data ports are timed from the mean register arrival with a minimum delay of
+zero. The reference register and the capturing register share no clock buffer
+below the root, so the derate of both whole paths is charged, about 20 ps at
+FF. An input path must then take the hold time, 10 ps, the 13 ps kept and the
+derate, about 50 ps, against about 25 ps for an input buffer and one gate. The
+registers that capture from data ports are built 20 ps ahead of the mean where
+their setup slack at placement is at least 150 ps, and hold repair pads the
+rest. A register that also captures from other registers loses that much setup
+on those paths, which is why the condition on slack stands.
+
+Paths between ``clk`` and ``axil_clk`` carry 30 ps of hold uncertainty
+(section 6.1), and the two trees share no buffer, so the derate of both whole
+trees is charged as well, about 20 ps at FF. With the two trees built alone,
+``axil_clk`` reached its registers about 110 ps before ``clk`` reached its own
+at SS, and the register bank's paths into the core missed hold by up to 85 ps
+at the clock tree step of release 1.0 (``u_regs.toggle[4]`` to
+``u_regs.toggle_seen[4]``). The ``axil_clk`` tree is therefore delayed at its
+root by a chain of buffers until the two means agree within 10 ps at SS at the
+tree step. Routing and repair then move the means apart again by up to about
+30 ps, and hold repair covers the crossing paths in both directions.
+
+The tree's insertion delay and size follow from these choices. Run record r14
+gives them against release 1.0, with the clock power at the workload.
+
+The own clock check holds the routed trees to the bars below. Arrivals are the
+timer's late arrivals at each pin.
+
+.. table:: Clock tree bars
+
+   ================================================  ======  ==========
+   Figure                                            Corner  Bar
+   ================================================  ======  ==========
+   Insertion delay of ``clk``                        SS      400 ps
+   Spread of arrival over every ``clk`` sink         SS      100 ps
+   (registers and SRAMs)
+   Skew between the mean arrivals of neighbouring    SS      45 ps
+   leaves of ``clk`` (leaf buffers within 30 um)
+   SRAM lead against the mean register arrival       SS      60 ps most
+   SRAM lead against the mean register arrival       FF      20 ps least
+   ``axil_clk`` mean against ``clk`` mean            SS      40 ps
+   ================================================  ======  ==========
+
+The neighbouring-leaf bar is the tree's limit of 30 ps and 15 ps that routing
+may add. The ``axil_clk`` bar is the 10 ps of the tree step and the 30 ps that
+routing and repair were seen to add.
+
 7 Errors and counters
 =====================
 

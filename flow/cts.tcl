@@ -9,22 +9,73 @@ load_stage $build/placed.odb
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock pins ahead of the registers
 # ----------------------------------------------------------------------------
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# apart from the registers. They are taken off before the tree is built and
-# hung on the register tree after it.
+# The SRAMs hold their inputs for 50 ps, which the registers that launch the
+# write data cannot give at FF on the same edge. Their clock pins are built
+# SRAM_CLOCK_LEAD ahead of the registers, as skew inside the register tree.
 set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm clk]
-    set net [$iterm getNet]
+    set net [[$inst findITerm clk] getNet]
     if {$net eq "NULL" || [$net getName] ne "clk"} {
         error "cts: [$inst getName] is not clocked from the clk port"
     }
-    $iterm disconnect
-    lappend sram_pins $iterm
+    lappend sram_pins [get_pins [$inst getName]/clk]
 }
+set_clock_latency -$::env(SRAM_CLOCK_LEAD) $sram_pins
+
+# ----------------------------------------------------------------------------
+# Input registers ahead of the mean
+# ----------------------------------------------------------------------------
+# Data ports are timed from the mean register arrival with a minimum delay of
+# zero, so a register that captures from a port must be clocked no later than
+# the mean to meet hold. Such a register is built early only where its setup
+# slack at placement leaves INPUT_CLOCK_SLACK for the lead and the tree.
+estimate_parasitics -placement
+set data_inputs [get_ports {coef_valid coef_data[*] coef_side[*] m_axis_tready s_axil_*}]
+set input_clocks {}
+foreach pin [port_endpoints $data_inputs] {
+    if {[llength [get_ports -quiet [get_full_name $pin]]]} continue
+    set inst [get_property $pin instance]
+    if {[regexp {^ICG} [get_property $inst ref_name]]} continue
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {![llength $clock_pin]} continue
+    if {[get_property $pin slack_max] < $::env(INPUT_CLOCK_SLACK)} continue
+    dict set input_clocks [get_full_name $clock_pin] $clock_pin
+}
+set_clock_latency -$::env(INPUT_CLOCK_LEAD) [dict values $input_clocks]
+puts "cts: [dict size $input_clocks] input registers built $::env(INPUT_CLOCK_LEAD) ps ahead"
+
+# ----------------------------------------------------------------------------
+# Clock gates beside their registers
+# ----------------------------------------------------------------------------
+# Each gate moves to the centre of the flip-flops that it clocks, so that its
+# branch starts inside its cluster.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} continue
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {!$count} continue
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {$sum_x / $count - $width / 2}] [expr {$sum_y / $count - $height / 2}]
+    incr gates
+}
+detailed_placement
+puts "cts: $gates clock gates moved to their registers"
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -34,71 +85,7 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-    -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW) \
-    -max_sink_slew $::env(CTS_MAX_SINK_SLEW) -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN)
-
-# ----------------------------------------------------------------------------
-# SRAM clock pins onto the register tree
-# ----------------------------------------------------------------------------
-# Each SRAM gets a buffer of its own beside its clock pin. It is fed one
-# level above the nearest leaf buffer of clk, from the net that feeds that
-# leaf's driver, because the SRAMs fed at the leaf level came out 30 to 60 ps
-# later than the registers: their buffer and its long feed add about a stage.
-# Only leaves reached from the port through tree buffers count, so no clock
-# gate lies ahead of an SRAM.
-proc is_register {master} {
-    return [regexp {^(SDFH|DFF|ASYNC_DFF)} [$master getName]]
-}
-
-set leaf_inputs {}
-set queue [list [$block findNet clk]]
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set registers 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal]} { set driver $inst }
-        if {![$iterm isInputSignal]} continue
-        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
-            }
-        } elseif {[is_register [$inst getMaster]]} {
-            incr registers
-        }
-    }
-    if {$registers && $driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-        lappend leaf_inputs [$driver findITerm A]
-    }
-}
-if {![llength $leaf_inputs]} { error "cts: no leaf buffer of clk found" }
-
-set hung {}
-foreach iterm $sram_pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best ""
-    set best_distance 1e18
-    foreach leaf_input $leaf_inputs {
-        lassign [$leaf_input getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best [$leaf_input getNet]
-            set best_distance $distance
-        }
-    }
-    set driver [[$best getFirstOutput] getInst]
-    if {[regexp {^BUF} [[$driver getMaster] getName]]} {
-        set best [[$driver findITerm A] getNet]
-    }
-    $iterm connect $best
-    set name [[$iterm getInst] getName]
-    insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [list $name/clk] \
-        -location [list [dbu $pin_x] [dbu $pin_y]] -buffer_name sram_clock -net_name sram_clock
-    lappend hung [list $name [$best getName] [dbu $best_distance]]
-}
+build_clock_tree
 
 # ----------------------------------------------------------------------------
 # Constraints with the tree
@@ -111,29 +98,66 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Latency of registers and SRAMs
+# ----------------------------------------------------------------------------
+proc clock_arrivals {pattern clock} {
+    set arrivals {}
+    foreach pin [get_pins -hier $pattern] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_full_name $clocks] ne $clock} continue
+        if {[regexp {^ICG} [get_property [get_property $pin instance] ref_name]]} continue
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return [lsort -real $arrivals]
+}
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# ----------------------------------------------------------------------------
+# axil_clk at the latency of clk
+# ----------------------------------------------------------------------------
+# The two clocks are one synchronous system, and the register bank's paths
+# into the core carry 30 ps of hold uncertainty. The small axil_clk tree is
+# delayed at its root until its registers' mean arrival meets that of clk.
+set axil_net [[[$block findBTerm axil_clk] getNet] getName]
+set core_mean [mean [clock_arrivals */CLK clk]]
+set axil_mean [mean [clock_arrivals */CLK axil_clk]]
+set delays 0
+while {$core_mean - $axil_mean > $::env(AXIL_CLOCK_TOLERANCE)} {
+    if {[incr delays] > 24} { error "cts: axil_clk stays [expr {$core_mean - $axil_mean}] ps early" }
+    insert_buffer -net $axil_net -buffer_cell $::env(AXIL_DELAY_BUFFER) -buffer_name axil_delay -net_name axil_delay
+    estimate_parasitics -placement
+    set axil_mean [mean [clock_arrivals */CLK axil_clk]]
+}
+puts [format "cts: axil_clk delayed by %d buffers, mean %.1f ps against %.1f ps of clk" $delays $axil_mean $core_mean]
+
+set registers [clock_arrivals */CLK clk]
+set srams [clock_arrivals */clk clk]
+set register_mean [mean $registers]
+puts [format "cts: registers of clk %.1f to %.1f ps at SS, mean %.1f; SRAMs %.1f to %.1f ps" \
+    [lindex $registers 0] [lindex $registers end] $register_mean [lindex $srams 0] [lindex $srams end]]
+
+# ----------------------------------------------------------------------------
+# Scan chains along the tree
+# ----------------------------------------------------------------------------
+source flow/scan_order.tcl
+order_scan_chains $::env(SCAN_CHAINS) $::env(SPARE_PREFIX) $reports/scan_chains_tree.json
+estimate_parasitics -placement
+write_db $build/cts_tree.odb
+
+# ----------------------------------------------------------------------------
 # Repair at SS and FF
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 
 # Hold misses at FF by kind of endpoint, before hold repair
-set kinds {}
-set paths [find_timing_paths -path_delay min -corner FF -slack_max $::env(CTS_HOLD_MARGIN) \
-    -group_path_count 100000 -endpoint_path_count 1]
-foreach path $paths {
-    set pin [get_full_name [get_property $path endpoint]]
-    if {[regexp {u_macro/} $pin]} {
-        set kind sram
-    } else {
-        set kind [lindex [split $pin /] end]
-    }
-    dict incr kinds $kind
-}
-set report [open $reports/cts_hold_misses.txt w]
-dict for {kind count} $kinds { puts $report [format "%-10s %6d" $kind $count] }
-close $report
+report_hold_misses $reports/cts_hold_misses.txt $::env(CTS_HOLD_MARGIN)
+report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 > $reports/cts_hold_paths.txt
+report_checks -path_delay max -corner SS -group_path_count 5 -digits 1 > $reports/cts_setup_paths.txt
 
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold $::env(CTS_HOLD_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Legal placement
@@ -148,11 +172,10 @@ require_supplies cts
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 set report [open $reports/cts_clocks.txt w]
-puts $report "SRAM clock pins: feeding net, distance to its leaf buffer, latency at SS"
-foreach entry $hung {
-    lassign $entry name net distance
-    set arrival [get_property [get_pins $name/clk] arrival_max_rise]
-    puts $report [format "  %-40s %-26s %6.1f um %7.1f ps" $name $net $distance $arrival]
+puts $report [format "SRAM clock pins: latency at SS against the mean register, %.1f ps" $register_mean]
+foreach pin $sram_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    puts $report [format "  %-40s %7.1f ps %7.1f ps" [get_full_name $pin] $arrival [expr {$arrival - $register_mean}]]
 }
 close $report
 foreach corner $corners {

@@ -22,9 +22,12 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # ----------------------------------------------------------------------------
 # Extracted timing
 # ----------------------------------------------------------------------------
+# The constraints are read again on the extracted tree, so that the port
+# budgets take the reference pin that sign-off takes.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/eco.spef
 read_spef $build/eco.spef
+read_sdc $::env(SDC_FILE)
 
 proc worst {kind} {
     set least 1e9
@@ -48,7 +51,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold $::env(ECO_HOLD_MARGIN)
 
 # New and resized cells are the only ones that move, and the nets on their
 # pins lose their wires to be routed again.

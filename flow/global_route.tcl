@@ -32,13 +32,21 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+
+# Slack beyond POWER_SETUP_MARGIN is given back for power: smaller cells and
+# slower threshold flavours where paths allow.
+if {$::env(POWER_SETUP_MARGIN) ne ""} {
+    repair_timing -recover_power 100 -setup_margin $::env(POWER_SETUP_MARGIN)
+}
+report_hold_misses $reports/grt_hold_misses.txt $::env(GRT_HOLD_MARGIN)
+report_checks -path_delay min -corner FF -group_path_count 5 -digits 1 -format full_clock_expanded > $reports/grt_hold_paths.txt
+repair_hold $::env(GRT_HOLD_MARGIN)
 
 # Hold buffers on long nets can break the slew limit after the last design
 # repair, so it runs once more with some of the limit in hand. Its sizing can
 # speed up short paths again, so hold is repaired once more after it.
 repair_design -slew_margin $::env(GRT_SLEW_MARGIN)
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_hold $::env(GRT_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

@@ -5,6 +5,7 @@
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
+source tools/layout_hooks.tcl
 read_lef $::env(KIT_TECH_LEF)
 foreach lef [concat $::env(KIT_CELL_LEFS) $::env(KIT_MACRO_LEFS)] {
     read_lef $lef
@@ -92,4 +93,30 @@ proc require_supplies {name} {
 proc save_stage {stem} {
     write_db  $::build/$stem.odb
     write_def $::build/$stem.def
+}
+
+# Hold misses at FF under a margin, counted by kind of endpoint
+proc report_hold_misses {file margin} {
+    set kinds {}
+    set paths [find_timing_paths -path_delay min -corner FF -slack_max $margin \
+        -group_path_count 100000 -endpoint_path_count 1]
+    foreach path $paths {
+        set pin [get_full_name [get_property $path endpoint]]
+        set launch [get_property $path startpoint_clock]
+        set capture [get_property $path endpoint_clock]
+        set start [get_full_name [get_property $path startpoint]]
+        if {[regexp {u_macro/} $pin]} {
+            set kind sram
+        } elseif {$launch ne "" && $capture ne "" && [get_full_name $launch] ne [get_full_name $capture]} {
+            set kind crossing
+        } elseif {[llength [get_ports -quiet $start]]} {
+            set kind port
+        } else {
+            set kind [lindex [split $pin /] end]
+        }
+        dict incr kinds $kind
+    }
+    set report [open $file w]
+    dict for {kind count} $kinds { puts $report [format "%-10s %6d" $kind $count] }
+    close $report
 }

@@ -3,8 +3,18 @@
 # ============================================================================
 
 source flow/load.tcl
+source flow/spares.tcl
 load_stage $build/stitched.odb
 require_constrained place
+
+# ----------------------------------------------------------------------------
+# Keep-out above the inner data pairs
+# ----------------------------------------------------------------------------
+if {[info exists ::env(SELECT_KEEPOUT)] && $::env(SELECT_KEEPOUT) ne ""} {
+    lassign $::env(SELECT_KEEPOUT) x1 y1 x2 y2
+    set keepout [odb::dbBlockage_create [ord::get_db_block] [um $x1] [um $y1] [um $x2] [um $y2]]
+    $keepout setSoft
+}
 
 # ----------------------------------------------------------------------------
 # Global placement with timing and routes
@@ -13,6 +23,11 @@ require_constrained place
 # routability aims off, and the read select then crowded the mouths of the
 # south band's pin channels.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+insert_spare_groups
 
 # ----------------------------------------------------------------------------
 # Repair

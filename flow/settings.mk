@@ -71,6 +71,15 @@ export SCAN_CHAINS       := 8
 export SETUP_MARGIN      := 0
 export HOLD_MARGIN       := 0
 
+# Spare-cell groups for metal-only changes, within SPARE_REACH of every site
+export SPARE_PREFIX      := spare_
+export SPARE_REACH       := 25.0
+export SPARE_CELLS       := SDFHx1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L \
+                            NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L INVx1_ASAP7_75t_L BUFx2_ASAP7_75t_L \
+                            AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L
+export SPARE_TIE_LOW     := TIELOx1_ASAP7_75t_L
+export SPARE_TIE_HIGH    := TIEHIx1_ASAP7_75t_L
+
 # Repair keeps the platform's bar on thin cells.
 export LAYOUT_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ*
 
@@ -87,20 +96,33 @@ export CTS_MAX_SKEW        := 30
 export CTS_MAX_SLEW        := 50
 export CTS_MAX_SINK_SLEW   := 60
 export CTS_CLUSTER_SPAN    := 30
-export CTS_SETUP_MARGIN    := 15
-export CTS_HOLD_MARGIN     := 10
+export CTS_SETUP_MARGIN    := 30
+export CTS_HOLD_MARGIN     := 13
 export HOLD_BUFFER_PERCENT := 20
 
-export SRAM_CLOCK_BUFFER   := BUFx4_ASAP7_75t_SL
+# SRAM clock pins lead the registers of clk (specification section 6.4)
+export SRAM_CLOCK_LEAD      := 40
+
+# Registers that capture from data ports are built ahead of the mean where
+# their setup slack at placement allows.
+export INPUT_CLOCK_LEAD     := 20
+export INPUT_CLOCK_SLACK    := 150
+
+# The axil_clk tree is delayed at its root to the mean latency of clk.
+export AXIL_DELAY_BUFFER    := BUFx4_ASAP7_75t_SL
+export AXIL_CLOCK_TOLERANCE := 10
+
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 export MIN_CLOCK_LAYER    := M4
 export ROUTING_ADJUSTMENT := 0.25
-export GRT_SETUP_MARGIN   := 10
-export GRT_HOLD_MARGIN    := 5
+export GRT_SETUP_MARGIN   := 30
+export GRT_HOLD_MARGIN    := 13
 export GRT_SLEW_MARGIN    := 10
+# Setup slack kept when slack is given back for power; empty for none
+export POWER_SETUP_MARGIN :=
 
 # Tracks over the adjusted capacity in the router's closing report, and the
 # share of gcells over capacity by the route guides, that stop the flow
@@ -130,8 +152,14 @@ export ECO_HOLD_MARGIN  := 13
 # ----------------------------------------------------------------------------
 # Routed checks
 # ----------------------------------------------------------------------------
-# Skew counts register and SRAM clock pins at one corner: the tree's 30 ps,
-# 20 ps that routing may add, and 30 ps for the SRAMs' own buffers.
 export UTILIZATION_MAX   := 70
-export CLOCK_LATENCY_MAX := 350
-export CLOCK_SKEW_MAX    := 80
+
+# Bars of the clock plan (specification section 6.4), at SS but for the
+# least SRAM lead, which is at FF
+export CLOCK_INSERTION_MAX  := 400
+export CLOCK_SPREAD_MAX     := 100
+export CLOCK_LEAF_SKEW_MAX  := 45
+export CLOCK_LEAF_DISTANCE  := 30
+export CLOCK_SRAM_LEAD_MAX  := 60
+export CLOCK_SRAM_LEAD_MIN  := 20
+export CLOCK_AXIL_OFFSET    := 40

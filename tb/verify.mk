@@ -44,7 +44,7 @@ reset-x-core-only:
 # ----------------------------------------------------------------------------
 SCAN_WORK    := build/scanwork
 SCAN_NETLIST ?= $(BUILD)/final.v
-SCAN_RECORD  ?= $(REPORTS)/scan_chains.json
+SCAN_RECORD  ?= $(REPORTS)/scan_chains_tree.json
 SCAN_FILES    = sim/fakeram_256x128.v sim/fakeram7_256x32.v tb/scan_shift_tb.sv
 SCAN_FAULTS  := tie swap longer
 
