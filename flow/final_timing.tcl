@@ -38,15 +38,36 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # ----------------------------------------------------------------------------
 # Register and SRAM clock pins only: the clock gates are built to be reached
 # early, and would count as skew in the reports above.
+# Each sink also goes into a table with its leaf net and the place of the
+# leaf's driver, which the own clock check reads.
 set sinks {}
 set slews {}
+set block [ord::get_db_block]
+set table [open $reports/final_clock_sinks_$corner.txt w]
+puts $table [format "%-60s %-9s %-6s %-40s %9s %9s %9s" pin clock kind leaf x y arrival]
 foreach pin [concat [get_pins -hier */CLK] [get_pins -hier */clk]] {
-    if {[regexp {^ICG} [get_property [get_property $pin instance] ref_name]]} continue
+    set cell [get_property $pin instance]
+    if {[regexp {^ICG} [get_property $cell ref_name]]} continue
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} continue
-    dict lappend sinks [get_full_name $clocks] [get_property $pin arrival_max_rise]
-    dict lappend slews [get_full_name $clocks] [get_property $pin slew_max]
+    set clock [get_full_name $clocks]
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend sinks $clock $arrival
+    dict lappend slews $clock [get_property $pin slew_max]
+
+    set iterm [[$block findInst [get_full_name $cell]] findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        lassign [list 0 0] x y
+    } else {
+        lassign [[$driver getInst] getLocation] x y
+    }
+    set kind [expr {[[[$iterm getInst] getMaster] isBlock] ? "sram" : "reg"}]
+    puts $table [format "%-60s %-9s %-6s %-40s %9.3f %9.3f %9.1f" [get_full_name $pin] $clock $kind \
+        [$net getName] [dbu $x] [dbu $y] $arrival]
 }
+close $table
 set report [open $reports/final_sinks_$corner.txt w]
 puts $report [format "%-10s %8s %10s %10s %10s %10s" clock pins earliest latest skew "max slew"]
 dict for {clock arrivals} $sinks {

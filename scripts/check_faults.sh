@@ -36,26 +36,34 @@ if [[ $stage == routed ]]; then
         --lef $KIT_CELL_LEFS $KIT_MACRO_LEFS --max-utilization "$UTILIZATION_MAX" --max-slvt "$SLVT_SHARE_MAX" \
         --json "$work/figures.json"
 
-    # skew and insertion delay: the latest register pin of clk 100 ps later
-    for corner in SS TT FF; do
-        awk '$1 == "clk" { $4 = $4 + 100; $5 = $5 + 100 } { print }' \
-            "$build/reports/final_sinks_$corner.txt" > "$work/sinks_$corner.txt"
-    done
-    expect_failure clock_skew python3 scripts/check_clocks.py --report "$work"/sinks_*.txt --clocks clk axil_clk \
-        --max-latency 1000 --max-skew "$CLOCK_SKEW_MAX"
-    expect_failure clock_latency python3 scripts/check_clocks.py --report "$build/reports/final_sinks_SS.txt" \
-        --clocks clk axil_clk --max-latency 100 --max-skew "$CLOCK_SKEW_MAX"
-    expect_failure clock_missing python3 scripts/check_clocks.py --report "$build/reports/final_sinks_SS.txt" \
-        --clocks clk no_such_clock --max-latency 1000 --max-skew 1000
+    # clock plan: one leaf of clk 60 ps late, the SRAMs at the register mean
+    # at FF, axil_clk 80 ps early, and a table with an unread line
+    bars="--max-insertion $CLOCK_INSERTION_MAX --max-spread $CLOCK_SPREAD_MAX --max-leaf-skew $CLOCK_LEAF_SKEW_MAX
+          --leaf-distance $CLOCK_LEAF_DISTANCE --sram-lead-max $CLOCK_SRAM_LEAD_MAX --sram-lead-min $CLOCK_SRAM_LEAD_MIN
+          --max-axil-offset $CLOCK_AXIL_OFFSET"
+    slow="$build/reports/final_clock_sinks_SS.txt"
+    fast="$build/reports/final_clock_sinks_FF.txt"
+    leaf=$(awk '$2 == "clk" && $3 == "reg" { print $4; exit }' "$slow")
+    awk -v leaf="$leaf" '$4 == leaf { $7 = $7 + 60 } { print }' "$slow" > "$work/late_leaf.txt"
+    expect_failure clock_leaf_skew python3 scripts/check_clocks.py --sinks SS="$work/late_leaf.txt" FF="$fast" $bars
+    awk '$3 == "sram" { $7 = $7 + 40 } { print }' "$fast" > "$work/late_sram.txt"
+    expect_failure clock_sram_lead python3 scripts/check_clocks.py --sinks SS="$slow" FF="$work/late_sram.txt" $bars
+    awk '$2 == "axil_clk" { $7 = $7 - 80 } { print }' "$slow" > "$work/early_axil.txt"
+    expect_failure clock_axil python3 scripts/check_clocks.py --sinks SS="$work/early_axil.txt" FF="$fast" $bars
+    expect_failure clock_insertion python3 scripts/check_clocks.py --sinks SS="$slow" FF="$fast" \
+        --max-insertion 100 --max-spread 1000 --max-leaf-skew 1000 --leaf-distance 30 --sram-lead-max 1000 \
+        --sram-lead-min -1000 --max-axil-offset 1000
+    { head -n 200 "$slow"; echo "broken line"; } > "$work/unread.txt"
+    expect_failure clock_unread python3 scripts/check_clocks.py --sinks SS="$work/unread.txt" FF="$fast" $bars
 
     # south-band macro stood upright and a chain missing, on the routed DEF
     sed -e '0,/\(u_data_h0_b0_w1.u_macro fakeram_256x128 + FIXED ( [0-9]* [0-9]* )\) FS/s//\1 N/' \
         "$build/final.def" > "$work/turned.def"
     expect_failure routed_macro_orient python3 scripts/check_layout.py --def "$work/turned.def" \
-        --chains "$build/reports/scan_chains.json" --settings flow/settings.mk \
+        --chains "$build/reports/scan_chains_tree.json" --settings flow/settings.mk \
         --floorplan "$build/reports/floorplan.json" --lef $KIT_CELL_LEFS $KIT_MACRO_LEFS
     python3 -c "import json,sys; c=json.load(open(sys.argv[1])); json.dump(c[:-1], open(sys.argv[2],'w'))" \
-        "$build/reports/scan_chains.json" "$work/chains.json"
+        "$build/reports/scan_chains_tree.json" "$work/chains.json"
     expect_failure routed_scan_chains python3 scripts/check_layout.py --def "$build/final.def" \
         --chains "$work/chains.json" --settings flow/settings.mk \
         --floorplan "$build/reports/floorplan.json" --lef $KIT_CELL_LEFS $KIT_MACRO_LEFS
