@@ -1,3 +1,99 @@
 # ============================================================================
 # releases.mk : released versions rebuilt from their commits
 # ============================================================================
+
+# A release is rebuilt in a clone of this repository, checked out at the
+# release commit, by that commit's own make signoff and make handoff. The
+# hand-off files must then equal the release's sums.
+#
+#   make release-build RELEASE=1.1   commit 96eee2a, about 25 minutes
+#   make release-build RELEASE=1.0   commit 0b799f8, about 55 minutes
+#
+# Release  Clone               Hand-off in the clone  Record  Sums
+# 1.0      build/release_1v0   build/handoff          r11     releases/1v0.sha256
+# 1.1      build/release_1v1   build/handoff_1v1      r13     releases/1v1.sha256
+#
+# The runs r11 and r13 signed off with the release bars, which
+# RELEASE_SIGNOFF_FLAGS=--release repeats.
+#
+# Three hand-off files are not byte-stable, so a rebuild fails on them. The
+# GDS merge writes its time of writing into every library and structure
+# record of the GDS. The timer writes the six pairs of SRAM derates
+# (set_timing_derate on the fakeram lib cells) of both plain SDCs in an order
+# that moves with its thread count.
+
+.PHONY: release-build lef-pins-check lef-pins-fault
+
+# ----------------------------------------------------------------------------
+# Releases
+# ----------------------------------------------------------------------------
+RELEASE_COMMIT_1.0    := 0b799f8e0f37bdd531c2f822aed4ea430609b81c
+RELEASE_COMMIT_1.1    := 96eee2acde3bafd840c2e8977550bcede0f70ef5
+RELEASE_RECORD_1.0    := r11
+RELEASE_RECORD_1.1    := r13
+RELEASE_HANDOFF_1.0   := build/handoff
+RELEASE_HANDOFF_1.1   := build/handoff_1v1
+RELEASE_SIGNOFF_FLAGS ?=
+
+RELEASE_NAME  = $(subst .,v,$(RELEASE))
+RELEASE_CLONE = build/release_$(RELEASE_NAME)
+RELEASE_SUMS  = releases/$(RELEASE_NAME).sha256
+
+# ----------------------------------------------------------------------------
+# Rebuild in a clone
+# ----------------------------------------------------------------------------
+# The release's Makefile reads several variables with ?= and from the
+# environment, where this make has exported BUILD, the flow settings and the
+# command line (RELEASE among them). Every variable that a makefile or the
+# command line set here is therefore unset for the inner make.
+RELEASE_UNSET = $(sort MAKELEVEL $(foreach name,$(filter-out SHELL MAKEFLAGS MFLAGS,$(.VARIABLES)), \
+                    $(if $(filter file command override,$(firstword $(origin $(name)))),$(name))))
+
+# Plain make rather than $(MAKE), so that make -n only prints the rebuild.
+RELEASE_MAKE  = env -u MAKEFLAGS -u MFLAGS $(addprefix -u ,$(RELEASE_UNSET)) make --no-print-directory -C $(RELEASE_CLONE)
+
+release-build:
+	@[[ -n "$(RELEASE_COMMIT_$(RELEASE))" ]] || { echo "release-build: give RELEASE=1.0 or RELEASE=1.1"; exit 1; }
+	rm -rf $(RELEASE_CLONE)
+	git clone --quiet --no-checkout $(CURDIR) $(RELEASE_CLONE)
+	git -C $(RELEASE_CLONE) checkout --quiet --detach $(RELEASE_COMMIT_$(RELEASE))
+
+	$(RELEASE_MAKE) signoff $(if $(RELEASE_SIGNOFF_FLAGS),SIGNOFF_FLAGS="$(RELEASE_SIGNOFF_FLAGS)")
+	$(RELEASE_MAKE) handoff HANDOFF_RECORD=$(RELEASE_RECORD_$(RELEASE))
+
+	python3 scripts/compare_release.py --sums $(RELEASE_SUMS) --file $$(awk '!/^#/ && NF == 2 \
+	    { print $$2 "=$(RELEASE_CLONE)/$(RELEASE_HANDOFF_$(RELEASE))/" $$2 }' $(RELEASE_SUMS))
+
+# ----------------------------------------------------------------------------
+# Pins of the 1.0 abstract
+# ----------------------------------------------------------------------------
+# releases/1v0_pins.txt holds the pins, SIZE and ORIGIN of the 1.0 LEF, so
+# that a new layout's abstract is held to it without the 1.0 build.
+RELEASE_PINS   := releases/1v0_pins.txt
+RELEASE_FAULTS := $(BUILD)/faults/release
+PINS_LEF       := $(VIEWS)/$(DESIGN_NAME).lef
+
+lef-pins-check:
+	python3 scripts/compare_release.py --pin-table $(RELEASE_PINS) $(PINS_LEF)
+
+# The first pin is moved by 0.001 um in one copy and left out of another, and
+# the comparison must name it in both.
+lef-pins-fault:
+	@mkdir -p $(RELEASE_FAULTS)
+	@[[ -s $(PINS_LEF) ]] || { echo "lef-pins-fault: no $(PINS_LEF)"; exit 1; }
+	awk '/^ *PIN / && !pin { pin = $$2 } \
+	    pin && !done && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.001); $$4 = sprintf("%.3f", $$4 + 0.001) } \
+	    pin && $$1 == "END" && $$2 == pin { done = 1 } { print }' $(PINS_LEF) > $(RELEASE_FAULTS)/moved_pin.lef
+	awk '/^ *PIN / && !pin { pin = $$2; skip = 1 } !skip { print } \
+	    skip && $$1 == "END" && $$2 == pin { skip = 0 }' $(PINS_LEF) > $(RELEASE_FAULTS)/removed_pin.lef
+
+	pin=$$(awk '/^ *PIN / { print $$2; exit }' $(PINS_LEF)); \
+	for fault in moved_pin removed_pin; do \
+	    ! cmp -s $(PINS_LEF) $(RELEASE_FAULTS)/$$fault.lef || { echo "lef-pins-fault: $$fault changed nothing"; exit 1; }; \
+	    if python3 scripts/compare_release.py --pin-table $(RELEASE_PINS) $(RELEASE_FAULTS)/$$fault.lef \
+	        > $(RELEASE_FAULTS)/$$fault.log 2>&1; then echo "lef-pins-fault: the $$fault copy passed"; exit 1; fi; \
+	done; \
+	grep "^compare_release: pin $$pin differs$$" $(RELEASE_FAULTS)/moved_pin.log; \
+	grep "^compare_release: pin $$pin is missing from " $(RELEASE_FAULTS)/removed_pin.log; \
+	[[ $$(grep -c "^compare_release: pin " $(RELEASE_FAULTS)/moved_pin.log) == 1 ]] \
+	    || { echo "lef-pins-fault: more than the moved pin differs"; exit 1; }
