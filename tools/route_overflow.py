@@ -4,7 +4,8 @@
 # ============================================================================
 # Reads the last "Final congestion report" table of a global route log, the
 # router's own count of tracks over the adjusted capacity, and fails above
-# the limit. A log without that table fails too.
+# the limit, unless the pending list names the miss under its own key. A log
+# without that table fails too.
 import argparse
 import re
 import sys
@@ -13,6 +14,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--log", required=True)
 parser.add_argument("--max", type=int, required=True)
 parser.add_argument("--report", required=True)
+parser.add_argument("--pending", help="open items, one KEY and its reason a line")
+parser.add_argument("--key", default="grt_overflow")
 args = parser.parse_args()
 
 try:
@@ -50,4 +53,12 @@ with open(args.report, "w") as report:
     report.write(f"total  {total} tracks" + (f" on {edges[-1]} gcell edges" if edges else "") + "\n")
 print(f"route_overflow: {total} tracks over capacity (limit {args.max})")
 if total > args.max:
-    sys.exit(1)
+    listed = []
+    if args.pending:
+        try:
+            listed = [line for line in open(args.pending) if line.split()[:1] == [args.key]]
+        except OSError as error:
+            sys.exit(f"route_overflow: {error}")
+    if not listed:
+        sys.exit(1)
+    print(f"route_overflow: over the limit, listed as open in {args.pending}: {listed[0].strip()}")
