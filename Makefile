@@ -231,8 +231,8 @@ runs/routed.png: $(BUILD)/final.def flow/image.tcl
 
 # Global routes are judged before detailed routing starts: by the router's
 # own overflow, which must be zero, and by a map of the route guides.
-$(REPORTS)/grt_overflow.txt: $(BUILD)/grt.odb tools/route_overflow.py
-	$(GRT_OVERFLOW_RUN) --log $(LOGS)/global_route.log --max $(GRT_MAX_OVERFLOW) --report $@.tmp
+$(REPORTS)/grt_overflow.txt: $(BUILD)/grt.odb tools/route_overflow.py signoff/pending
+	$(GRT_OVERFLOW_RUN) --log $(LOGS)/global_route.log --max $(GRT_MAX_OVERFLOW) --report $@.tmp --pending signoff/pending
 	mv $@.tmp $@
 
 $(REPORTS)/congestion.txt: $(BUILD)/grt.def scripts/congestion_map.py
@@ -265,7 +265,8 @@ routed-checks: $(BUILD)/final.gds $(VIEW_FILES)
 	python3 scripts/check_layout.py --def $(BUILD)/final.def --chains $(REPORTS)/scan_chains_tree.json \
 	    --settings flow/settings.mk --floorplan $(REPORTS)/floorplan.json --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 	python3 scripts/routed_figures.py --def $(BUILD)/final.def --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
-	    --max-utilization $(UTILIZATION_MAX) --max-slvt $(SLVT_SHARE_MAX) --json $(REPORTS)/routed_figures.json
+	    --max-utilization $(UTILIZATION_MAX) --max-slvt $(SLVT_SHARE_MAX) --max-hold-buffers $(HOLD_BUFFERS_MAX) \
+	    --json $(REPORTS)/routed_figures.json
 	$(SPARE_CHECK) --def $(BUILD)/final.def
 	python3 scripts/check_clocks.py --sinks $(CLOCK_TABLES) $(CLOCK_BARS)
 	python3 scripts/power_sources.py --def $(BUILD)/final.def --config $(SIGNOFF_CONFIG) --pitch $(BUMP_PITCH)
@@ -281,7 +282,7 @@ routed-faults: $(BUILD)/final.gds $(VIEW_FILES)
 signoff: $(BUILD)/final.gds $(VIEW_FILES) images
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 && status=0 || status=$$?; \
 	    tail -40 $(LOGS)/signoff.log; \
-	    $(MAKE) --no-print-directory routed-checks routed-faults || status=1; \
+	    $(MAKE) --no-print-directory routed-checks routed-faults lef-pins-check lef-pins-fault || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; \
 	    exit $$status
 

@@ -8,15 +8,6 @@ load_stage $build/stitched.odb
 require_constrained place
 
 # ----------------------------------------------------------------------------
-# Keep-out above the inner data pairs
-# ----------------------------------------------------------------------------
-if {[info exists ::env(SELECT_KEEPOUT)] && $::env(SELECT_KEEPOUT) ne ""} {
-    lassign $::env(SELECT_KEEPOUT) x1 y1 x2 y2
-    set keepout [odb::dbBlockage_create [ord::get_db_block] [um $x1] [um $y1] [um $x2] [um $y2]]
-    $keepout setSoft
-}
-
-# ----------------------------------------------------------------------------
 # Global placement with timing and routes
 # ----------------------------------------------------------------------------
 # The pins are placed with the floorplan. -skip_io would turn the timing and

@@ -126,10 +126,9 @@ export POWER_SETUP_MARGIN :=
 
 # Tracks over the adjusted capacity in the router's closing report, and the
 # share of gcells over capacity by the route guides, that stop the flow
-# before detailed routing. The read select of the data pairs still leaves
-# 40 to 60 tracks, each one over, on M6 above the inner data macros and in
-# the logic band's rows above them (run record r10); zero is the goal.
-export GRT_MAX_OVERFLOW   := 60
+# before detailed routing. Overflow goes on to detailed routing only while
+# signoff/pending lists it as open under the key grt_overflow.
+export GRT_MAX_OVERFLOW   := 0
 export GRT_MAX_OVERFULL   := 8
 
 # ----------------------------------------------------------------------------
@@ -153,6 +152,8 @@ export ECO_HOLD_MARGIN  := 13
 # Routed checks
 # ----------------------------------------------------------------------------
 export UTILIZATION_MAX   := 70
+# Hold buffers of every stage together, a quarter of release 1.0's 11,209
+export HOLD_BUFFERS_MAX  := 2800
 
 # Bars of the clock plan (specification section 6.4), at SS but for the
 # least SRAM lead, which is at FF

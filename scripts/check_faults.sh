@@ -30,11 +30,14 @@ expect_failure() {
 if [[ $stage == routed ]]; then
     # utilization and SLVT share over their caps
     expect_failure routed_utilization python3 scripts/routed_figures.py --def "$build/final.def" \
-        --lef $KIT_CELL_LEFS $KIT_MACRO_LEFS --max-utilization 10 --max-slvt "$SLVT_SHARE_MAX" --json "$work/figures.json"
+        --lef $KIT_CELL_LEFS $KIT_MACRO_LEFS --max-utilization 10 --max-slvt "$SLVT_SHARE_MAX" --max-hold-buffers "$HOLD_BUFFERS_MAX" --json "$work/figures.json"
     sed -E '/^COMPONENTS/,/^END COMPONENTS/s/(- \S+ [A-Za-z0-9]+_ASAP7_75t_)(R|L) /\1SL /' "$build/final.def" > "$work/slvt.def"
     expect_failure routed_slvt python3 scripts/routed_figures.py --def "$work/slvt.def" \
         --lef $KIT_CELL_LEFS $KIT_MACRO_LEFS --max-utilization "$UTILIZATION_MAX" --max-slvt "$SLVT_SHARE_MAX" \
-        --json "$work/figures.json"
+        --max-hold-buffers "$HOLD_BUFFERS_MAX" --json "$work/figures.json"
+    expect_failure routed_hold_buffers python3 scripts/routed_figures.py --def "$build/final.def" \
+        --lef $KIT_CELL_LEFS $KIT_MACRO_LEFS --max-utilization "$UTILIZATION_MAX" --max-slvt "$SLVT_SHARE_MAX" \
+        --max-hold-buffers 10 --json "$work/figures.json"
 
     # clock plan: one leaf of clk 60 ps late, the SRAMs at the register mean
     # at FF, axil_clk 80 ps early, and a table with an unread line
@@ -78,15 +81,19 @@ MOVE
     expect_failure power_sources python3 scripts/power_sources.py --def "$work/moved_straps.def" \
         --config signoff/sourwood_xse.toml --pitch "$BUMP_PITCH"
 
-    # congestion over its bound stops the flow at global route
-    # An ECO layout routes incrementally and has no such gate.
+    # congestion over its bound stops the flow at global route, and so does
+    # overflow that the pending list does not name
     if [[ ! -f $build/grt.def ]]; then
-        echo "check_faults: congestion not run, since $build has no global-route DEF"
+        echo "check_faults: no global-route DEF in $build"
+        failed=1
     else
         expect_failure congestion python3 scripts/congestion_map.py --guides "$build/grt.guide" --def "$build/grt.def" \
             --lef "$KIT_TECH_LEF" --adjustment "$ROUTING_ADJUSTMENT" --max-overfull 0.5 \
             --report "$work/congestion.txt" --out "$work/congestion.png"
     fi
+    : > "$work/no_pending"
+    expect_failure route_overflow python3 tools/route_overflow.py --log "$build/logs/global_route.log" --max -1 \
+        --report "$work/overflow.txt" --pending "$work/no_pending"
 
     # withdrawn macro in the GDS
     python3 -c "import sys; open(sys.argv[2], 'wb').write(open(sys.argv[1], 'rb').read().replace(b'fakeram_256x128', b'fakeram7_256x256', 1))" \

@@ -39,6 +39,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--max-utilization", type=float, required=True, help="percent of the core")
     parser.add_argument("--max-slvt", type=float, required=True, help="percent of the logic cells")
+    parser.add_argument("--max-hold-buffers", type=int, required=True, help="cells that hold repair added")
+    parser.add_argument("--hold-prefix", default="hold")
     parser.add_argument("--json", required=True)
     args = parser.parse_args()
 
@@ -54,7 +56,9 @@ def main():
     core_area = (max(xs) - min(xs)) * (max(ys) + row_height - min(ys)) / dbu ** 2
 
     section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
-    masters = collections.Counter(re.findall(r"^\s*- \S+ (\S+)", section, re.M))
+    instances = re.findall(r"^\s*- (\S+) (\S+)", section, re.M)
+    masters = collections.Counter(master for _, master in instances)
+    hold = collections.Counter(master for name, master in instances if name.startswith(args.hold_prefix))
     unknown = sorted(master for master in masters if master not in sizes)
     if unknown:
         sys.exit(f"routed_figures: no LEF size for {' '.join(unknown[:10])}")
@@ -80,17 +84,22 @@ def main():
         "macro_area_um2": round(area(macros), 3),
         "utilization_pct": round(100 * (area(logic) + area(taps) + area(macros)) / core_area, 2),
         "flavour_pct": {name: round(100.0 * count / cells, 2) for name, count in sorted(flavours.items())},
+        "hold_buffers": sum(hold.values()),
+        "hold_buffer_area_um2": round(area(hold), 3),
     }
     with open(args.json, "w") as handle:
         json.dump(figures, handle, indent=2)
     slvt = figures["flavour_pct"].get("SLVT", 0.0)
     print(f"routed_figures: {cells} cells, {figures['cell_area_um2']} um2 of cells, utilization "
-          f"{figures['utilization_pct']}% of {figures['core_area_um2']} um2, SLVT {slvt}%")
+          f"{figures['utilization_pct']}% of {figures['core_area_um2']} um2, SLVT {slvt}%, "
+          f"{figures['hold_buffers']} hold buffers ({figures['hold_buffer_area_um2']} um2)")
     faults = []
     if figures["utilization_pct"] > args.max_utilization:
         faults.append(f"utilization {figures['utilization_pct']}% is over {args.max_utilization}%")
     if slvt > args.max_slvt:
         faults.append(f"SLVT share {slvt}% is over {args.max_slvt}%")
+    if figures["hold_buffers"] > args.max_hold_buffers:
+        faults.append(f"{figures['hold_buffers']} hold buffers are over {args.max_hold_buffers}")
     if faults:
         sys.exit("routed_figures: " + "; ".join(faults))
 

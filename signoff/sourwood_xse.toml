@@ -648,3 +648,26 @@ sources.VSS = [
     ["M9", 176.010, 282.195],
 ]
 # power sources end
+
+# ----------------------------------------------------------------------------
+# Targets of release 1.2
+# ----------------------------------------------------------------------------
+# Setup and hold no worse than release 1.0's, cell area 1.1's less three
+# quarters of its hold buffers' area with room for spare cells and the tree,
+# and power no higher than 1.1's. Hold buffers, overflow, spare-cell reach and
+# the 1.0 pins are held by the project's own scripts.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.0716
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.013
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 11600
+
+[[goal]]
+figure = "power_mw"
+max    = 113.3
