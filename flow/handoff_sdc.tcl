@@ -99,8 +99,22 @@ puts "handoff_sdc: read $sdc"
 # timer passes no rising edge through a gate whose test enable is held at 1,
 # so the port budgets lost their clock. The pin chosen here sits on a leaf
 # that both tools clock.
+# The derates on the SRAM cells come out in an order that moves with the
+# thread count, so they are sorted to give the same file on every run.
 if {[info exists ::env(SDC_WRITE)]} {
     write_sdc -no_timestamp $::env(SDC_WRITE)
+    set channel [open $::env(SDC_WRITE)]
+    set lines [split [read -nonewline $channel] "\n"]
+    close $channel
+    set derates [lsort [lsearch -all -inline -glob $lines "set_timing_derate *"]]
+    set first [lsearch -glob $lines "set_timing_derate *"]
+    if {$first >= 0} {
+        set others [lsearch -all -inline -not -glob $lines "set_timing_derate *"]
+        set lines [concat [lrange $others 0 [expr {$first - 1}]] $derates [lrange $others $first end]]
+    }
+    set channel [open $::env(SDC_WRITE) w]
+    puts $channel [join $lines "\n"]
+    close $channel
 }
 
 # ----------------------------------------------------------------------------

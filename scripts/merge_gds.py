@@ -79,7 +79,10 @@ def main():
         print(f"merge_gds: {fault}")
     if faults:
         sys.exit(f"merge_gds: {len(faults)} faults, nothing written")
-    merged.write(args.out)
+    # No time of writing, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"merge_gds: {args.out} written, {merged.cells()} cells, {copied} pin shapes copied to datatype 0")
 
 
