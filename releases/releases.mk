@@ -16,11 +16,12 @@
 # The runs r11 and r13 signed off with the release bars, which
 # RELEASE_SIGNOFF_FLAGS=--release repeats.
 #
-# Three hand-off files are not byte-stable, so a rebuild fails on them. The
-# GDS merge writes its time of writing into every library and structure
-# record of the GDS. The timer writes the six pairs of SRAM derates
-# (set_timing_derate on the fakeram lib cells) of both plain SDCs in an order
-# that moves with its thread count.
+# Three hand-off files of those releases are not byte-stable. The GDS merge
+# wrote its time of writing into every library and structure record of the
+# GDS, and the timer writes the six pairs of SRAM derates of both plain SDCs
+# in an order that moves with its thread count. Where a release has
+# normalized sums, those files are compared without the dates and with the
+# derates sorted.
 
 .PHONY: release-build lef-pins-check lef-pins-fault
 
@@ -38,6 +39,7 @@ RELEASE_SIGNOFF_FLAGS ?=
 RELEASE_NAME  = $(subst .,v,$(RELEASE))
 RELEASE_CLONE = build/release_$(RELEASE_NAME)
 RELEASE_SUMS  = releases/$(RELEASE_NAME).sha256
+RELEASE_NORMALIZED = releases/$(RELEASE_NAME).normalized.sha256
 
 # ----------------------------------------------------------------------------
 # Rebuild in a clone
@@ -61,7 +63,8 @@ release-build:
 	$(RELEASE_MAKE) signoff $(if $(RELEASE_SIGNOFF_FLAGS),SIGNOFF_FLAGS="$(RELEASE_SIGNOFF_FLAGS)")
 	$(RELEASE_MAKE) handoff HANDOFF_RECORD=$(RELEASE_RECORD_$(RELEASE))
 
-	python3 scripts/compare_release.py --sums $(RELEASE_SUMS) --file $$(awk '!/^#/ && NF == 2 \
+	python3 scripts/compare_release.py --sums $(RELEASE_SUMS) \
+	    $(if $(wildcard $(RELEASE_NORMALIZED)),--normalized $(RELEASE_NORMALIZED)) --file $$(awk '!/^#/ && NF == 2 \
 	    { print $$2 "=$(RELEASE_CLONE)/$(RELEASE_HANDOFF_$(RELEASE))/" $$2 }' $(RELEASE_SUMS))
 
 # ----------------------------------------------------------------------------
