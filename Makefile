@@ -30,7 +30,7 @@ export BUILD REPORTS
 
 RTL_FILES = $(shell python3 scripts/design_files.py $(DESIGN_JSON) files)
 
-.PHONY: all kit synth floorplan place cts grt route eco gds views images paths routed-checks routed-faults signoff timing image equiv early checks check-faults ci-flow clean FORCE
+.PHONY: all kit synth floorplan place cts grt route eco gds views images paths routed-checks routed-faults signoff drc-seeds timing image equiv early checks check-faults ci-flow clean FORCE
 all: place timing image checks equiv early
 
 # ----------------------------------------------------------------------------
@@ -94,7 +94,7 @@ LOAD_TCL := flow/load.tcl tools/layout_hooks.tcl
 FLOORPLAN_WORDS := $(CORE_UTILIZATION) $(FROZEN_CELL_AREA) $(ASPECT_WIDTH) $(ASPECT_HEIGHT) $(CORE_MARGIN) $(MACRO_BAND) $(PAIR_CHANNEL) \
                    $(MACRO_HALO) $(PAIR_GAP) $(PIN_CORRIDOR) $(TAP_CELL) $(TAP_DISTANCE) $(MIN_ROW_WIDTH) $(PIN_LAYER_HOR) \
                    $(PIN_LAYER_VER) $(M8_STRAP_WIDTH) $(M8_STRAP_PITCH) $(M9_STRAP_WIDTH) $(M9_STRAP_PITCH) $(M9_STRAP_OFFSET) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
-$(eval $(call hashed,floorplan,$(SYNTH_OUT)/synth.v $(LOAD_TCL) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/power.tcl $(SDC_FILE),$(FLOORPLAN_WORDS)))
+$(eval $(call hashed,floorplan,$(SYNTH_OUT)/synth.v $(LOAD_TCL) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/power.tcl $(SDC_FILE) $(PIN_TABLE),$(FLOORPLAN_WORDS)))
 $(eval $(call hashed,scan_swap,$(BUILD)/floorplan.odb $(LOAD_TCL) flow/scan_swap.tcl,))
 $(eval $(call hashed,first_place,$(BUILD)/scan.odb $(LOAD_TCL) flow/first_place.tcl $(SDC_FILE),$(PLACE_DENSITY) $(PLACE_SEED)))
 $(eval $(call hashed,scan_stitch,$(BUILD)/first_place.odb $(LOAD_TCL) flow/scan_stitch.tcl,$(SCAN_CHAINS)))
@@ -215,12 +215,19 @@ runs/placed.png: $(BUILD)/placed.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.25 IMAGE_HIDDEN="M1 M2 M3 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
 	    $(VIEWER_RUN) flow/image.tcl > $(LOGS)/image.log 2>&1 || { tail -20 $(LOGS)/image.log; exit 1; }
 
-images: runs/routed.png runs/routed_small.png runs/congestion.png
+images: runs/routed.png runs/routed_small.png runs/congestion.png runs/clock_tree.png
 # The README's picture, at about a quarter of the full one's pixels
 runs/routed_small.png: $(BUILD)/final.def flow/image.tcl
 	@mkdir -p $(LOGS)
 	IMAGE_DEF=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.55 IMAGE_HIDDEN="M8 M9 V8" \
 	    $(VIEWER_RUN) flow/image.tcl > $(LOGS)/image_small.log 2>&1 || { tail -20 $(LOGS)/image_small.log; exit 1; }
+
+# The clock trees on the routed layout, trunk and leaf nets apart
+runs/clock_tree.png: $(BUILD)/final.def flow/image_clock.tcl
+	@mkdir -p $(LOGS)
+	IMAGE_DEF=$< IMAGE_OUT=$@ IMAGE_RESOLUTION=0.4 IMAGE_TRUNK='clknet_[0-9]* clk axil_clk axil_delay*' \
+	IMAGE_LEAVES='clknet_leaf*' IMAGE_CELLS='clkbuf* axil_delay*' IMAGE_HIDDEN="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
+	    $(VIEWER_GUI_RUN) flow/image_clock.tcl > $(LOGS)/image_clock.log 2>&1 || { tail -20 $(LOGS)/image_clock.log; exit 1; }
 
 runs/congestion.png: $(REPORTS)/congestion.txt
 	cp $(REPORTS)/congestion.png $@
@@ -285,6 +292,19 @@ signoff: $(BUILD)/final.gds $(VIEW_FILES) images
 	    $(MAKE) --no-print-directory routed-checks routed-faults lef-pins-check lef-pins-fault || status=1; \
 	    $(MAKE) --no-print-directory own-checks || status=1; \
 	    exit $$status
+
+# The DRC check covers a sample of the die's 10-um windows drawn by its seed.
+# The release layout is checked with seeds 1 to 9 as well, three at a time.
+DRC_SEEDS := 1 2 3 4 5 6 7 8 9
+drc-seeds: $(BUILD)/final.gds
+	@mkdir -p $(LOGS)
+	printf '%s\n' $(DRC_SEEDS) | xargs -P 3 -I SEED sh -c \
+	    '$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only drc --seed SEED -j 4 --out build/signoff/drc_seed_SEED > $(LOGS)/drc_seed_SEED.log 2>&1; echo $$? > $(LOGS)/drc_seed_SEED.rc'
+	for seed in $(DRC_SEEDS); do \
+	    line=$$(grep -E "^(PASS|FAIL|N/A) +drc" $(LOGS)/drc_seed_$$seed.log || echo "no drc line"); \
+	    echo "seed $$seed: $$line"; \
+	done | tee $(REPORTS)/drc_seeds.txt; \
+	! grep -qv ": PASS" $(REPORTS)/drc_seeds.txt
 
 equiv: $(BUILD)/equiv/passed
 $(BUILD)/equiv/passed: $(BUILD)/placed.def

@@ -30,3 +30,33 @@ set_io_pin_constraint -pin_names [port_names $north_ports] \
     -region [format "top:%.3f-%.3f" [expr {$corridor_llx + $pin_inset}] [expr {$corridor_urx - $pin_inset}]]
 
 place_pins -hor_layers $::env(PIN_LAYER_HOR) -ver_layers $::env(PIN_LAYER_VER)
+
+# ----------------------------------------------------------------------------
+# Pins of release 1.0
+# ----------------------------------------------------------------------------
+# Chip integration keeps the abstract of release 1.0, so each signal port is
+# put back where the 1.0 abstract has it (PIN_TABLE). The sides above still
+# stand for a port that the table lacks, and the floorplan check reads them.
+set channel [open $::env(PIN_TABLE)]
+set pin ""
+set placed 0
+foreach line [split [read $channel] "\n"] {
+    set words [regexp -inline -all {\S+} $line]
+    switch -- [lindex $words 0] {
+        PIN   { set pin [lindex $words 1]; set layer ""; set use "" }
+        USE   { set use [lindex $words 1] }
+        LAYER { set layer [lindex $words 1] }
+        RECT {
+            if {$use ne "SIGNAL"} continue
+            lassign [lrange $words 1 4] x1 y1 x2 y2
+            place_pin -pin_name $pin -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+                -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+            incr placed
+        }
+    }
+}
+close $channel
+set ports [llength [get_ports *]]
+if {$placed != $ports} {
+    error "pins: $placed pins from $::env(PIN_TABLE), for $ports ports"
+}

@@ -47,6 +47,8 @@ export TAP_DISTANCE     := 25
 export MIN_ROW_WIDTH    := 5.0
 export PIN_LAYER_HOR    := M4
 export PIN_LAYER_VER    := M5
+# Signal pins stand where the 1.0 abstract has them
+export PIN_TABLE        := releases/1v0_pins.txt
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -90,12 +92,12 @@ export CTS_WIRE_LAYER      := M5
 export CTS_BUFFERS         := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export CTS_ROOT_BUFFER     := BUFx16f_ASAP7_75t_SL
 export CTS_MAX_SKEW        := 30
-# Sign-off holds clock pins to 60 ps at TT. A leaf that drove a capture
-# register 50 um from the rest of its cluster reached 75 ps once routed, so
-# clusters are kept narrow and the limit is given to the tree builder too.
+# Sign-off holds clock pins to 60 ps at TT, and the limit is given to the
+# tree builder too. Clusters of 40 um took half the clock buffers of 30-um
+# ones and put more register pairs on one leaf (run record r14).
 export CTS_MAX_SLEW        := 50
 export CTS_MAX_SINK_SLEW   := 60
-export CTS_CLUSTER_SPAN    := 30
+export CTS_CLUSTER_SPAN    := 40
 export CTS_SETUP_MARGIN    := 30
 export CTS_HOLD_MARGIN     := 13
 export HOLD_BUFFER_PERCENT := 20
@@ -143,10 +145,11 @@ export FILL_CELLS       := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FI
 # ----------------------------------------------------------------------------
 # Hold ECO on the routed database
 # ----------------------------------------------------------------------------
-# Hold slack kept at FF on extracted wires: the 10 ps that a chip's flat
-# timing may take from a block, and 3 ps for what sign-off reads beyond the
-# flow's own extraction.
-export ECO_HOLD_MARGIN  := 13
+# Hold slack kept at FF on extracted wires: the 13 ps kept at sign-off (10 ps
+# that a chip's flat timing may take from a block and 3 ps for extraction),
+# and 2 ps by which sign-off read less than the flow's own extraction here
+# (run record r14).
+export ECO_HOLD_MARGIN  := 15
 
 # ----------------------------------------------------------------------------
 # Routed checks
