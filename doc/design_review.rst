@@ -17,7 +17,9 @@ Findings R19 to R28 came from a review of the release 1.1 change
 (specification section 12) before its RTL was written, by a reviewer who had
 no part in the change and was given the requirements, the specification
 change and the ECO plan. Findings R29 and R30 came from writing the 1.1
-model and testbench.
+model and testbench. Findings from R31 on came from a review of the
+release 1.2 clock plan (specification section 6.4) by a reviewer who had no
+part in the plan, working concrete cases through it.
 
 The table below gives each finding with its failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Test names are runs
@@ -141,7 +143,7 @@ of the top-level testbench; run names are records in runs/.
          0x800E.                                        one is missing.
    R20   A sideband copy placed among the     high      Every new register is clocked by   sign-off ``equiv``
          lanes takes the clock leaf of a                the ungated ``clk`` tree (section  (clocks) and ``frozen``
-         gated register, which is off while             12.1), and the ECO stage takes     (clock tree)
+         gated register, which is off while             12), and the ECO stage takes       (clock tree)
          beats are discarded, and keeps the             only leaves of that tree. The
          sideband of an older beat.                     copy stands beside the link
                                                         register.
@@ -162,11 +164,11 @@ of the top-level testbench; run names are records in runs/.
          back removes and adds more than                names and places, except under     (placement) and ``goals``
          100,000 instances, against no cell             the new cells, and gaps get new
          removed and a goal of 366 cells.               fill cells with the ECO's prefix.
-   R24   No bound is set on the nets routed   low       Derived in section 12.3 as 565     sign-off ``goals``
+   R24   No bound is set on the nets routed   low       Derived in section 12 as 565       sign-off ``goals``
          again.                                         nets.                              (``nets_rerouted``)
    R25   The estimate leaves out the write    low       Added. The estimate is 194 cells   sign-off ``goals``
          address decode.                                and the goal 388.                  (``cells_added``)
-   R26   The scan join of 49 flip-flops has   low       Defined in section 12.2. The       scan shift simulation of
+   R26   The scan join of 49 flip-flops has   low       Defined in section 12. The         scan shift simulation of
          no single answer, and the chain's              chain record gives the new         the ECO's netlist
          polarity flips.                                length, and the shift test the
                                                         polarity.
@@ -188,4 +190,132 @@ of the top-level testbench; run names are records in runs/.
          31 is 0, but a count in the cycle
          of a clear must load it too
          (section 4.3).
+   R31   Input ports at FF. The budgets       high      Section 6.4 gives the port hold    run r14, hold misses by
+         count from a reference register                budget at FF, about 50 ps against  kind at the tree step,
+         with no reconvergence credit, so               about 25 ps of input path.         sign-off slack and goals
+         the 5% derate of the whole tree on             Registers fed from data ports are
+         both sides (about 22 ps at FF) is              built 20 ps ahead of the mean
+         charged. At the tree step 304 of               where their setup slack at
+         515 hold misses were ports.                    placement is at least 150 ps, and
+         ``coef_data[197]`` to                          hold repair pads the rest. Where
+         ``link_data[197]`` has 25 ps of                the repair puts its cells is left
+         input path and missed by 22.8 ps               to it; port paths are timed by
+         before the 13 ps kept.                         sign-off and held by the setup
+         ``s_axil_awaddr[3]`` to                        goal.
+         ``write_addr[1]`` missed by 16.7
+         ps, with 28 ps between reference
+         and capture against 9.5 ps in 1.0.
+         Hold repair then put three buffers
+         (106.5 ps at SS) on
+         ``m_axis_tready``, two ahead of its
+         fan-out, and ``packets_held[1]``
+         fell from +124.4 ps at the tree
+         step to +38.7 ps at global route,
+         against +71.1 ps in 1.0.
+   R32   SRAM write hold at FF. The 40 ps     medium    Section 6.4 states the lead at FF  run r14, own clock check
+         lead at SS gave 18.4 to 32.3 ps at             and adds the derate term. The      (SRAM lead) and sign-off
+         FF in the trial tree, and 13 of 16             lead stays 40 ps at SS, and the    slack
+         macros lead by 24 ps or less,                  own clock check holds it to at
+         because their leaf nets are mostly             least 20 ps at FF and at most 60
+         wire. The write hold sum also                  ps at SS.
+         leaves out the derate below the
+         last common buffer (about 5 ps for
+         ``wr_data[3]`` to ``wd_in[3]``).
+         ``u_prev_w1`` leads by 18.4 ps and
+         its ``wd_in[52]`` had +9.7 ps,
+         under the 13 ps kept. The five
+         worst SRAM input hold ends were all
+         on ``u_prev_w1``, and the read
+         paths keep at least 617 ps of setup
+         and 132 ps of hold, so the lead
+         serves mainly the line store.
+   R33   Release 1.0's ``toggle[4]`` to       medium    Section 6.4 adds the derate of     run r14, own clock check
+         ``toggle_seen[4]`` had 63.2 ps of              both trees and covers both         (``axil_clk`` mean) and
+         data and missed by 85.4 ps (launch             directions. The delay chain lands  hold misses by kind
+         67.6, capture 180.4 ps at FF).                 within 10 ps at the tree step.
+         Equal means move the launch by                 Routing and repair then move the
+         about 80 ps and leave about -6 ps,             means apart, which the own clock
+         because the capture sat 17.6 ps                check bounds at 40 ps, and hold
+         above the ``clk`` mean. The trial              repair covers the crossing paths.
+         tree gives it +17.3 ps. The plan
+         leaves out that the two trees share
+         no buffer, so the derate of both
+         whole trees (about 22 ps at FF, 35
+         ps at SS) is charged.
+         ``toggle_seen[0]`` still missed by
+         6.8 ps, and ``s_axil_rdata[9]``, in
+         the direction into the bank that
+         the plan does not discuss, by 4.0
+         ps. After repair the ``axil_clk``
+         mean was 18.2 ps after that of
+         ``clk`` at global route, against
+         7.8 ps at the tree step.
+   R34   The pair budget takes 35 ps of       medium    Section 6.4 takes clock-to-output  run r14, hold misses by
+         clock-to-output, but SLVT scan                 from SLVT to RVT (24 to 35 ps)     kind at the tree step
+         flip-flops give 24.2 to 25.4 ps at             and charges derate by the level    (SI, D)
+         FF. A shift pair on one leaf                   of the split. SLVT is not kept
+         launched by an SLVT                            off shift launchers. Shift and
+         ``lane_mag_len[0]`` had +7.3 ps,               one-cell pairs that miss get hold
+         and 13 same-leaf pairs were under              buffers, which the hold-buffer
+         13 ps. The budget charges 3 ps of              figure counts.
+         derate for sibling leaves only, but
+         939 of 18,841 shift pairs and 1,709
+         of 2,037 pairs through one inverter
+         sit on leaves that split two or
+         more levels up.
+         ``u_sig_packer.out_last`` through
+         one inverter into the count packer
+         had +1.5 ps with 7.9 ps of
+         reconvergence credit, while every
+         one-inverter pair on sibling leaves
+         had 20 ps or more.
+   R35   The walk cuts chains where the       low       Not changed. Section 6.4 states    sign-off slack, run r14
+         count falls, so chain 1 ends at                that the nets to the scan pins     (scan ports, both modes)
+         ``wr_data[209]`` about 200 um from             can be long, that placement
+         ``scan_out[1]``. In func mode at               repair buffers them and that both
+         the tree step ``scan_out[1]``                  modes time them.
+         missed setup at SS by 139.6 ps,
+         ``scan_in[4]`` into
+         ``queue_data[0][13]`` by 23.1 ps,
+         and ``scan_in[0]`` into
+         ``link_data[164]`` missed hold at
+         FF by 6.4 ps. Repair buffered them
+         (+143 ps or more at global route).
+   R36   The plan does not price the          medium    Section 6.4 states the cost, and   run r14, own clock check
+         insertion delay that the lead and              run record r14 gives the           (insertion delay) and
+         the 15 ps limit bring. The trial               insertion delay, clock buffers     power at the workload
+         tree's register mean at SS rose                and clock power against 1.0. The
+         from 242.8 ps (1.0) to 352.7 ps,               skew limit went back to 30 ps,
+         with 3,542 clock buffers against               because at 15 ps the tree took
+         965 and a depth of 6 to 10 against             3,651 clock buffers against 1,965
+         5 to 7. The tree step's trial logs             for the same hold repair. The
+         gave a mean of 279.0 ps with no                sentence on a larger lead is
+         lead and a 30 ps limit, 372.1 ps               removed.
+         with 40 ps and 342.6 ps with 60 ps,
+         so the 40 ps lead itself lengthens
+         the tree. Clock power at TT with
+         the timer's default activity rose
+         from 5.6 to 10.5 mW. Derate on the
+         added 110 ps costs about 11 ps of
+         setup at SS on every port and
+         crossing path.
+   R37   The bars are said to hold at every   medium    Each bar names its corner and the  run r14, own clock check
+         corner but are given at SS, and the            late arrival. Register skew is
+         own check judges SS alone. At FF,              held by the neighbouring-leaf
+         where hold is judged, six macros               bar, 45 ps at SS (the tree's 30
+         lead by less than 20 ps. The 90 ps             ps and 15 ps for routing), the
+         spread includes the 40 to 53 ps                SRAM lead at both corners as in
+         lead and so allows 37 to 50 ps                 R32, and the axil_clk mean within
+         among registers. The 15 ps rule                40 ps, from the drift seen after
+         covers every register pair, but the            routing. The settings note cites
+         bar covers only the means of                   section 6.4.
+         neighbouring leaves. The registers
+         spanned 17.9 ps at SS at the tree
+         step and 19.7 ps at global route,
+         and the tree builder passed 18.2 ps
+         against its 15 ps limit. The
+         ``axil_clk`` bar (20 ps) is twice
+         the rule (10 ps). The sink table
+         gives late arrivals, 5% above the
+         plan's figures.
    ====  ===================================  ========  =================================  =========================
