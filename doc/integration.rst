@@ -35,11 +35,11 @@ holds the files listed below, with a manifest of their sizes and checksums.
    manifest                     every file's size, SHA-256, commit and run
    ===========================  =================================================
 
-Release 1.1 adds the ``FRAME_ERR_SIDE`` register and changes no pin, clock,
-macro or mode, so its LEF pins equal those of release 1.0 (run record r12).
-It was made as an ECO on the routed 1.0 layout, whose fill sites took the new
-cells. The block has no spare cells, so a later change after tape-out would
-need a new base-layer release.
+Release 1.2 is a new layout of the block with the ports, pins and outline of
+release 1.0. Its LEF holds the 563 pins of the 1.0 abstract, and every
+``make signoff`` checks them against the 1.0 pin table. The ``FRAME_ERR_SIDE``
+register (0x034) is part of the design. The layout carries spare cells for
+later changes in the metal layers (section 10).
 
 The withdrawn ``fakeram7_256x256`` appears in none of these files. The flow
 removes it from the macro set before synthesis, an own check fails any
@@ -78,20 +78,14 @@ for exactly that skew on the paths between the register bank and the core
 (Sourwood-XSE specification, section 6.1), and a larger skew is not covered.
 The block contains no clock divider and no synchronizer between the two clocks.
 
-The clock trees inside the block add the insertion delays below, from the clock
-pin to the register and SRAM clock pins (run record r12, release 1.1). The chip's tree must
-allow for them when it balances the block against its neighbours.
-
-.. table:: Insertion delay inside the block
-
-   =========  ======  ================  ================
-   Clock      Corner  Earliest, ps      Latest, ps
-   =========  ======  ================  ================
-   clk        SS      208.5             253.7
-   clk        FF      133.8             172.8
-   axil_clk   SS      115.3             118.8
-   axil_clk   FF      71.6              74.5
-   =========  ======  ================  ================
+The block's own trees are built for hold (specification, section 6.4). The
+SRAM clock pins are reached 40 ps ahead of the registers at SS, and the
+``axil_clk`` tree is delayed at its root until its mean arrival matches that of
+``clk``. Both offsets lie inside the block, so the chip balances the two clocks
+at the block's pins only, as above. The insertion delays of release 1.2, from
+each clock pin to the register and SRAM clock pins, are given in run record
+r14. The chip's tree must allow for them when it balances the block against
+its neighbours.
 
 Both resets are asynchronous and active low. Each passes through its own
 two-stage synchronizer that samples the pin on its clock, for assertion as well
@@ -112,11 +106,10 @@ deliver from them, relative to the clock at the block's clock pin, at a 20 ps
 clock and data slew and a 5 fF load. A setup or hold figure is the largest
 over the interface's pins; the output figures are the fastest and slowest
 clock-to-output delay. The figures include the block's own insertion delay,
-so the hold requirement at the inputs is large: data at an input must stay
+so the hold requirement at the inputs is large. Data at an input must stay
 stable for that long after the edge reaches the block's clock pin, and a chip
 whose tree reaches the block early must pad its inputs. The figures are those
-of the release 1.1 views (run r12), which differ from those of release 1.0 by
-at most 17.4 ps, at the slowest register output at SS.
+of the release 1.2 views (run record r14).
 
 .. table:: Interface timing of the views (ps)
 
@@ -144,8 +137,8 @@ The Liberty views model the functional mode, in which ``scan_en`` and
 on the netlist and SPEF with the shift SDC.
 
 The block's own timing against its budgets is met in both modes at every corner
-(run record r12, release 1.1): worst setup slack +71.6 ps at SS and worst
-hold slack +13.0 ps at FF in the functional mode.
+(run record r14, release 1.2), with a worst setup slack of +71.6 ps at SS and
+a worst hold slack of +13.0 ps at FF in the functional mode.
 
 5 Hold margin for flat timing
 =============================
@@ -170,12 +163,13 @@ when their band lines request it.
 The register map and the access timing are those of the interface document
 (Sourwood-XSE interface, section 4).
 
-From release 1.1, ``FRAME_ERR_SIDE`` (0x034) tells software which stream,
-component and line raised the first framing error since ``FRAME_ERR`` was
-last cleared. Bit 31 is set with the first count, and bits 23:0 hold that
-beat's sideband. An error handler reads ``FRAME_ERR`` and ``FRAME_ERR_SIDE``
-and then clears ``FRAME_ERR`` by a write, which clears both. Software written
-for release 1.0 sees no change, except that 0x034 now answers OKAY.
+``FRAME_ERR_SIDE`` (0x034) tells software which stream, component and line
+raised the first framing error since ``FRAME_ERR`` was last cleared. Bit 31 is
+set with the first count, and bits 23:0 hold that beat's sideband. An error
+handler reads ``FRAME_ERR`` and ``FRAME_ERR_SIDE`` and then clears
+``FRAME_ERR`` by a write, which clears both. Software written for release 1.0
+runs unchanged, except that 0x034, which was unmapped in that release, answers
+OKAY.
 
 7 Rate
 ======
@@ -193,10 +187,10 @@ paths are listed in the Sourwood-XSE measurements document.
 ===================
 
 The block's power at the sustained workload is 113.3 mW at TT (run record
-r12). The 16 SRAM macros take 89.2 mW of it: what their typical views give,
-plus 3 mW added for each macro, the figure of the specification (section 10).
-The macros have a typical timing and power view only, so these figures are
-estimates.
+r14, release 1.2). The 16 SRAM macros take 89.2 mW of it: what their typical
+views give, plus 3 mW added for each macro, the figure of the specification
+(section 10). The macros have a typical timing and power view only, so these
+figures are estimates.
 
 The block's grid ends in VDD and VSS straps on M9 (vertical) over M8
 (horizontal). The chip connects to the M9 straps from its bumps. The drop
@@ -205,7 +199,7 @@ pitch in both directions, on 16 um pads centred on the die, each bump feeding
 the M9 straps of its net across its pad (specification, section 10). The
 requirements give no bump plan, so chip integration must confirm it; a coarser
 plan needs the drop checked again. With it, the worst static drop is
-2.60% on VDD and 1.90% on VSS, against 3% per rail (run record r12,
+2.60% on VDD and 1.90% on VSS, against 3% per rail (run record r14,
 estimates on the typical-only SRAM model). The 3% limit of the specification is
 the block's whole budget; where the chip adds its own drop above the block, the
 two must be shared out so that their sum stays within the chip's limit.
@@ -232,12 +226,59 @@ synchronizers, so the resets act straight from their pins in test; it must be
    7      ``scan_in[7]``  ``scan_out[7]``  axil_clk   377       inverted
    =====  ==============  ===============  =========  ========  ==========
 
-Scan reaches the 18,800 flip-flops and no more. The SRAM arrays are not tested
+Scan reaches every flip-flop of the design and no more. The spare flip-flops
+of section 10 are outside the chains. The SRAM arrays are not tested
 by scan, and the block has no memory self-test; the SRAMs' address, data and
 control inputs are observed only through functional patterns. The reset
 synchronizers' first stages are outside the chains.
 
-10 Not checked
+10 Spare cells
+==============
+
+The layout holds 79 groups of spare cells, so that a logic change after
+tape-out can be made in the metal layers alone. The groups are spread so that
+every standard-cell site lies within 25 um (Manhattan) of one, and
+``make signoff`` checks that reach from the spare report. Each group contains
+the LVT cells listed below, with tie cells of its own. Every input is tied off
+and every output is left open. The cells are marked dont_touch, so that no
+stage of the flow removes or resizes them.
+
+.. table:: Cells of one spare group
+
+   ==========  =====  ===========  ==============================
+   Cell        Count  Inputs tied  Instance names
+   ==========  =====  ===========  ==============================
+   SDFHx1      1      low          ``spare_gNNN_sdfh_0``
+   NAND2x1     2      high         ``spare_gNNN_nand2_0``, ``_1``
+   NOR2x1      2      low          ``spare_gNNN_nor2_0``, ``_1``
+   INVx1       2      low          ``spare_gNNN_inv_0``, ``_1``
+   BUFx2       1      low          ``spare_gNNN_buf_0``
+   AOI22x1     1      low          ``spare_gNNN_aoi22_0``
+   OAI22x1     1      high         ``spare_gNNN_oai22_0``
+   TIELOx1     1      -            ``spare_gNNN_tielo``
+   TIEHIx1     1      -            ``spare_gNNN_tiehi``
+   ==========  =====  ===========  ==============================
+
+The groups are numbered ``spare_g000`` to ``spare_g078``. The spare report of
+the build (``reports/spares.txt``, and ``reports/spares.json`` with every
+cell) gives each group's place and cells.
+
+A change in the metal layers uses the spares as follows:
+
+1. The nearest group to the logic being changed is taken from the spare
+   report.
+2. Each input of a spare cell that the change needs is disconnected from its
+   tie cell and connected to its signal, and the cell's output is connected
+   to the net that it drives. The dont_touch mark must be cleared on those
+   cells first, because a marked instance takes no new connection in the
+   layout database.
+3. A spare flip-flop takes its clock from a nearby leaf net of the ``clk``
+   tree. Its scan input is either joined into a chain, with its scan enable
+   on ``scan_en``, or left tied low, which leaves the flip-flop outside scan.
+4. The changed nets are routed again with the placement and the base layers
+   fixed, and the block is signed off again.
+
+11 Not checked
 ==============
 
 The items below were not checked, and the figures that rest on them are
@@ -250,4 +291,6 @@ estimates.
   3 mW a macro.
 - The static drop rests on the assumed bump plan of section 8.
 - The block's timing views are not checked against flat timing of the chip,
-  which does not exist here; section 5 gives the margin left for it.
+  which does not exist here. Section 5 gives the margin left for it.
+- No change has yet been made with the spare cells, so the steps of section
+  10 have not been tried on this layout.

@@ -130,7 +130,7 @@ one address or resource have the outcomes listed in section 4.3.
   at that edge.
 - A violating beat that the link register takes at ``clk`` edge a is counted
   by ``FRAME_ERR`` at edge a + 2, and ``FRAME_ERR_SIDE`` is loaded at the same
-  edge (added in 1.1).
+  edge.
 - ``s_axil_wstrb`` selects the bytes written to a read-write register. A write
   to a counter with any strobe bit set clears it; a write with no strobe bit set
   changes nothing.
@@ -166,7 +166,7 @@ The registers are listed below; they form the block's memory map.
    0x030   ``PACKETS``      RC    0            bits 15:0, packets sent
    0x034   ``FRAME_ERR_     RO    0            bits 23:0 sideband of the first
            SIDE``                              beat counted by ``FRAME_ERR``,
-                                               bit 31 valid (added in 1.1)
+                                               bit 31 valid
    0x100   ``SLOT[i]``      RW    0x00000000   bits 4:0 first slot, bit 8 valid;
    + 4i                                        i = 6 x stream + 2 x component +
                                                line, 0 to 47
@@ -181,8 +181,7 @@ while its bit 31 is 0, or in the cycle of a clear. It is cleared with
 write with no strobe bit set clears neither). It keeps its value while the
 counter saturates. Specification section 2.3 gives the beat whose
 sideband it takes for each kind of violation. ``rst_n`` leaves it unchanged.
-A write to it is ignored and answers OKAY. It was added in release 1.1, in
-which 0x034 is no longer an unmapped address.
+A write to it is ignored and answers OKAY.
 
 ``IRQ_ENABLE`` and ``IRQ_STATUS`` bits 0 to 3 stand for ``FRAME_ERR``,
 ``NOSLOT_ERR``, ``RESET_LOST`` and ``RESET_CLOSE``. ``irq`` is a flip-flop on
@@ -230,12 +229,11 @@ given below.
                                      out an increment at that same edge.
    ``FRAME_ERR`` clear and a         ``FRAME_ERR_SIDE`` is cleared and takes the
    framing error in one ``clk``      sideband of that cycle's counted beat, with
-   cycle (added in 1.1)              bit 31 set, as the counter keeps the count.
+   cycle                             bit 31 set, as the counter keeps the count.
    ``FRAME_ERR_SIDE`` read and its   The read returns the value before the
-   loading at one edge (added in     loading, as for a counter.
-   1.1)
+   loading at one edge               loading, as for a counter.
    A second framing error before a   ``FRAME_ERR`` counts it and
-   clear (added in 1.1)              ``FRAME_ERR_SIDE`` keeps the first beat's
+   clear                             ``FRAME_ERR_SIDE`` keeps the first beat's
                                      sideband.
    Write to ``CTRL`` or a slot       The packet in progress keeps the values it
    entry during a packet             sampled; the next packet's first beat takes
@@ -245,3 +243,21 @@ given below.
                                      ready, no further write or read of that
                                      kind is performed.
    ================================  ============================================
+
+5 Revision history
+==================
+
+Each release of the block is listed below with its change to the interface.
+
+.. table:: Revisions
+
+   =======  =======  ==========================================================
+   Release  Commit   Change
+   =======  =======  ==========================================================
+   1.0      0b799f8  first release
+   1.1      96eee2a  ``FRAME_ERR_SIDE`` added at 0x034, which from then on
+                     answers OKAY instead of SLVERR
+   1.2      -        no change to the interface, new layout
+   =======  =======  ==========================================================
+
+The commit of release 1.2 is recorded by its release run, r15.

@@ -135,8 +135,8 @@ discarded and counted once. These rules hold whatever the value of
 
 Each count of ``FRAME_ERR`` is made for one beat, whose sideband the
 ``FRAME_ERR_SIDE`` register takes if it is the first count since the counter
-was cleared (added in release 1.1, section 7). The beat is the one in the link
-register when the violation is seen, as listed below.
+was cleared (section 7). The beat is the one in the link register when the
+violation is seen, as listed below.
 
 .. table:: Beat whose sideband is taken
 
@@ -609,15 +609,14 @@ address.
    ``PACKETS``      packets sent whole
    ===============  =================================================
 
-``FRAME_ERR_SIDE`` (added in release 1.1) keeps the sideband of the beat
-counted first by ``FRAME_ERR`` since it was last cleared, with a valid bit. It
-is loaded at the ``clk`` edge at which ``FRAME_ERR`` takes that count, and is
-cleared with the counter by ``axil_rst_n`` and by a write that clears
-``FRAME_ERR``.
-When the clear and a count meet at one edge, the count's beat is taken, as
-the counter keeps the count. Later counts leave it unchanged. Like the
-counters, it survives ``rst_n``. It holds no count of its own, so it does not
-feed ``IRQ_STATUS``.
+``FRAME_ERR_SIDE`` keeps the sideband of the beat counted first by
+``FRAME_ERR`` since it was last cleared, with a valid bit. It is loaded at the
+``clk`` edge at which ``FRAME_ERR`` takes that count, and is cleared with the
+counter by ``axil_rst_n`` and by a write that clears ``FRAME_ERR``. When the
+clear and a count meet at one edge, the count's beat is taken, as the counter
+keeps the count. Later counts leave it unchanged. Like the counters, it
+survives ``rst_n``. It holds no count of its own, so it does not feed
+``IRQ_STATUS``.
 
 ``irq`` is high while any error counter whose bit is set in ``IRQ_ENABLE`` is
 not zero. The counters are held at zero while ``axil_rst_n`` is asserted, so an
@@ -805,110 +804,38 @@ chains and are bypassed by ``test_mode``. Clock gates are ICG cells with their
 test enable on ``scan_en``, on the lane pipelines, packers, capture registers
 and register bank.
 
-12 Release 1.1 change
-=====================
+12 Release history
+==================
 
-12.1 Logic
-----------
+Release 1.0 is commit 0b799f8 (tag ``v1.0``), the first layout of the block,
+signed off and handed off by release run r11. Release 1.1 is commit 96eee2a
+(tag ``v1.1``), signed off and handed off by release run r13. It added the
+``FRAME_ERR_SIDE`` register (sections 2.3 and 7) and changed no port, pin,
+clock, macro or mode.
 
-Release 1.1 adds the ``FRAME_ERR_SIDE`` register (sections 2.3 and 7) and
-changes no port, pin, clock, macro or mode. The input keeps a copy of the
-link register's sideband for one cycle, next to the ``FRAME_ERR`` pulse, so
-that the sideband and the pulse reach the register bank at the same ``clk``
-edge. Like the pulse, the copy is not reset. The bank holds the 24 sideband
-bits and a valid bit on ``clk``, cleared by the synchronized ``axil_rst_n``
-and by the same clear pulse as ``FRAME_ERR``. Every new register is clocked
-by the ungated ``clk`` tree, as the pulse and the counters are. The read multiplexer gains the
-word address 0x00D, and the response logic answers OKAY there.
+Release 1.0 has no spare cells, so release 1.1 was made as a functional ECO on
+the routed 1.0 layout. The 1.0 sources were left as they were, and the RTL,
+model and testbench change was a patch applied to a copy. The copy was
+synthesized by the unchanged synthesis script, and its netlist was the
+reference for equivalence. The new cells carry the prefix ``eco1_`` and were
+legalized into the fill's sites with every 1.0 cell locked. Only nets that
+gained or lost a pin were routed again. Each new register was a scan flip-flop
+on a leaf of the ungated ``clk`` tree, like the ``FRAME_ERR`` pulse and the
+counters. The 49 new flip-flops joined one ``clk`` chain as a single segment
+in nearest-neighbour order, which changed that chain's polarity.
 
-.. table:: Registers added in release 1.1
+The change was estimated at 194 cells from the gates that it needs in the
+kit's cells, and the goal was twice the estimate, 388 cells. The ECO added 192
+cells and moved or removed none. The nets routed again were bounded at 565,
+the 388 nets that the new cells can drive and 177 nets of 1.0 that can gain or
+lose a pin, and 365 were routed again.
 
-   ===========================  =====  ======  ====================================
-   Register                     Bits   Clock   Next state
-   ===========================  =====  ======  ====================================
-   sideband copy (input)        24     clk     the link register's sideband
-   ``FRAME_ERR_SIDE`` sideband  24     clk     0 on reset or a clear without a
-                                               count; the copy on a count while
-                                               valid is 0 or with a clear
-   ``FRAME_ERR_SIDE`` valid     1      clk     0 on reset; set by a count; on a
-                                               clear, the clearing cycle's count
-   ===========================  =====  ======  ====================================
-
-12.2 Layout change
-------------------
-
-Release 1.0 has no spare cells, so the change is an all-layer ECO on its
-routed database. The frozen design's RTL and scripts stay as they are and
-still build the 1.0 database. The RTL and testbench change is a patch that
-is applied to a copy, and the copy is synthesized with the unchanged
-synthesis script. That netlist is the reference for equivalence.
-
-The ECO script finds the existing objects by query (the link register's
-sideband flip-flops, the ``FRAME_ERR`` pulse, the clear pulse's toggle
-flip-flops, the synchronized ``axil_rst_n``, the read address, write address
-and go flip-flops, and the data and response flip-flops of the AXI4-Lite
-channels) and builds the logic of section 12.1 around them. The existing
-data and response flip-flops keep their cones. A new gate ORs the new read
-term into each data input, and the response inputs are masked at 0x00D,
-because the old cones read 0 and SLVERR there. Every new cell is named with
-the prefix ``eco1_``.
-
-No 1.0 cell moves or is removed. The sideband copy and its inverters start
-beside the link register, and the other new cells at the mean of the pins
-that they share. They are legalized into the fill's sites with every other
-cell locked. After routing, the 1.0 fill is put back with its names and
-places wherever no new cell stands, and the gaps are filled with new fill
-cells.
-
-Each new flip-flop is a scan flip-flop on the leaf clock net and the scan
-enable net of the nearest register of the ungated ``clk`` tree, and a leaf
-takes at most two new sinks, so that its other sinks move by about a
-picosecond. The new flip-flops form one segment in nearest-neighbour order
-from the northernmost, which joins a ``clk`` chain just ahead of the chain's
-register nearest to the segment's end (never a chain's first register). That
-chain grows by 49 stages and so changes polarity. Only nets that gain or lose
-a pin are routed again.
-
-The stage times the new logic with ``scan_en`` left free, as the flow does,
-so that shift paths are timed too. Setup at SS and hold at FF are judged on
-the global routes and again on the extracted routed wires, and hold is padded
-in the same stage to the margin of the 1.0 hold ECO (13 ps). Repair may
-change only new cells and the nets that the change touches. Sign-off times
-both modes at every corner.
-
-12.3 Estimate
--------------
-
-The change's cell count is estimated below from the gates that section 12.1
-needs in the kit's cells. The kit's scan flip-flop has only an inverted
-output, so the bank's select gate works on inverted data, and each address
-decode takes its bits from inverted outputs.
-
-.. table:: Estimate of added cells
-
-   ===================================  =====  ==========================================
-   Part                                 Cells  Basis
-   ===================================  =====  ==========================================
-   sideband copy                        48     24 scan flip-flops and 24 inverters for a
-                                               true sideband bit
-   ``FRAME_ERR_SIDE``                   25     24 sideband and 1 valid scan flip-flops
-   load, hold and clear control         12     clear pulse in both polarities, valid,
-                                               load and hold enables, two copies of each
-                                               enable for 12 loads a copy
-   sideband select                      24     one OAI22 a bit
-   read address decode                  7      10 address bits, go and reset, two copies
-                                               of the result
-   read data                            50     a NOR2 and an OR2 for each of 25 bits
-   write address decode                 6      as for reads, one copy
-   responses                            2      one AND2 for each response
-   hold and drive buffers               20     one for each new flip-flop input in five
-   **Total**                            194
-   ===================================  =====  ==========================================
-
-The ECO's goal is at most twice the estimate, 388 cells. Nets routed again
-are bounded from the same count. Each added cell drives one new net, at most
-388. The 1.0 nets that gain or lose a pin are the 24 sideband outputs, the
-``FRAME_ERR`` pulse, 2 toggles, the reset, 20 address bits, 2 go flags, 25
-read data inputs, 2 response inputs, 2 scan links, and at most 49 clock
-leaves and 49 scan enable nets, 177 in all. The bound is 388 + 177 = 565
-nets.
+Release 1.2 is a new base layer of the same block. The ``FRAME_ERR_SIDE``
+logic is part of the sources and is built with the rest of the design. Ports,
+pins, outline, macros, modes and limits are those of release 1.0, and the 563
+pins are placed from the pin table of the 1.0 abstract. The clock trees are
+built for hold (section 6.4), and 79 groups of spare cells are spread over the
+core so that a later change can be made in the metal layers alone
+(Sourwood-XSE integration notes, section 10). The layout of release 1.2 is
+run record r14, and its release run is r15. Released versions are rebuilt from
+their commits by ``make release-build``.
