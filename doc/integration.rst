@@ -116,36 +116,46 @@ of the release 1.2 views (run record r14).
    ==================  ======  ========  ========  ==========  ==========
    Interface           Corner  Setup     Hold      Output min  Output max
    ==================  ======  ========  ========  ==========  ==========
-   link inputs         SS      317.2     108.5     -           -
-   link inputs         FF      144.0     86.6      -           -
-   coef_ready          SS      -         -         444.4       521.0
-   coef_ready          FF      -         -         250.3       312.7
-   stream outputs      SS      -         -         354.2       497.8
-   stream outputs      FF      -         -         204.2       301.4
-   m_axis_tready       SS      172.8     106.7     -           -
-   m_axis_tready       FF      73.3      87.0      -           -
-   register inputs     SS      209.2     22.5      -           -
-   register inputs     FF      87.9      28.2      -           -
-   register outputs    SS      -         -         219.4       550.7
-   register outputs    FF      -         -         125.7       281.3
-   irq                 SS      -         -         227.6       244.5
-   irq                 FF      -         -         128.0       132.5
+   link inputs         SS      192.3     188.1     -           -
+   link inputs         FF      66.0      124.2     -           -
+   coef_ready          SS      -         -         493.8       727.0
+   coef_ready          FF      -         -         277.2       398.6
+   stream outputs      SS      -         -         389.2       585.9
+   stream outputs      FF      -         -         224.5       332.1
+   m_axis_tready       SS      110.9     179.6     -           -
+   m_axis_tready       FF      32.8      122.7     -           -
+   register inputs     SS      22.4      209.2     -           -
+   register inputs     FF      -24.8     144.5     -           -
+   register outputs    SS      -         -         405.5       596.5
+   register outputs    FF      -         -         245.2       349.8
+   irq                 SS      -         -         406.9       417.7
+   irq                 FF      -         -         245.6       251.2
    ==================  ======  ========  ========  ==========  ==========
+
+The requirements and delays of release 1.2 are larger than those of 1.0
+because the trees are longer (specification, section 6.4). At SS the mean
+arrival at the ``clk`` registers rose from about 231 to 282 ps, and that at
+the ``axil_clk`` registers from about 117 to 304 ps, since that tree is
+delayed to match ``clk``. The register inputs' hold requirement rose by about
+190 ps at SS and the register outputs' delays by about the same. A chip that
+balances its tree to the block's clock pins must pad the AXI4-Lite inputs
+accordingly.
 
 The Liberty views model the functional mode, in which ``scan_en`` and
 ``test_mode`` are held at 0 and have no arcs. Scan shift at the chip is timed
 on the netlist and SPEF with the shift SDC.
 
 The block's own timing against its budgets is met in both modes at every corner
-(run record r14, release 1.2), with a worst setup slack of +71.6 ps at SS and
-a worst hold slack of +13.0 ps at FF in the functional mode.
+(run record r14, release 1.2), with a worst setup slack of +74.1 ps at SS and
+a worst hold slack of +13.5 ps at FF in both modes.
 
 5 Hold margin for flat timing
 =============================
 
 A chip's flat timing reads hold inside an ASAP7 block 4 to 6 ps worse than the
-block alone. The flow therefore repairs hold on the routed block to 13 ps at FF,
-on the extracted wires, and the block signs off with +13.0 ps at FF. At
+block alone. The flow therefore repairs hold on the routed block to 13 ps at FF
+on the extracted wires and 2 ps more for what sign-off reads beyond the flow's
+extraction, and the block signs off with +13.5 ps at FF (run record r14). At
 least 10 ps of that is left for the chip's flat timing and its own clock
 uncertainty.
 
@@ -186,8 +196,9 @@ paths are listed in the Sourwood-XSE measurements document.
 8 Power and IR drop
 ===================
 
-The block's power at the sustained workload is 113.3 mW at TT (run record
-r14, release 1.2). The 16 SRAM macros take 89.2 mW of it: what their typical
+The block's power at the sustained workload is 113.8 mW at TT (run record
+r14, release 1.2), 0.5 mW over the release's goal of 113.3 mW, which is listed
+as open. The 16 SRAM macros take 89.2 mW of it: what their typical
 views give, plus 3 mW added for each macro, the figure of the specification
 (section 10). The macros have a typical timing and power view only, so these
 figures are estimates.
@@ -199,7 +210,7 @@ pitch in both directions, on 16 um pads centred on the die, each bump feeding
 the M9 straps of its net across its pad (specification, section 10). The
 requirements give no bump plan, so chip integration must confirm it; a coarser
 plan needs the drop checked again. With it, the worst static drop is
-2.60% on VDD and 1.90% on VSS, against 3% per rail (run record r14,
+2.61% on VDD and 1.90% on VSS, against 3% per rail (run record r14,
 estimates on the typical-only SRAM model). The 3% limit of the specification is
 the block's whole budget; where the chip adds its own drop above the block, the
 two must be shared out so that their sum stays within the chip's limit.
@@ -211,7 +222,8 @@ Full scan has eight chains, listed below. ``scan_en`` and ``test_mode`` are
 both 1 in scan shift, which is timed at 100 MHz on both clocks. The kit's scan
 flip-flop has only an inverted output, so the data inverts at every stage, and
 a chain of odd length delivers its scan-in pattern inverted. The stitch order
-is in the build's scan record (``reports/scan_chains.json``). ``scan_en``
+is in the build's scan record (``reports/scan_chains_tree.json``), written when
+the chains are ordered along the clock tree. ``scan_en``
 opens every clock gate while it is 1. ``test_mode`` bypasses both reset
 synchronizers, so the resets act straight from their pins in test; it must be
 0 in functional use.
@@ -221,8 +233,8 @@ synchronizers, so the resets act straight from their pins in test; it must be
    =====  ==============  ===============  =========  ========  ==========
    Chain  Scan in         Scan out         Clock      Length    Output
    =====  ==============  ===============  =========  ========  ==========
-   0-5    ``scan_in[i]``  ``scan_out[i]``  clk        2,632     as shifted
-   6      ``scan_in[6]``  ``scan_out[6]``  clk        2,631     inverted
+   0-5    ``scan_in[i]``  ``scan_out[i]``  clk        2,639     inverted
+   6      ``scan_in[6]``  ``scan_out[6]``  clk        2,638     as shifted
    7      ``scan_in[7]``  ``scan_out[7]``  axil_clk   377       inverted
    =====  ==============  ===============  =========  ========  ==========
 

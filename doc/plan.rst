@@ -465,7 +465,7 @@ accepted.
 
 The ``clk`` tree is rooted at the ``clk`` pin on the west edge of the logic
 band. One root buffer drives a balanced tree of BUFx4 to BUFx12 levels over the
-whole core, and its leaves drive clusters of sinks at most 30 um across. The
+whole core, and its leaves drive clusters of sinks at most 40 um across. The
 logic band's registers hang on leaves inside the band. The four data columns of
 the south band and the pairs of the north band are reached by branches of the
 same tree, whose leaves in the pair channels drive the capture registers, and
@@ -518,7 +518,9 @@ tree built to 15 ps took 3,651 clock buffers against 1,965 at 30 ps, and the
 hold repair at the tree step then added about as many buffers (1,139 against
 1,132, run record r14, section 2), because the ends that miss lie on leaves
 that split high or at the input ports, which no skew limit removes. The limit
-therefore stays at the 30 ps of release 1.0.
+therefore stays at the 30 ps of release 1.0. The clusters span up to 40 um,
+against 30 um in release 1.0, which halved the clock buffers of the built
+tree (run record r14) and puts more register pairs on one leaf.
 
 The scan chains are ordered after the tree is built, leaf by leaf in the order
 of a walk through the tree, so that each shift path joins two flip-flops on one

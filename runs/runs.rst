@@ -45,6 +45,10 @@ standard-cell area without macros (20,365 um2 of macros in every run).
                   release bars and
                   hand-off from a
                   clean clone
+   r14   d2c716e  release 1.2 base    +74.1       0       +13.5        64 tracks       0      11,376
+                  layer, sign-off                                      [9]
+                  with record, power
+                  goal missed
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout
@@ -71,3 +75,6 @@ floorplan). The own map of the route guides put 2.13% of the gcells over
 [8] The ECO routes only the nets that it touches, incrementally on the 1.0
 routes, so it has no global-route overflow figure of its own; the 1.0 layout
 under it has 49 tracks (r10).
+
+[9] On 57 gcell edges, all with free tracks below the adjustment; the miss is
+listed as open, and detailed routing ended with 0 violations.
