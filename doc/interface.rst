@@ -257,7 +257,6 @@ Each release of the block is listed below with its change to the interface.
    1.0      0b799f8  first release
    1.1      96eee2a  ``FRAME_ERR_SIDE`` added at 0x034, which from then on
                      answers OKAY instead of SLVERR
-   1.2      -        no change to the interface, new layout
+   1.2      0554e8c  no change to the interface, new layout
    =======  =======  ==========================================================
 
-The commit of release 1.2 is recorded by its release run, r15.

@@ -67,8 +67,8 @@ early clocking of input registers was limited to those with setup slack.
 Run r14 is ``make signoff SIGNOFF_FLAGS=--record`` at commit d2c716e, in
 the build folder of the trials, whose layout stages were up to date with that
 commit's inputs. The sign-off passed every check but the goals, where power
-missed its bar; the miss is now listed as open, which makes the verdict
-SIGNOFF OPEN.
+missed its bar, so the verdict was SIGNOFF FAIL. The miss was then listed as
+open in signoff/pending, with the overflow.
 
 .. code-block:: text
 

@@ -49,6 +49,13 @@ standard-cell area without macros (20,365 um2 of macros in every run).
                   layer, sign-off                                      [9]
                   with record, power
                   goal missed
+   r15   0554e8c  release 1.2: sign-  +74.1       0       +13.5        64 tracks       0      11,376
+                  off with the                                         [9]
+                  release bars and
+                  an open goal,
+                  hand-off, DRC
+                  seeds 1 to 9, from
+                  a clean clone
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout

@@ -37,8 +37,14 @@ against the release's goal of 113.3 mW, and global routing ends 64 tracks
 over the adjusted capacity against a goal of zero. Both stay listed in
 signoff/pending after three attempts each (run record r14, section 5), and
 the release went on from this layout.
-The release run of 1.2, on a clean checkout with the release bars, the
-hand-off and the DRC seeds, is run record r15.
+Release 1.2 is tag `v1.2`, commit 0554e8c. Its release run r15 rebuilt the
+layout in a clean checkout with an empty build folder and ran `make signoff
+SIGNOFF_FLAGS=--release`, `make handoff` and `make drc-seeds`. Every figure
+equals r14's, every check and own check passed but the open power goal, which
+fails the release bars, so the verdict is SIGNOFF FAIL. The hand-off equals
+the r14 build byte for byte. The run records are runs/r14_base_layer_1v2.rst
+(the layout, its trials and misses, the 1.1 rebuild) and
+runs/r15_release_1v2.rst (the release run).
 
 ### Targets
 
@@ -52,7 +58,7 @@ on their typical-only view and are estimates.
 | Hold | every corner, FF included; at least +13 ps at FF in both modes | +13.5 ps at FF in func and shift | met |
 | Register clock | 450 MHz, `clk` divided by two, synchronous | timed with `clk`, with 20 ps of pin skew on the paths between them | met |
 | Uncertainty | setup 33 ps core, 67 ps register; hold 10 ps | in the SDC, sign-off `sdc` passes | met |
-| Port budgets | link 450 ps, stream 610 ps, AXI4-Lite 1.1 ns | in the SDC, sign-off `sdc` and `clocks` pass | met |
+| Port budgets | link 450 ps, stream 610 ps, AXI4-Lite 1.1 ns | in the SDC, sign-off `sdc` and `clocks` pass; port skew 28.7 ps | met |
 | Scan shift mode | 100 MHz on both clocks | setup +4.4 ns, hold +13.5 ps | met |
 | Full scan | eight chains, clock gating | 18,849 scan flip-flops in chains of 2,639 (six), 2,638 and 377; the shift simulation passes through every chain | met |
 | Hold buffers | at most 2,800, a quarter of 1.0's 11,209 | 1,264 (93.2 um2): 1,009 at the tree step, 103 at global route, 152 in the routed ECO | met |
@@ -73,7 +79,7 @@ on their typical-only view and are estimates.
 | DRC, LVS | clean | 0 violations on the sampled windows (116 of 580 in r14), LVS clean | met |
 | Coverage | 90% of lines and branches | sign-off `coverage` passes | met |
 | Mutants | 85% of 30, 70% of 20 in control | sign-off `mutants` passes; fourteen hand mutants of the 0x034 logic each killed (`make hand-mutants`) | met |
-| Size | about 50,000 cells planned, corrected to 53,200 | 53,280 synthesized, 62,485 logic cells in the layout | met |
+| Size | about 50,000 cells planned, corrected to 53,200 | 53,280 synthesized, 62,485 placed in the layout | met |
 
 ### Releases 1.0 and 1.1
 
