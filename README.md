@@ -76,7 +76,7 @@ on their typical-only view and are estimates.
 | Throughput | 13,271 coefficients a 1,000 cycles | 15,848; uneven 11.9/5.9/5.9 mix 13,609 | met |
 | Fill latency | 20 cycles (specification section 8.1) | 20 | met |
 | Withdrawn macro | no netlist, layout or view names it | own check passes on the netlists, DEF and GDS | met |
-| DRC, LVS | clean | 0 violations on the sampled windows (116 of 580 in r14), LVS clean | met |
+| DRC, LVS | clean | 0 violations on the sampled windows (116 of 580 a run, in r14 and in r15 with seeds 1 to 9), LVS clean | met |
 | Coverage | 90% of lines and branches | sign-off `coverage` passes | met |
 | Mutants | 85% of 30, 70% of 20 in control | sign-off `mutants` passes; fourteen hand mutants of the 0x034 logic each killed (`make hand-mutants`) | met |
 | Size | about 50,000 cells planned, corrected to 53,200 | 53,280 synthesized, 62,485 placed in the layout | met |
@@ -132,8 +132,10 @@ signoff/pending; the rest are margins, assumptions and known weaknesses.
   gate stands at zero and lets the layout pass only while the pending list
   names the miss.
 - The DRC check samples 116 of the die's 580 10-um windows a run, drawn by its
-  seed. The release run adds seeds 1 to 9 on the release layout
-  (`make drc-seeds`), each with its own output folder.
+  seed, so "DRC 0" above holds for the windows judged. The release run r15
+  added seeds 1 to 9 on the release layout (`make drc-seeds`), each with its
+  own output folder, and each passed; the union of the samples was not
+  counted.
 - The drop is worst at the sign SRAMs (VDD 2.61%). It rests on a bump plan that
   the requirements do not give (specification section 10), which chip
   integration must confirm.
