@@ -329,5 +329,6 @@ clean:
 include flow/handoff.mk
 include releases/releases.mk
 include tests/mutants.mk
+include tests/seeds.mk
 
 FORCE:
