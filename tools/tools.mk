@@ -50,3 +50,9 @@ SIM_RUN       = poppy sim
 # Gate-level runs start from X on the kit's cell models, with their timing
 # paths and checks off: $(call SIM_NETLIST_RUN,TOP,INCLUDE_DIR,FILE_LISTS).
 SIM_NETLIST_RUN = $(SIM_RUN) -nospecify --seed 1 --top $(1) +incdir+$(2) $(addprefix -f ,$(3))
+
+# The seed table compiles and runs the bench in one call for each run, with
+# the compile kept in a shared cache. SIM_SEED seeds the bench's processes
+# other than the one that +seed reseeds, so it is held fixed across a table.
+SIM_SEED      ?= 1
+SIM_SEED_RUN  = $(SIM_RUN) --top {top} --timescale {timescale} --seed $(SIM_SEED) --threads 1 --cache {cache}
