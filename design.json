@@ -66,13 +66,13 @@
       "+test=four_k +seed=1",
       "+test=luma_heavy +seed=1",
       "+test=worst_case +seed=1",
-      "+test=backpressure +seed=2",
-      "+test=core_reset +seed=3",
-      "+test=axil_reset +seed=1",
-      "+test=reset_edges +seed=1",
-      "+test=enable +seed=1",
+      "+test=backpressure +seeds=2,1,3",
+      "+test=core_reset +seeds=6,15,19,21,25,30,32,46,57,61,63,1,2,3,4,5,7,8,9,10",
+      "+test=axil_reset +seeds=1,2,3",
+      "+test=reset_edges +seeds=1,2,3",
+      "+test=enable +seeds=1,2,3",
       "+test=registers +seed=1",
-      "+test=framing +seed=1",
+      "+test=framing +seeds=1,2,3",
       "+test=stale_prediction +seed=1"
     ]
   },

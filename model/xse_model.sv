@@ -201,6 +201,7 @@ package xse_model_pkg;
     // Result of the last beat
     bit           last_abort;
     bit           last_start;
+    bit           last_start_noslot;
     bit           last_done;
     bit [23:0]    beat_now;
 
@@ -230,6 +231,7 @@ package xse_model_pkg;
       run_counted = 0;
       last_abort = 0;
       last_start = 0;
+      last_start_noslot = 0;
       last_done = 0;
     endfunction
 
@@ -274,8 +276,11 @@ package xse_model_pkg;
     // A packet whose only accepted beat is still held in the input stage
     // samples the modes when it is released.
     function void resample_held();
-      if (state == IN_PACKET && beat_side.size() == 1)
+      if (state == IN_PACKET && beat_side.size() == 1) begin
         sample_modes();
+        last_start_noslot = side_vpred(beat_side[0]) && sampled_pred_enable && !sampled_valid;
+        noslot_pending = last_start_noslot;
+      end
     endfunction
 
     function bit packet_open();
@@ -284,16 +289,6 @@ package xse_model_pkg;
 
     function int open_beats();
       return beat_side.size();
-    endfunction
-
-    // The band line begun by the last beat is counted two edges after its
-    // acceptance, or not at all while its first beat is held.
-    function bit last_beat_noslot();
-      int n;
-      n = beat_side.size();
-      if (state != IN_PACKET || n == 0) return 0;
-      return (n == 1 || side_band_last(beat_side[n - 2])) && side_vpred(beat_side[n - 1]) &&
-             sampled_pred_enable && !sampled_valid;
     endfunction
 
     function void bump(counter_e counter, int low, int high);
@@ -418,6 +413,7 @@ package xse_model_pkg;
       last_start = 1;
       packet_entry = entry_of(side_stream(side), side_component(side), side_line(side));
       sample_modes();
+      last_start_noslot = side_vpred(side) && sampled_pred_enable && !sampled_valid;
       add_beat(data, side);
     endfunction
 
@@ -442,10 +438,11 @@ package xse_model_pkg;
       end
     endfunction
 
-    // Band lines already seen may or may not have been counted
+    // Every band line of the packet has left the link register before the
+    // violating beat, so each is counted
     function void abort_packet();
       frame_count(beat_now);
-      bump(NOSLOT_ERR, 0, noslot_pending);
+      bump(NOSLOT_ERR, noslot_pending, noslot_pending);
       if (sampled_valid)
         forget_positions(sampled_first_slot, packet_groups + 4);
       primed[packet_entry] = 0;

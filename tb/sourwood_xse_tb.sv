@@ -136,6 +136,12 @@ module sourwood_xse_tb;
   bit          checks_on  = 1'b0;
   bit          finished   = 1'b0;
 
+  // Totals of the closing line, declared ahead of finish_run for strict
+  // declare-before-use elaboration
+  longint      link_beats  = 0;
+  longint      packets_out = 0;
+  longint      closes_out  = 0;
+
   xse_model    model      = new();
   xse_stimulus stimulus   = new();
   bit [31:0]   ctrl_value = 32'h2;
@@ -164,14 +170,12 @@ module sourwood_xse_tb;
 
   function automatic void fail(string message);
     errors++;
-    $display("ERROR %s cycle %0d: %s", test_name, cycle, message);
+    $display("ERROR %s seed %0d cycle %0d: %s", test_name, seed, cycle, message);
     if (errors >= 25) finish_run();
   endfunction
 
   // Watchdog
   initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
     wait (cycle >= cycle_limit);
     fail($sformatf("watchdog at %0d cycles", cycle_limit));
     finish_run();
@@ -186,8 +190,6 @@ module sourwood_xse_tb;
   bit          stream_waiting  = 1'b0;
   bit [147:0]  stream_held     = '0;
   longint      stream_beats    = 0;
-  longint      packets_out     = 0;
-  longint      closes_out      = 0;
   longint      stream_last_edge = -1;
   bit          packets_ambiguous = 1'b0;
 
@@ -212,13 +214,15 @@ module sourwood_xse_tb;
   longint      core_reset_edge = 0;
   int          lost_at_reset   = 0;
 
+  // A packet's first beat that may still wait in the link register
+  bit          first_waiting   = 1'b0;
+
   // --------------------------------------------------------------------------
   // Coefficient link driver and monitor
   // --------------------------------------------------------------------------
   beat_t       link_queue[$];
   int          link_gap_percent  = 0;
   bit          link_pause        = 1'b0;
-  longint      link_beats        = 0;
   longint      link_last_accept  = 0;
   bit          log_accepts       = 1'b0;
   longint      accept_edges[$];
@@ -247,6 +251,7 @@ module sourwood_xse_tb;
       frame_count_side = model.last_frame_side;
     end
     if (model.last_start) begin
+      first_waiting = 1'b1;
       start_cycle.push_back(cycle);
       packet_first_accept = cycle;
       packet_beats = 0;
@@ -272,6 +277,10 @@ module sourwood_xse_tb;
   endfunction
 
   task automatic link_edge();
+    // coef_ready high in the cycle before this edge: a waiting first beat has
+    // left the link register by then
+    if (coef_ready === 1'b1)
+      first_waiting = 1'b0;
     if (checks_on && coef_valid && coef_ready) begin
       accept_beat(coef_data, coef_side);
       void'(link_queue.pop_front());
@@ -445,13 +454,13 @@ module sourwood_xse_tb;
     if (lost > 3) lost = 3;
     model.bump(RESET_LOST, lost, lost);
 
-    // Band lines of the lost packet stay counted, except one whose first
-    // beat had not left the link register
+    // Band lines of the lost packets are counted, but for one begun by a
+    // first beat still waiting, which may leave at this edge or the next
     noslot = model.noslot_pending;
-    if (model.last_beat_noslot() && (model.open_beats() < 2 || cycle - link_last_accept < 2))
-      model.bump(NOSLOT_ERR, noslot - 1, noslot);
-    else
-      model.bump(NOSLOT_ERR, noslot, noslot);
+    model.bump(NOSLOT_ERR, noslot, noslot);
+    if (first_waiting && model.last_start_noslot)
+      model.bump(NOSLOT_ERR, -1, 0);
+    first_waiting = 1'b0;
 
     expect_close = stream_open || expect_close;
     model.sent = {};
@@ -941,27 +950,94 @@ module sourwood_xse_tb;
   // --------------------------------------------------------------------------
   // Run selection
   // --------------------------------------------------------------------------
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    verbose = $test$plusargs("verbose");
-    $display("run %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
+  // State that one pass of a seed list leaves for the next. The model and the
+  // DUT are reset by the test's own setup.
+  task automatic prepare_pass();
+    checks_on = 1'b0;
+    tready_percent = 100;
+    link_gap_percent = 0;
+    link_pause = 1'b0;
+    log_accepts = 1'b0;
+    measure_fill = 1'b0;
+    capture_on = 1'b0;
+    capturing = null;
+    axil_flood = 1'b0;
+    flood_stopping = 1'b0;
+    test_mode = 1'b0;
+    first_waiting = 1'b0;
+    foreach (reserved_entry[i]) reserved_entry[i] = 1'b0;
+    traffic_entry = {};
+    traffic_groups = {};
+    traffic_layout = {};
+    accept_edges = {};
+    start_cycle = {};
+    made_packets = {};
+    done_coefficients = {};
+    done_cycle = {};
+    fill_latency = {};
+    beat_span = {};
+    beat_count = {};
+    captured = {};
+    model = new();
+    stimulus = new();
+  endtask
+
+  task automatic run_test();
     case (test_name)
-      "workload":     begin cycle_limit = 30000;  test_workload();     end
-      "four_k":       begin cycle_limit = 40000;  test_four_k();       end
-      "luma_heavy":   begin cycle_limit = 30000;  test_luma_heavy();   end
-      "worst_case":   begin cycle_limit = 50000;  test_worst_case();   end
-      "backpressure": begin cycle_limit = 60000;  test_backpressure(); end
-      "core_reset":   begin cycle_limit = 40000;  test_core_reset();   end
-      "axil_reset":   begin cycle_limit = 30000;  test_axil_reset();   end
-      "reset_edges":  begin cycle_limit = 20000;  test_reset_edges();  end
-      "enable":       begin cycle_limit = 30000;  test_enable();       end
-      "registers":    begin cycle_limit = 30000;  test_registers();    end
-      "framing":      begin cycle_limit = 30000;  test_framing();      end
-      "stale_prediction": begin cycle_limit = 20000; test_stale_prediction(); end
+      "workload":     begin cycle_limit = cycle + 30000;  test_workload();     end
+      "four_k":       begin cycle_limit = cycle + 40000;  test_four_k();       end
+      "luma_heavy":   begin cycle_limit = cycle + 30000;  test_luma_heavy();   end
+      "worst_case":   begin cycle_limit = cycle + 50000;  test_worst_case();   end
+      "backpressure": begin cycle_limit = cycle + 60000;  test_backpressure(); end
+      "core_reset":   begin cycle_limit = cycle + 40000;  test_core_reset();   end
+      "axil_reset":   begin cycle_limit = cycle + 30000;  test_axil_reset();   end
+      "reset_edges":  begin cycle_limit = cycle + 20000;  test_reset_edges();  end
+      "enable":       begin cycle_limit = cycle + 30000;  test_enable();       end
+      "registers":    begin cycle_limit = cycle + 30000;  test_registers();    end
+      "framing":      begin cycle_limit = cycle + 30000;  test_framing();      end
+      "stale_prediction": begin cycle_limit = cycle + 20000; test_stale_prediction(); end
       default:        fail({"unknown test ", test_name});
     endcase
+  endtask
+
+  // +seeds=A,B,C runs the test once for each seed, back to back
+  initial begin
+    string list;
+    int    seeds[$];
+    int    value;
+    int    errors_before;
+
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    if ($value$plusargs("seeds=%s", list)) begin
+      value = -1;
+      for (int i = 0; i <= list.len(); i++) begin
+        if (i < list.len() && list[i] >= "0" && list[i] <= "9")
+          value = (value < 0 ? 0 : 10 * value) + int'(list[i] - "0");
+        else if (i == list.len() || list[i] == ",") begin
+          if (value >= 0) seeds.push_back(value);
+          value = -1;
+        end else
+          fail({"seed list ", list, " is not numbers separated by commas"});
+      end
+      if (seeds.size() == 0)
+        fail({"seed list ", list, " is empty"});
+    end else begin
+      void'($value$plusargs("seed=%d", seed));
+      seeds.push_back(seed);
+    end
+
+    foreach (seeds[i]) begin
+      seed = seeds[i];
+      if (i > 0)
+        prepare_pass();
+      void'($urandom(seed));
+      errors_before = errors;
+      $display("run %s, seed %0d, clk %0.3f ns", test_name, seed, period_ns);
+      run_test();
+      if (seeds.size() > 1)
+        $display("seed %0d: %0d errors", seed, errors - errors_before);
+    end
     finish_run();
   end
 

@@ -616,6 +616,9 @@
   xse_layout   traffic_layout[$];
 
   // Entries with fixed line lengths, slots packed from 0 while they last
+  // Entries of a test's own packets, kept out of the planned traffic
+  bit          reserved_entry[ENTRIES];
+
   task automatic plan_traffic(input int count, input bit with_long);
     int slot;
     int lengths[$];
@@ -631,7 +634,7 @@
       int entry;
       int groups;
       int slots;
-      do entry = $urandom_range(ENTRIES - 1); while (used[entry]);
+      do entry = $urandom_range(ENTRIES - 1); while (used[entry] || reserved_entry[entry]);
       used[entry] = 1;
       groups = lengths[$urandom_range(lengths.size() - 1)];
       slots = (groups + 511) / 512;
@@ -768,13 +771,24 @@
     drain("stale window");
     check_counters("stale window");
 
+    // Traffic on the entries of the flat packets below could prime them
+    // with a shorter packet, whose store positions a longer flat packet
+    // would then predict from unwritten
+    reserved_entry[entry_of(3'd2, 2'd1, 1'b0)] = 1'b1;
+    reserved_entry[entry_of(3'd1, 2'd0, 1'b0)] = 1'b1;
+    reserved_entry[entry_of(3'd4, 2'd2, 1'b1)] = 1'b1;
+    reserved_entry[entry_of(3'd3, 2'd0, 1'b1)] = 1'b1;
+    reserved_entry[entry_of(3'd2, 2'd2, 1'b1)] = 1'b1;
     plan_traffic(8, 1'b1);
     expect_write(ADDR_IRQ_ENABLE, 32'hC);
     irq_enable_value = 32'hC;
     tready_percent = 100;
 
     // Input mid-packet, output idle
+    // Six traffic packets can all be shorter than five beats, so a packet of
+    // sixteen beats follows them.
     queue_traffic(6);
+    stimulus.flat_packet(link_queue, 2, 1, 0, 1, 64, 100, 3);
     wait_open_beats(5);
     pulse_core_reset(20);
     drain("reset in input");
@@ -809,6 +823,14 @@
       drain($sformatf("reset at a link beat, last %0d", last));
       check_counters($sformatf("reset at a link beat, last %0d", last));
     end
+
+    // Every beat of this packet begins a band line, with vpred set and no
+    // valid entry. The beat taken at the asserting edge leaves the link
+    // register at the next edge, so NOSLOT_ERR counts its band line.
+    stimulus.flat_packet(link_queue, 4, 2, 1, 8, 4, 9, 3);
+    core_reset_at_link_beat(0);
+    drain("reset at a band line's first beat");
+    check_counters("reset at a band line's first beat");
 
     // Stream held open by tready low, input busy as well
     stimulus.flat_packet(link_queue, 3, 0, 1, 8, 240, 7, 3);
@@ -864,16 +886,17 @@
   int          lost_before       = 0;
   int          lost_model_before = 0;
 
-  // One band line without prediction, four groups a beat
-  function automatic void plain_packet(ref beat_t beats[$], input int entry, input int count);
+  // One band line, four groups a beat
+  function automatic void plain_packet(ref beat_t beats[$], input int entry, input int count,
+                                       input bit vpred = 1'b0);
     xse_layout layout;
     layout = new();
-    layout.add(2, 1, 1'b0, 4 * count, 3, 1);
+    layout.add(2, 1, vpred, 4 * count, 3, 1);
     stimulus.packet(beats, entry / 6, (entry % 6) / 2, entry % 2, layout);
   endfunction
 
-  task automatic queue_plain(input int entry, input int count);
-    plain_packet(link_queue, entry, count);
+  task automatic queue_plain(input int entry, input int count, input bit vpred = 1'b0);
+    plain_packet(link_queue, entry, count, vpred);
   endtask
 
   // The first beats of a packet, then a packet_first beat on another entry,
@@ -958,9 +981,10 @@
     lost_case_end(name, expected);
   endtask
 
-  // The packet alone on the stream gives up its second-to-last beat at edge
-  // X with tready falling after it, and rst_n falls after X, so the reset is
-  // asserted at X + 2. With taken set, tready is high again for that edge.
+  // The packet alone on the stream gives up its second-to-last beat with
+  // tready falling after it. rst_n falls after the edge X that brings the
+  // last beat, so the reset is asserted at X + 2. With taken set, tready is
+  // high again for that edge.
   task automatic lost_at_stream_end(input string name, input bit taken, input int expected);
     int resets;
     int tries;
@@ -981,6 +1005,14 @@
     tready_percent = 0;
     @(posedge clk);
     #(period_ns * 0.3);
+
+    // A subpacket changeover can leave the last beat a few cycles behind
+    tries = 0;
+    while (!(m_axis_tvalid && m_axis_tlast) && tries < 20) begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+      tries++;
+    end
     if (!(m_axis_tvalid && m_axis_tlast))
       fail($sformatf("%s: last stream beat not on offer after edge %0d", name, cycle));
     resets = core_resets;
@@ -1027,23 +1059,35 @@
     // First beat held with no half free
     // Nothing leaves with tready low. The first packet's two stream beats
     // fit in the output queue, which frees its half, so the second and third
-    // packets take the halves and the fourth packet's beat is held.
-    tready_percent = 0;
-    link_pause = 1'b0;
-    lost_case_begin();
-    for (int p = 0; p < 4; p++)
-      queue_plain(LOST_ENTRY + p, 1);
-    wait_cycles(200);
-    if (model.sent.size() != 4 || coef_ready)
-      fail($sformatf("held_half: %0d packets taken, coef_ready %b", model.sent.size(),
-                     coef_ready));
-    @(posedge clk);
-    #(period_ns * 0.4);
-    resets = core_resets;
-    rst_n = 1'b0;
-    wait_core_reset(resets);
-    tready_percent = 100;
-    lost_case_end("held_half", 3);
+    // packets take the halves and the fourth packet's beat is held. With
+    // vpred set and no valid entry, the three packets that started count in
+    // NOSLOT_ERR and the held one may or may not.
+    for (int vpred = 0; vpred < 2; vpred++) begin
+      string name;
+      int    noslot_before;
+      bit [31:0] value;
+      name = vpred ? "held_noslot" : "held_half";
+      tready_percent = 0;
+      link_pause = 1'b0;
+      lost_case_begin();
+      axil_read(ADDR_COUNTERS + 12'(4 * NOSLOT_ERR), value);
+      noslot_before = int'(value);
+      for (int p = 0; p < 4; p++)
+        queue_plain(LOST_ENTRY + p, 1, 1'(vpred));
+      wait_cycles(200);
+      if (model.sent.size() != 4 || coef_ready || !first_waiting)
+        fail($sformatf("%s: %0d packets taken, coef_ready %b, first beat waiting %b", name,
+                       model.sent.size(), coef_ready, first_waiting));
+      @(posedge clk);
+      #(period_ns * 0.4);
+      resets = core_resets;
+      rst_n = 1'b0;
+      wait_core_reset(resets);
+      tready_percent = 100;
+      lost_case_end(name, 3);
+      axil_read(ADDR_COUNTERS + 12'(4 * NOSLOT_ERR), value);
+      $display("NOSLOT case=%s rose=%0d", name, int'(value) - noslot_before);
+    end
 
     // Last stream beat on offer, and taken, at the asserting edge
     queue_plain(LOST_ENTRY, 8);
@@ -1892,6 +1936,31 @@
     check_counters("read meets count");
   endtask
 
+  // A packet_first beat that breaks F4 in the wait after rst_n counts on its
+  // own and ends the run, so the strays after it are not counted
+  task automatic broken_first_in_discard_run(input bit head);
+    string     name;
+    bit [23:0] stray;
+    bit [23:0] broken;
+
+    name = head ? "broken first beat heads the discard run" : "broken first beat inside the discard run";
+    stray = make_side(3'd1, 2'd2, 1'b0, 5'd6, 4'd0, 1'b0, 1'b0, 4, 1'b0, 1'b0);
+    broken = make_side(3'd1, 2'd2, 1'b0, 5'd2, 4'd0, 1'b0, 1'b1, 1, 1'b1, 1'b1);
+    broken[22] = 1'b1;
+
+    clear_frame_err();
+    pulse_core_reset(4, 1'b0);
+    if (!head)
+      link_queue.push_back(beat_t'({stray, {8{$urandom}}}));
+    link_queue.push_back(beat_t'({broken, {8{$urandom}}}));
+    for (int i = 0; i < 2; i++)
+      link_queue.push_back(beat_t'({stray, {8{$urandom}}}));
+    drain(name);
+    check_counters(name);
+    expect_frame_err(name, head ? 1 : 2);
+    expect_frame_side(name, side_word(head ? broken : stray));
+  endtask
+
   task automatic test_framing();
     int a;
     int b;
@@ -1915,6 +1984,10 @@
     check_counters("discard run");
     expect_frame_side("discard run",
                       side_word(make_side(3'd1, 2'd2, 1'b0, 5'd3, 4'd0, 1'b0, 1'b0, 4, 1'b0, 1'b0)));
+
+    // Broken first beat inside and at the head of a discard run
+    for (int head = 0; head < 2; head++)
+      broken_first_in_discard_run(head);
 
     // Each rule broken in traffic, twice: the first violation is kept
     for (int rule = 1; rule <= 12; rule++) begin

@@ -1,5 +1,5 @@
 # ============================================================================
-# mutants.mk : hand mutants of the FRAME_ERR_SIDE logic
+# mutants.mk : hand mutants of the counter logic
 # ============================================================================
 
 MUTANT_PATCHES   ?= tests/cases/mutants
@@ -10,10 +10,9 @@ MUTANT_MODELS    := sim/fakeram_256x128.v sim/fakeram7_256x32.v sim/ICGx2_ASAP7_
                     sim/INVx1_ASAP7_75t_L.v sim/AO22x1_ASAP7_75t_L.v
 
 # The bench is built with Verilator, as the sign-off bench check builds it.
-# The simulator draws the bench's random numbers in another order, and its
-# core_reset run then fails on the unmutated RTL. The C++ is compiled
-# without optimisation, since the bench's one large function takes minutes
-# at -O1 and every run still ends within a few seconds.
+# The C++ is compiled without optimisation, since the bench's one large
+# function takes minutes at -O1 and every run still ends within a few
+# seconds.
 MUTANT_BUILD     ?= verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
                     -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -j 4
 MUTANT_RUN_ARGS  ?= +verilator+seed+1
