@@ -17,9 +17,11 @@ Findings R19 to R28 came from a review of the release 1.1 change
 (specification section 12) before its RTL was written, by a reviewer who had
 no part in the change and was given the requirements, the specification
 change and the ECO plan. Findings R29 and R30 came from writing the 1.1
-model and testbench. Findings from R31 on came from a review of the
+model and testbench. Findings R31 to R37 came from a review of the
 release 1.2 clock plan (specification section 6.4) by a reviewer who had no
-part in the plan, working concrete cases through it.
+part in the plan, working concrete cases through it. Findings R38 to R41
+came from runs of the testbench at seeds 1 to 64 after release 1.2, and R42
+from reading the model against R38.
 
 The table below gives each finding with its failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Test names are runs
@@ -179,10 +181,10 @@ of the top-level testbench; run names are records in runs/.
    R28   "Cleared by a write to               low       Worded as a write that clears      test ``registers``
          ``FRAME_ERR``" leaves a write with             ``FRAME_ERR``. A write with no
          no strobe bit set open.                        strobe bit set clears neither.
-   R29   A beat with ``packet_first`` that    low       Not changed. The model counts it   none: listed as open
-         breaks F3 to F6 arrives inside the             on its own, and the RTL was not
-         run of beats discarded after                   seen in this case.
-         ``rst_n``. Section 2.3 does not say
+   R29   A beat with ``packet_first`` that    low       Section 2.3 now says that it       test ``framing`` (broken
+         breaks F3 to F6 arrives inside the             counts on its own and ends the     first beat inside and at
+         run of beats discarded after                   run, as the RTL and the model do.  the head of a discard
+         ``rst_n``. Section 2.3 does not say                                               run)
          whether it counts on its own or as
          part of the run.
    R30   Interface section 4.2 loaded         low       Section 4.2 now names the          test ``framing`` (clear
@@ -318,4 +320,45 @@ of the top-level testbench; run names are records in runs/.
          the rule (10 ps). The sink table
          gives late arrivals, 5% above the
          plan's figures.
+   R38   At a core reset with a packet's      medium    Interface section 2 gives the      test core_reset
+         first beat waiting in the link                 rule and the one band line that    (held_noslot), seed runs
+         register for a free half,                      may count or not. The bench        1 to 64, run r16
+         NOSLOT_ERR was one below the model             tracks the waiting first beat by
+         (core_reset seeds 6, 19 and 57,                coef_ready and allows one less
+         seed 19 at cycle 1001). The RTL                only for it. The RTL is
+         counts a band line when its first              unchanged.
+         beat leaves that register, and the
+         bench allowed for the waiting beat
+         only while its packet was open, not
+         for a single-beat packet. The
+         specification did not say which
+         band lines of a lost packet count.
+   R39   The stimulus of core_reset predicts  low       The entries of the test's flat     test core_reset, seed
+         from store positions that no whole             packets are kept out of the        runs 1 to 64, run r16
+         packet wrote (seeds 15, 21, 30, 32,            planned traffic.
+         46, 61, 63, seed 32 at cycle 1016).
+         The planned traffic may take the
+         entry of a later flat packet with a
+         valid slot, and its shorter packet
+         primes the entry for the 800-group
+         flat packet.
+   R40   core_reset waits for a packet with   low       A 16-beat packet follows the six.  test core_reset, seed
+         5 accepted beats, but the six                                                     runs 1 to 64, run r16
+         traffic packets that it queues can
+         all be shorter (seed 25, cycle
+         20389).
+   R41   The last_taken and last_offered      low       The case waits up to 20 cycles     test core_reset, seed
+         cases expect the last stream beat              for the last beat with tready      runs 1 to 64, run r16
+         on offer right after the one before            low, then drops rst_n.
+         it. A subpacket changeover can
+         delay it by a cycle or more (seen
+         at seed 40 once R39 and R40 had
+         moved the draws).
+   R42   The model accepted any NOSLOT_ERR    low       The model counts an aborted        tests framing,
+         count from 0 to n for an aborted               packet's band lines exactly.       backpressure, seed runs 1
+         packet, though every band line of                                                 to 64
+         it has left the link register
+         before the violating beat and is
+         counted. Found by reading the model
+         against R38's rule.
    ====  ===================================  ========  =================================  =========================

@@ -39,7 +39,10 @@ Release 1.2 is a new layout of the block with the ports, pins and outline of
 release 1.0. Its LEF holds the 563 pins of the 1.0 abstract, and every
 ``make signoff`` checks them against the 1.0 pin table. The ``FRAME_ERR_SIDE``
 register (0x034) is part of the design. The layout carries spare cells for
-later changes in the metal layers (section 10).
+later changes in the metal layers (section 10). Release 1.3 hands off the
+same layout, views and timing as release 1.2. Only its testbench and its
+documents changed, and the interface document now states the count of
+``NOSLOT_ERR`` for a packet lost to ``rst_n``.
 
 The withdrawn ``fakeram7_256x256`` appears in none of these files. The flow
 removes it from the macro set before synthesis, an own check fails any
@@ -289,6 +292,9 @@ A change in the metal layers uses the spares as follows:
    on ``scan_en``, or left tied low, which leaves the flip-flop outside scan.
 4. The changed nets are routed again with the placement and the base layers
    fixed, and the block is signed off again.
+
+Release 1.3 changed no logic, so every group is still unused and every mask
+equals release 1.2's.
 
 11 Not checked
 ==============

@@ -87,6 +87,39 @@ packet. ``coef_ready`` stays 0 until the synchronized reset is released at the
 second rising edge after ``rst_n`` rises, and rises in the first cycle after
 that. A beat offered in that cycle is accepted.
 
+``NOSLOT_ERR`` counts a band line when its first beat leaves the link
+register, which is also where a packet's first beat samples the modes and the
+slot table. A beat accepted at edge A leaves at edge A + 1, except the first
+beat of a packet that cannot start yet. That beat waits in the link register
+with ``coef_ready`` low and leaves at the edge after which ``coef_ready`` rises
+again. Neither the count nor its pulse is cleared by ``rst_n``. When the
+synchronized reset is asserted at edge R, every band line whose first beat left
+the link register up to edge R + 1 is counted, and no other. At the port this
+gives the counts in the table below, for the band lines of packets that are
+lost to the reset.
+
+.. table:: Band lines of lost packets counted by NOSLOT_ERR
+
+   ==================================================  ===================
+   First beat of the band line                         Counted
+   ==================================================  ===================
+   accepted before R, ``coef_ready`` high in some      yes
+   cycle from its acceptance up to R
+   accepted at R, continuing an open packet            yes
+   a packet's first beat accepted at R                 either
+   a packet's first beat accepted before R, with       either
+   ``coef_ready`` low in every cycle from its
+   acceptance up to R
+   accepted after R                                    no
+   ==================================================  ===================
+
+A band line marked "either" is counted if its packet can start by edge R + 1,
+which depends on the state of the buffer halves and is not visible at the port.
+At most one band line is of that kind. If n band lines of the lost packets
+have a first beat accepted up to R and fall under the rule of
+specification section 5.2, ``NOSLOT_ERR`` therefore rises by n, or by n - 1
+where one of them is of that kind.
+
 3 Output stream
 ===============
 
@@ -258,5 +291,8 @@ Each release of the block is listed below with its change to the interface.
    1.1      96eee2a  ``FRAME_ERR_SIDE`` added at 0x034, which from then on
                      answers OKAY instead of SLVERR
    1.2      0554e8c  no change to the interface, new layout
+   1.3      v1.3     no change to the interface; section 2 now states which
+                     band lines of a packet lost to ``rst_n`` count in
+                     ``NOSLOT_ERR``
    =======  =======  ==========================================================
 

@@ -124,7 +124,9 @@ has ``packet_first`` and meets F3 to F6 starts the next packet at once.
 
 After ``rst_n`` is released the input also waits for ``packet_first``. If it
 discards any beat while waiting, ``FRAME_ERR`` is incremented once for that
-run of beats.
+run of beats. A beat with ``packet_first`` that breaks F3 to F6 in that wait is
+counted on its own, as below, and ends the run, so the beats without
+``packet_first`` after it are discarded without a count.
 
 Between packets, a beat without ``packet_first`` is discarded. It is counted
 only in the wait after ``rst_n`` as above; after a violation it belongs to the
@@ -344,9 +346,10 @@ to any slot-table entry (every flag), and by the abort of a packet that uses the
 entry. A band line of a packet whose entry is valid but not primed is coded
 without prediction and is not counted as an error. A band line with ``vpred``
 set whose packet has no valid entry is coded without prediction, and
-``NOSLOT_ERR`` counts it when ``CTRL.pred_enable`` is 1. The count is taken at
-the band line's first beat, so it stands even if the packet is later aborted or
-lost. After an abort or ``rst_n`` the store positions that the packet reached
+``NOSLOT_ERR`` counts it when ``CTRL.pred_enable`` is 1. The count is taken
+when the band line's first beat leaves the link register, so it stands even if
+the packet is later aborted or lost (Sourwood-XSE interface, section 2, gives
+the band lines of a packet lost to ``rst_n``). After an abort or ``rst_n`` the store positions that the packet reached
 hold unspecified counts; its entry is then not primed, so no packet predicts
 from them. ``axil_rst_n`` returns every slot-table entry to invalid, so no
 packet predicts after it until the table is written again, and that write
@@ -841,3 +844,13 @@ core so that a later change can be made in the metal layers alone
 (Sourwood-XSE integration notes, section 10). The layout of release 1.2 is
 run record r14, and its release run is r15. Released versions are rebuilt from
 their commits by ``make release-build``.
+
+Release 1.3 is the layout of release 1.2 signed off again with a corrected
+testbench. Runs of the testbench at seeds 1 to 64 showed ``core_reset``
+failing at 11 seeds. Every cause lay in the testbench's reset accounting or
+its stimulus, none in the RTL (design review R38 to R42), so no ECO was made
+and the spare cells are still unused. Section 2.3 and the interface document
+(Sourwood-XSE interface, section 2) now state the counts that the testbench
+had to guess: a broken first beat inside the discard run after ``rst_n``, and
+the band lines of a packet lost to ``rst_n`` in ``NOSLOT_ERR``. The RTL, the
+flow and the layout are those of release 1.2.

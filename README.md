@@ -11,46 +11,37 @@ error counters. The block is one flat level, `sourwood_xse`, on ASAP7 at
 
 ![Routed layout](runs/routed_small.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is a new base layer of the same block. The `FRAME_ERR_SIDE`
-register of release 1.1 (0x034, the sideband of the beat that raised the
-first framing error) is part of the sources, whose testbench and model are
-locked. Ports, pins, outline, macros, modes and limits are those of 1.0: the
-abstract's 563 pins are placed from the 1.0 pin table (releases/1v0_pins.txt)
-and checked against it on every `make signoff`.
+Release 1.3 is the layout of release 1.2 signed off again with a corrected
+testbench. The 1.2 testbench ran each test at one seed. Run at seeds 1 to 64
+(`make seeds`), every test passed but `core_reset`, which failed at 11 seeds,
+and under the event simulator at 12 others. Each cause lay in the
+testbench's reset accounting or in its stimulus, none in the RTL (design
+review R38 to R42, run record r16), so no ECO was made and no spare cell is
+used. The interface document now states which band lines of a packet lost to
+`rst_n` count in `NOSLOT_ERR` (section 2), and the specification how a broken
+first beat inside the discard run after `rst_n` counts (section 2.3, R29).
+The corrected testbench passes every test at seeds 1 to 64 in both
+simulators, and its sign-off runs take `core_reset` at 20 seeds and the other
+reset tests at three each. The RTL, the flow, the pins and the layout are
+those of release 1.2.
 
-The layout has a clock tree planned for hold (specification section 6.4).
-The SRAM clock pins are sinks of the `clk` tree, built 40 ps ahead of the
-registers at SS, registers fed from data ports are built 20 ps ahead where
-their setup allows, the clock gates stand with their registers, the
-`axil_clk` tree is delayed to the mean latency of `clk`, and the scan chains
-are ordered leaf by leaf along the tree. Hold buffers fell from 11,209 in
-1.0 to 1,264. The layout also carries 79 spare-cell groups for metal-only
-changes, with every standard-cell site within 25 um of a group (integration
-notes, section 10).
-
-Release 1.2 is **not signed off**. The layout run r14 (`make signoff
-SIGNOFF_FLAGS=--record` at commit d2c716e) passed every check of the sign-off
-command and every own check, but power at the workload reads 113.77 mW
-against the release's goal of 113.3 mW, and global routing ends 64 tracks
-over the adjusted capacity against a goal of zero. Both stay listed in
-signoff/pending after three attempts each (run record r14, section 5), and
-the release went on from this layout.
-Release 1.2 is tag `v1.2`, commit 0554e8c. Its release run r15 rebuilt the
-layout in a clean checkout with an empty build folder and ran `make signoff
-SIGNOFF_FLAGS=--release`, `make handoff` and `make drc-seeds`. Every figure
-equals r14's, every check and own check passed but the open power goal, which
-fails the release bars, so the verdict is SIGNOFF FAIL. The hand-off equals
-the r14 build byte for byte. The run records are runs/r14_base_layer_1v2.rst
-(the layout, its trials and misses, the 1.1 rebuild) and
-runs/r15_release_1v2.rst (the release run).
+Release 1.3 is **not signed off**, for the same two misses as release 1.2,
+which this release does not address: power at the workload reads 113.77 mW
+against the goal of 113.3 mW, and global routing ends 64 tracks over the
+adjusted capacity against a goal of zero. Both stay listed in
+signoff/pending. The release run is made from a clean checkout of the release
+commit (`make signoff SIGNOFF_FLAGS="--release --record"`, then
+`make handoff`).
 
 ### Targets
 
-The table gives the targets of the specification, the goals of release 1.2
-and the own checks' figures, from run r14. Figures that touch the SRAMs rest
-on their typical-only view and are estimates.
+The table gives the targets of the specification, the goals of the release
+(those of 1.2) and the own checks' figures. The layout figures are from run
+r14, the 1.2 layout, which release 1.3 keeps, and the testbench figures from
+run r16. Figures that touch the SRAMs rest on their typical-only view and are
+estimates.
 
 | Target | Specification or goal | Measured (r14) | Status |
 |---|---|---|---|
@@ -78,21 +69,24 @@ on their typical-only view and are estimates.
 | Withdrawn macro | no netlist, layout or view names it | own check passes on the netlists, DEF and GDS | met |
 | DRC, LVS | clean | 0 violations on the sampled windows (116 of 580 a run, in r14 and in r15 with seeds 1 to 9), LVS clean | met |
 | Coverage | 90% of lines and branches | sign-off `coverage` passes | met |
-| Mutants | 85% of 30, 70% of 20 in control | sign-off `mutants` passes; fourteen hand mutants of the 0x034 logic each killed (`make hand-mutants`) | met |
+| Mutants | 85% of 30, 70% of 20 in control | sign-off `mutants` passes; fifteen hand mutants of the counter logic each killed (`make hand-mutants`) | met |
+| Testbench seeds | every test passes at seeds 1 to 64 | 768 of 768 runs pass, in each simulator (`make seeds`, `make seeds-event`) | met |
 | Size | about 50,000 cells planned, corrected to 53,200 | 53,280 synthesized, 62,485 placed in the layout | met |
 
-### Releases 1.0 and 1.1
+### Releases 1.0, 1.1 and 1.2
 
-Release 1.0 is tag `v1.0`, commit 0b799f8 (release run r11), and release 1.1
-is tag `v1.1`, commit 96eee2a (release run r13). Each is built from its own
-commit: `make release-build RELEASE=1.0` or `RELEASE=1.1` clones this
-repository into build/release_1v0 or build/release_1v1, checks out the
+Release 1.0 is tag `v1.0`, commit 0b799f8 (release run r11), release 1.1 is
+tag `v1.1`, commit 96eee2a (release run r13), and release 1.2 is tag `v1.2`,
+commit 0554e8c (release run r15). Each is built from its own commit:
+`make release-build RELEASE=1.0`, `1.1` or `1.2` clones this repository into
+build/release_1v0, build/release_1v1 or build/release_1v2, checks out the
 release commit, runs that commit's `make signoff` and `make handoff`, and
 compares the hand-off files with the release's sums (releases/). The 1.1
 rebuild was run once for release 1.2: its LEF, netlist, Liberty, SPEF and
 documents equal the r13 manifest, and its GDS and two SDCs equal it once the
 GDS dates are cleared and the SRAM derate lines sorted, which moved from run
-to run in those releases (run record r14). It takes about 25 minutes.
+to run in those releases (run record r14). A rebuild takes about 25 minutes.
+Release 1.3 builds the same layout as 1.2 from the current sources.
 
 ### Hand-off
 
@@ -108,8 +102,9 @@ with the longer trees, and the spare cells.
 ### Closed and open
 
 Closed: the specification with the reviews' cases, among them R31 to R37 on
-the clock plan; the reference model and the locked testbench; the RTL with
-`FRAME_ERR_SIDE`; synthesis, floorplan with the 1.0 pins, scan, placement with
+the clock plan and R38 to R42 on the testbench's reset accounting and
+stimulus; the reference model and the testbench, passing every test at seeds
+1 to 64 in both simulators; the RTL with `FRAME_ERR_SIDE`; synthesis, floorplan with the 1.0 pins, scan, placement with
 spare cells, the clock tree planned for hold, scan order along the tree,
 routing with a hold ECO on the routed database, and GDS; timing in both modes
 at every corner with at least 13 ps of hold at FF; static IR drop; DRC, LVS,
@@ -143,13 +138,15 @@ signoff/pending; the rest are margins, assumptions and known weaknesses.
   at 1 in the byte-12 mask comparator). `make proof-aligner` proves it
   equivalent by k-induction under the assembler's limit of 16 bytes a chunk;
   that limit is read from the assembler's RTL and is not proved on it.
-- A beat with `packet_first` that breaks rules F3 to F6 inside the run of
-  beats discarded after `rst_n` is not exercised by the testbench; the model
-  counts it on its own (design review R29). It needs a testbench change, and
-  the testbench is locked for this release.
-- The locked testbench's `core_reset` run fails under the event simulator
-  (Poppy) with its own random draws, though it passes in Verilator, which the
-  sign-off bench uses; the hand-mutant target therefore builds with Verilator.
+- A seed names a different scenario in the two simulators, since their
+  random generators differ and the event simulator gives each process of the
+  testbench its own. The seed tables of the two are therefore two samples,
+  not one sample run twice. The sign-off bench check uses the cycle-based
+  simulator.
+- One band line of a packet lost to `rst_n` may or may not count in
+  `NOSLOT_ERR` (interface section 2), and the testbench accepts both. The
+  `held_noslot` case reaches the uncounted side; no case is built to reach
+  the counted one.
 - The limits' planned size (`cells = 100000`) is about twice the
   specification's 53,200; sign-off allows 1.5 times that figure, so the size
   check is looser than the specification intends. The synthesized count meets
@@ -192,5 +189,7 @@ The main targets are listed below.
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and every own check with its planted faults |
 | `make drc-seeds` | the DRC check with seeds 1 to 9, each with its own output folder |
 | `make handoff` | the hand-off folder and its manifest, from the signed-off layout |
-| `make release-build RELEASE=1.0` or `1.1` | a released version rebuilt from its commit and compared with its hand-off sums |
-| `make hand-mutants` | the fourteen hand mutants of the `FRAME_ERR_SIDE` logic against the testbench, outside CI |
+| `make release-build RELEASE=1.0`, `1.1` or `1.2` | a released version rebuilt from its commit and compared with its hand-off sums |
+| `make hand-mutants` | the fifteen hand mutants of the counter logic against the testbench, outside CI |
+| `make seeds` | every test of the testbench at seeds 1 to 64 with the sign-off bench's simulator, and a table of failures by test and seed, outside CI |
+| `make seeds-event`, `make seeds-event-listed` | the same table under the event simulator, and the sign-off bench's own runs as listed in design.json, outside CI |
