@@ -146,9 +146,44 @@ fourteen of the ``FRAME_ERR_SIDE`` logic and the new one of the
 ========
 
 No RTL fault was found, so the layout of release 1.2 stands unchanged and no
-ECO stage runs. The spare cells stay unused and no mask changes. The layout
-is signed off again by the release run of 1.3 from a clean checkout, which
-rebuilds it from the same sources and flow as release 1.2.
+ECO stage runs. The spare cells stay unused and no mask changes.
+
+The whole sign-off ran with the corrected testbench (``make signoff
+SIGNOFF_FLAGS=--record`` at commit 10f9ee4, 8 threads). The change of
+design.json made the flow run synthesis again, which gave the same netlist,
+and the routing stages ran again from their saved inputs. The GDS, the
+netlist and the LEF equal the release 1.2 hand-off byte for byte
+(releases/1v2.sha256), and every figure that the command records equals
+r14's, so runs/signoff.csv is unchanged. Every check passed but the open
+power goal, and every own check and planted fault passed as in r14. Neither
+miss of release 1.2 moved.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  slack        36 of 36 items passed
+   OPEN  goals        5 of 6 items passed
+           fail power_mw: 113.77 (at most 113.3) [open: ...]
+   SIGNOFF OPEN sourwood_xse (not signed off): 27 passed; open: goals;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. table:: Layout figures, unchanged from release 1.2
+
+   ===========================  ================  =============
+   Figure                       Release 1.2       This run
+                                (r14)
+   ===========================  ================  =============
+   setup slack at SS            +74.1 ps          +74.1 ps
+   hold slack at FF             +13.5 ps          +13.5 ps
+   power at the workload        113.77 mW         113.77 mW
+   cell area                    11,376 um2        11,376 um2
+   hold buffers                 1,264             1,264
+   global-route overflow        64 tracks         64 tracks
+   spare groups used            0 of 79           0 of 79
+   ===========================  ================  =============
 
 6 Not checked
 =============

@@ -56,6 +56,10 @@ standard-cell area without macros (20,365 um2 of macros in every run).
                   hand-off, DRC
                   seeds 1 to 9, from
                   a clean clone
+   r16   10f9ee4  release 1.3         +74.1       0       +13.5        64 tracks       0      11,376
+                  testbench, layout                                    [9]
+                  of 1.2, sign-off
+                  with record
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout

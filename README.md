@@ -31,9 +31,11 @@ Release 1.3 is **not signed off**, for the same two misses as release 1.2,
 which this release does not address: power at the workload reads 113.77 mW
 against the goal of 113.3 mW, and global routing ends 64 tracks over the
 adjusted capacity against a goal of zero. Both stay listed in
-signoff/pending. The release run is made from a clean checkout of the release
-commit (`make signoff SIGNOFF_FLAGS="--release --record"`, then
-`make handoff`).
+signoff/pending. The run r16 (`make signoff SIGNOFF_FLAGS=--record` at
+commit 10f9ee4) passed every check of the sign-off command but the open power
+goal, and every own check. Its GDS, netlist and LEF equal the release 1.2
+hand-off byte for byte, and every recorded figure equals r14's. The run
+record is runs/r16_bench_1v3.rst.
 
 ### Targets
 
