@@ -291,7 +291,7 @@ Each release of the block is listed below with its change to the interface.
    1.1      96eee2a  ``FRAME_ERR_SIDE`` added at 0x034, which from then on
                      answers OKAY instead of SLVERR
    1.2      0554e8c  no change to the interface, new layout
-   1.3      v1.3     no change to the interface; section 2 now states which
+   1.3      98d94af  no change to the interface; section 2 now states which
                      band lines of a packet lost to ``rst_n`` count in
                      ``NOSLOT_ERR``
    =======  =======  ==========================================================

@@ -60,6 +60,13 @@ standard-cell area without macros (20,365 um2 of macros in every run).
                   testbench, layout                                    [9]
                   of 1.2, sign-off
                   with record
+   r17   98d94af  release 1.3: sign-  +74.1       0       +13.5        64 tracks       0      11,376
+                  off with the                                         [9]
+                  release bars and
+                  an open goal,
+                  hand-off equal to
+                  1.2's, from a
+                  clean clone
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout

@@ -34,18 +34,25 @@ adjusted capacity against a goal of zero. Both stay listed in
 signoff/pending. The run r16 (`make signoff SIGNOFF_FLAGS=--record` at
 commit 10f9ee4) passed every check of the sign-off command but the open power
 goal, and every own check. Its GDS, netlist and LEF equal the release 1.2
-hand-off byte for byte, and every recorded figure equals r14's. The run
-record is runs/r16_bench_1v3.rst.
+hand-off byte for byte, and every recorded figure equals r14's.
+Release 1.3 is tag `v1.3`, commit 98d94af. Its release run r17 rebuilt the
+layout in a clean checkout with an empty build folder and ran `make signoff
+SIGNOFF_FLAGS=--release` and `make handoff`. Every figure equals r14's, every
+check and own check passed but the open power goal, which fails the release
+bars, so the verdict is SIGNOFF FAIL. The hand-off equals release 1.2's byte
+for byte but for the interface document. The run records are
+runs/r16_bench_1v3.rst (the testbench, its failures and fixes, and the
+sign-off) and runs/r17_release_1v3.rst (the release run).
 
 ### Targets
 
 The table gives the targets of the specification, the goals of the release
-(those of 1.2) and the own checks' figures. The layout figures are from run
-r14, the 1.2 layout, which release 1.3 keeps, and the testbench figures from
-run r16. Figures that touch the SRAMs rest on their typical-only view and are
-estimates.
+(those of 1.2) and the own checks' figures, from the release run r17 at
+commit 98d94af, whose layout figures equal those of the 1.2 layout (r14). The
+seed figures are from run r16. Figures that touch the SRAMs rest on their
+typical-only view and are estimates.
 
-| Target | Specification or goal | Measured (r14) | Status |
+| Target | Specification or goal | Measured (r17) | Status |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup slack +74.1 ps (1.0: +71.6) | met |
 | Hold | every corner, FF included; at least +13 ps at FF in both modes | +13.5 ps at FF in func and shift | met |
@@ -69,7 +76,7 @@ estimates.
 | Throughput | 13,271 coefficients a 1,000 cycles | 15,848; uneven 11.9/5.9/5.9 mix 13,609 | met |
 | Fill latency | 20 cycles (specification section 8.1) | 20 | met |
 | Withdrawn macro | no netlist, layout or view names it | own check passes on the netlists, DEF and GDS | met |
-| DRC, LVS | clean | 0 violations on the sampled windows (116 of 580 a run, in r14 and in r15 with seeds 1 to 9), LVS clean | met |
+| DRC, LVS | clean | 0 violations on the sampled windows (116 of 580 a run, in r17, and in r15 with seeds 1 to 9 on the same GDS), LVS clean | met |
 | Coverage | 90% of lines and branches | sign-off `coverage` passes | met |
 | Mutants | 85% of 30, 70% of 20 in control | sign-off `mutants` passes; fifteen hand mutants of the counter logic each killed (`make hand-mutants`) | met |
 | Testbench seeds | every test passes at seeds 1 to 64 | 768 of 768 runs pass, in each simulator (`make seeds`, `make seeds-event`) | met |
@@ -88,7 +95,9 @@ rebuild was run once for release 1.2: its LEF, netlist, Liberty, SPEF and
 documents equal the r13 manifest, and its GDS and two SDCs equal it once the
 GDS dates are cleared and the SRAM derate lines sorted, which moved from run
 to run in those releases (run record r14). A rebuild takes about 25 minutes.
-Release 1.3 builds the same layout as 1.2 from the current sources.
+Release 1.3 builds the same layout as 1.2 from the current sources, and
+`make release-build RELEASE=1.3` rebuilds commit 98d94af and compares it with
+releases/1v3.sha256.
 
 ### Hand-off
 
@@ -130,9 +139,8 @@ signoff/pending; the rest are margins, assumptions and known weaknesses.
   names the miss.
 - The DRC check samples 116 of the die's 580 10-um windows a run, drawn by its
   seed, so "DRC 0" above holds for the windows judged. The release run r15
-  added seeds 1 to 9 on the release layout (`make drc-seeds`), each with its
-  own output folder, and each passed; the union of the samples was not
-  counted.
+  added seeds 1 to 9 on the same GDS (`make drc-seeds`), each with its own
+  output folder, and each passed; the union of the samples was not counted.
 - The drop is worst at the sign SRAMs (VDD 2.61%). It rests on a bump plan that
   the requirements do not give (specification section 10), which chip
   integration must confirm.
@@ -191,7 +199,7 @@ The main targets are listed below.
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and every own check with its planted faults |
 | `make drc-seeds` | the DRC check with seeds 1 to 9, each with its own output folder |
 | `make handoff` | the hand-off folder and its manifest, from the signed-off layout |
-| `make release-build RELEASE=1.0`, `1.1` or `1.2` | a released version rebuilt from its commit and compared with its hand-off sums |
+| `make release-build RELEASE=1.0`, `1.1`, `1.2` or `1.3` | a released version rebuilt from its commit and compared with its hand-off sums |
 | `make hand-mutants` | the fifteen hand mutants of the counter logic against the testbench, outside CI |
 | `make seeds` | every test of the testbench at seeds 1 to 64 with the sign-off bench's simulator, and a table of failures by test and seed, outside CI |
 | `make seeds-event`, `make seeds-event-listed` | the same table under the event simulator, and the sign-off bench's own runs as listed in design.json, outside CI |
