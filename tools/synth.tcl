@@ -19,6 +19,11 @@ read_lef {*}$::env(SYNTH_LEFS)
 
 set_dont_use $::env(SYNTH_DONT_USE)
 
+# Enables shared by enough bits become gates of the RTL's own gate cell,
+# which the bar on ICG cells above otherwise covers.
+unset_dont_use $::env(SYNTH_CLOCK_GATE)
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS)
+
 # ----------------------------------------------------------------------------
 # Registers
 # ----------------------------------------------------------------------------
