@@ -60,7 +60,7 @@ $(KIT)/kit.mk: $(HASH)/kit.sha
 # ----------------------------------------------------------------------------
 SYNTH_OUT := $(BUILD)/synth
 
-$(eval $(call hashed,synth,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC_FILE) $(KIT)/kit.mk,$(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)))
+$(eval $(call hashed,synth,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl $(SDC_FILE) $(KIT)/kit.mk,$(DONT_USE_CELLS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS)))
 
 synth: $(SYNTH_OUT)/synth.v
 $(SYNTH_OUT)/synth.v: $(HASH)/synth.sha
@@ -72,6 +72,7 @@ $(SYNTH_OUT)/synth.v: $(HASH)/synth.sha
 	SYNTH_CELL_LIBS="$(filter-out $(KIT_MACRO_LIBS_SS),$(KIT_LIBS_SS))" SYNTH_MACRO_LIBS="$(KIT_MACRO_LIBS_SS)" \
 	SYNTH_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)" SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	SYNTH_CLOCK_GATE=$(CLOCK_GATE_CELL) SYNTH_CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
 	    $(SYNTH_RUN) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
 	python3 scripts/check_withdrawn.py $@.tmp.v
 	python3 scripts/cell_figures.py --netlist $@.tmp.v --libs $(KIT_LIBS_SS) --max-slvt $(SLVT_SHARE_MAX) \
@@ -91,10 +92,10 @@ endef
 export SYNTH_NETLIST := $(SYNTH_OUT)/synth.v
 LOAD_TCL := flow/load.tcl tools/layout_hooks.tcl
 
-FLOORPLAN_WORDS := $(CORE_UTILIZATION) $(FROZEN_CELL_AREA) $(ASPECT_WIDTH) $(ASPECT_HEIGHT) $(CORE_MARGIN) $(MACRO_BAND) $(PAIR_CHANNEL) \
+FLOORPLAN_WORDS := $(CAPTURE_REGION_DEPTH) $(CAPTURE_REGION_TOP) $(SELECT_KEEPOUT_HEIGHT) $(CORE_UTILIZATION) $(FROZEN_CELL_AREA) $(ASPECT_WIDTH) $(ASPECT_HEIGHT) $(CORE_MARGIN) $(MACRO_BAND) $(PAIR_CHANNEL) \
                    $(MACRO_HALO) $(PAIR_GAP) $(PIN_CORRIDOR) $(TAP_CELL) $(TAP_DISTANCE) $(MIN_ROW_WIDTH) $(PIN_LAYER_HOR) \
                    $(PIN_LAYER_VER) $(M8_STRAP_WIDTH) $(M8_STRAP_PITCH) $(M9_STRAP_WIDTH) $(M9_STRAP_PITCH) $(M9_STRAP_OFFSET) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
-$(eval $(call hashed,floorplan,$(SYNTH_OUT)/synth.v $(LOAD_TCL) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/taps.tcl flow/power.tcl $(SDC_FILE) $(PIN_TABLE),$(FLOORPLAN_WORDS)))
+$(eval $(call hashed,floorplan,$(SYNTH_OUT)/synth.v $(LOAD_TCL) flow/floorplan.tcl flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/taps.tcl flow/power.tcl $(SDC_FILE) $(PIN_TABLE),$(FLOORPLAN_WORDS)))
 $(eval $(call hashed,scan_swap,$(BUILD)/floorplan.odb $(LOAD_TCL) flow/scan_swap.tcl,))
 $(eval $(call hashed,first_place,$(BUILD)/scan.odb $(LOAD_TCL) flow/first_place.tcl $(SDC_FILE),$(PLACE_DENSITY) $(PLACE_SEED)))
 $(eval $(call hashed,scan_stitch,$(BUILD)/first_place.odb $(LOAD_TCL) flow/scan_stitch.tcl,$(SCAN_CHAINS)))
@@ -104,7 +105,7 @@ $(eval $(call hashed,place,$(BUILD)/stitched.odb $(LOAD_TCL) flow/place.tcl flow
 CTS_WORDS := $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_MAX_SINK_SLEW) $(CTS_CLUSTER_SPAN) $(CTS_SETUP_MARGIN) \
              $(CTS_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(SRAM_CLOCK_LEAD) $(INPUT_CLOCK_LEAD) $(INPUT_CLOCK_SLACK) $(AXIL_DELAY_BUFFER) $(AXIL_CLOCK_TOLERANCE) $(SPARE_PREFIX) $(SCAN_CHAINS)
 $(eval $(call hashed,cts,$(BUILD)/placed.def $(LOAD_TCL) flow/cts.tcl flow/scan_order.tcl $(SDC_FILE),$(CTS_WORDS)))
-$(eval $(call hashed,grt,$(BUILD)/cts.odb $(LOAD_TCL) flow/global_route.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(GRT_SLEW_MARGIN) $(HOLD_BUFFER_PERCENT) $(POWER_SETUP_MARGIN)))
+$(eval $(call hashed,grt,$(BUILD)/cts.odb $(LOAD_TCL) flow/global_route.tcl $(SDC_FILE),$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(ROUTING_ADJUSTMENT_UPPER) $(GRT_SETUP_MARGIN) $(GRT_HOLD_MARGIN) $(GRT_SLEW_MARGIN) $(HOLD_BUFFER_PERCENT) $(POWER_SETUP_MARGIN)))
 $(eval $(call hashed,route,$(BUILD)/grt.odb $(LOAD_TCL) flow/detail_route.tcl $(SDC_FILE),$(ROUTE_TIME_LIMIT) $(FILL_CELLS)))
 $(eval $(call hashed,eco,$(BUILD)/routed.odb $(LOAD_TCL) flow/eco_hold.tcl $(SDC_FILE),$(ECO_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(ROUTE_TIME_LIMIT) $(FILL_CELLS)))
 
@@ -244,7 +245,7 @@ $(REPORTS)/grt_overflow.txt: $(BUILD)/grt.odb tools/route_overflow.py signoff/pe
 
 $(REPORTS)/congestion.txt: $(BUILD)/grt.def scripts/congestion_map.py
 	python3 scripts/congestion_map.py --guides $(BUILD)/grt.guide --def $< --lef $(KIT_TECH_LEF) \
-	    --adjustment $(ROUTING_ADJUSTMENT) --max-overfull $(GRT_MAX_OVERFULL) --report $@.tmp --out $(REPORTS)/congestion.png
+	    --adjustment $(ROUTING_ADJUSTMENT) --adjustment-upper $(ROUTING_ADJUSTMENT_UPPER) --max-overfull $(GRT_MAX_OVERFULL) --report $@.tmp --out $(REPORTS)/congestion.png
 	mv $@.tmp $@
 
 # ----------------------------------------------------------------------------

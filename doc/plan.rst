@@ -472,9 +472,10 @@ whole core, and its leaves drive clusters of sinks at most 40 um across. The
 logic band's registers hang on leaves inside the band. The four data columns of
 the south band and the pairs of the north band are reached by branches of the
 same tree, whose leaves in the pair channels drive the capture registers, and
-the 16 SRAM clock pins are sinks of that tree too. The 235 clock gates are
-placed at the centre of the registers that they clock before the tree is built,
-so that each gated branch starts inside its own cluster. The ``axil_clk`` tree
+the 16 SRAM clock pins are sinks of that tree too. The 235 clock gates of the
+RTL and those that synthesis infers (below) are placed at the centre of the
+registers that they clock before the tree is built, so that each gated branch
+starts inside its own cluster. The ``axil_clk`` tree
 is rooted at the ``axil_clk`` pin on the north edge and serves the 379
 registers of the register bank. The tree is built with a skew limit of 30 ps at
 SS, and three groups of sinks are given a planned offset from the mean
@@ -568,6 +569,21 @@ at the clock tree step of release 1.0 (``u_regs.toggle[4]`` to
 root by a chain of buffers until the two means agree within 10 ps at SS at the
 tree step. Routing and repair then move the means apart again by up to about
 30 ps, and hold repair covers the crossing paths in both directions.
+
+Synthesis turns the enables of registers into clock gates where eight bits
+or more share an enable, with the RTL's gate cell (ICGx2, LVT). Measured at
+the workload on the release 1.2 layout, the flip-flops were the largest part
+of the logic's power, 13.0 mW of 24.6 mW, and the 4,017 flip-flops with an
+enable took 4.4 mW of it with their clocks running at every edge behind a
+feedback multiplexer (run record r18, section 2). Synthesis gates 2,070 of
+those bits with 155 gates; it leaves 906 bits in sets under eight and 84
+whose enable comes late or untimed with their multiplexers. The gates'
+enables are timed by the clock-gating checks of both modes, and the scan
+swap joins each inferred gate's test enable, which synthesis ties low, to
+``scan_en``, so that shift clocks every register. A gated branch is balanced
+against the rest of the tree like the RTL's gated branches. The planned
+offsets are set on the same pins as before, on the clock pin of each input
+register whether or not a gate stands before it.
 
 The tree's insertion delay and size follow from these choices. Run record r14
 gives them against release 1.0, with the clock power at the workload.
@@ -763,7 +779,23 @@ and upright south pairs, the read select of the four data pairs sat at the
 channels' south ends and global routing overflowed there (run record r10). The
 south band needs 4 x (2 x 16.72 + 11) + 3 x 2 = 183.8 um of the 187.27-um core,
 which the floorplan script checks. If the core is too narrow, one data pair
-moves into the north band. The coefficient pins sit on the west edge of the logic band and the
+moves into the north band.
+
+Each data pair's 256 capture registers stand in a placement region of their
+own: the pair's channel between its two macros' halos, from 38 um below the
+band's edge, which covers the read ports, to 4 um above it. Without the
+regions the placer drew the outer pairs' capture registers up to 70 um
+towards the read select above the inner pairs, and their read data crossed
+the inner macros on M6. The read select of the four pairs, which takes each
+output bit from all four pairs and both halves of a word, gathers above the
+two inner pairs. A soft placement blockage keeps the band's first 6 um free
+above the two inner macros between the inner pairs' channels, so that the
+select and its wires stand higher in the band, while the channels' mouths
+stay open to the capture registers. Packed into those
+rows, its wires spilled over the inner macros on M6, the only horizontal
+layer free above a macro, and global routing overflowed on gcells of the
+macros' pin edges whose M6 capacity is 3 or 4 tracks after the adjustment,
+against 6 or 7 elsewhere (run record r18, section 3). The coefficient pins sit on the west edge of the logic band and the
 stream pins on its east edge; AXI4-Lite and ``irq`` sit on the north edge in the
 corridor.
 
@@ -807,7 +839,8 @@ placement after a first global placement. The kit's scan flip-flop has only an
 inverted output, so the chains invert. The reset synchronizers stay out of the
 chains and are bypassed by ``test_mode``. Clock gates are ICG cells with their
 test enable on ``scan_en``, on the lane pipelines, packers, capture registers
-and register bank.
+and register bank, and on the registers whose enables synthesis turns into
+gates (section 6.4), whose test enables the scan swap joins to ``scan_en``.
 
 12 Release history
 ==================

@@ -66,6 +66,7 @@ set core_ury [expr {$margin + $core_height}]
 # Macros, pins, taps, grid
 # ----------------------------------------------------------------------------
 source flow/macros.tcl
+source flow/regions.tcl
 source flow/pins.tcl
 source flow/taps.tcl
 source flow/power.tcl

@@ -15,7 +15,7 @@ set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 # above the leaves start on M4, as on the platform.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+set_layer_adjustments
 
 # ----------------------------------------------------------------------------
 # First routes

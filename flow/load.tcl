@@ -61,6 +61,12 @@ proc set_wire_rates {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# Global route adjustments by layer
+proc set_layer_adjustments {} {
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M3 $::env(ROUTING_ADJUSTMENT)
+    set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT_UPPER)
+}
+
 # Stops the step on an endpoint that no constraint times.
 proc require_constrained {name} {
     set file $::reports/${name}_check_setup.txt

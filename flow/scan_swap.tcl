@@ -27,13 +27,28 @@ foreach inst [$block getInsts] {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
     set inst_name [$inst getName]
+    # A register in a placement region (regions.tcl) stays in it.
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan [odb::dbInst_create $block $master $inst_name]
+    if {$group ne "NULL"} { $group addInst $scan }
     dict for {pin net} $nets {
         if {$net ne "NULL"} { [$scan findITerm $pin] connect $net }
     }
     [$scan findITerm SE] connect $scan_en
     incr swapped
+}
+
+# Clock gates that synthesis inferred come with their test enable tied low,
+# which would stop their registers' clocks in shift. It joins scan_en.
+set gates_joined 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set se [$inst findITerm SE]
+    if {[$se getNet] eq $scan_en} continue
+    $se disconnect
+    $se connect $scan_en
+    incr gates_joined
 }
 
 set left {}
@@ -49,10 +64,12 @@ foreach inst [$block getInsts] {
 if {[llength $left]} { error "scan_swap: [llength $left] flip-flops have no scan twin, such as [lindex $left 0]" }
 
 global_connect
-puts [format "scan_swap: %d flip-flops swapped, %d synchronizer flip-flops kept" $swapped $kept]
+puts [format "scan_swap: %d flip-flops swapped, %d synchronizer flip-flops kept, %d clock gates joined to scan_en" \
+    $swapped $kept $gates_joined]
 set report [open $reports/scan_swap.txt w]
 puts $report [format "%-28s %8d" "flip-flops swapped" $swapped]
 puts $report [format "%-28s %8d" "synchronizer flip-flops" $kept]
+puts $report [format "%-28s %8d" "clock gates joined to scan_en" $gates_joined]
 close $report
 
 save_stage scan

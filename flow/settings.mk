@@ -23,6 +23,10 @@ export VT_FLAVOURS      := LVT SLVT RVT
 # DFFHQx4 has no scan twin, and SDF, ICG and the thin x1p/xp cells are barred
 # as on the platform; instantiated clock gates are kept regardless.
 export DONT_USE_CELLS   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+# Register enables shared by this many bits or more become clock gates of
+# the RTL's own gate cell (specification section 6.4).
+export CLOCK_GATE_CELL     := ICGx2_ASAP7_75t_L
+export CLOCK_GATE_MIN_BITS := 8
 export SLVT_SHARE_MAX   := 28
 export SYNTH_EFFORT     := medium
 export SYNTH_LEAK_PRICE := 0.04
@@ -42,6 +46,12 @@ export PAIR_CHANNEL     := 11.0
 export MACRO_HALO       := 1.0
 export PAIR_GAP         := 2.0
 export PIN_CORRIDOR     := 14.0
+# Capture registers of each data pair stay in its channel, from this depth
+# below the band's edge, which covers the read ports, to this height above it
+export CAPTURE_REGION_DEPTH := 38.0
+export CAPTURE_REGION_TOP   := 4.0
+# Rows above the inner data pairs kept free of placement for the read select
+export SELECT_KEEPOUT_HEIGHT := 6.0
 export TAP_CELL         := TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE     := 25
 export MIN_ROW_WIDTH    := 5.0
@@ -119,7 +129,11 @@ export AXIL_CLOCK_TOLERANCE := 10
 # Global route
 # ----------------------------------------------------------------------------
 export MIN_CLOCK_LAYER    := M4
-export ROUTING_ADJUSTMENT := 0.25
+# M2 and M3 carry the access to the cells' M1 pins and keep a quarter of
+# their tracks for it. M4 to M7 hold no cell pins, and the macros' pins on M4
+# lie at the band edges only, so they keep 15% (run record r18).
+export ROUTING_ADJUSTMENT       := 0.25
+export ROUTING_ADJUSTMENT_UPPER := 0.15
 export GRT_SETUP_MARGIN   := 30
 export GRT_HOLD_MARGIN    := 13
 export GRT_SLEW_MARGIN    := 10

@@ -88,7 +88,7 @@ MOVE
         failed=1
     else
         expect_failure congestion python3 scripts/congestion_map.py --guides "$build/grt.guide" --def "$build/grt.def" \
-            --lef "$KIT_TECH_LEF" --adjustment "$ROUTING_ADJUSTMENT" --max-overfull 0.5 \
+            --lef "$KIT_TECH_LEF" --adjustment "$ROUTING_ADJUSTMENT" --adjustment-upper "$ROUTING_ADJUSTMENT_UPPER" --max-overfull 0.5 \
             --report "$work/congestion.txt" --out "$work/congestion.png"
     fi
     : > "$work/no_pending"

@@ -66,7 +66,8 @@ def main():
     parser.add_argument("--guides", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", required=True, help="technology LEF")
-    parser.add_argument("--adjustment", type=float, required=True)
+    parser.add_argument("--adjustment", type=float, required=True, help="share kept back on M2 and M3")
+    parser.add_argument("--adjustment-upper", type=float, required=True, help="share kept back on M4 and above")
     parser.add_argument("--report", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--scale", type=int, default=2, help="pixels per gcell")
@@ -98,11 +99,13 @@ def main():
             along = column_high > column_low if directions[layer] == "HORIZONTAL" else row_high > row_low
             if along:
                 usage[row_low:row_high + 1, column_low:column_high + 1] += 1
-        capacity = gcell / dbu / pitches[layer] * (1 - args.adjustment)
+        adjustment = args.adjustment if layer in ("M2", "M3") else args.adjustment_upper
+        capacity = gcell / dbu / pitches[layer] * (1 - adjustment)
         ratios[layer] = usage / capacity
 
     worst = np.max(np.stack([ratios[layer] for layer in SIGNAL_LAYERS]), axis=0)
-    lines = [f"gcell {gcell / dbu:.3f} um, {columns} x {rows}, capacity after a {args.adjustment:.0%} adjustment",
+    lines = [f"gcell {gcell / dbu:.3f} um, {columns} x {rows}, capacity after adjustments of "
+             f"{args.adjustment:.0%} on M2 and M3 and {args.adjustment_upper:.0%} above",
              f"{'layer':<6} {'mean %':>8} {'over 90 %':>10} {'over 100 %':>11}"]
     for layer in SIGNAL_LAYERS:
         ratio = ratios[layer]

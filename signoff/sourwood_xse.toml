@@ -650,7 +650,7 @@ sources.VSS = [
 # power sources end
 
 # ----------------------------------------------------------------------------
-# Targets of release 1.2
+# Targets of releases 1.2 and 1.4
 # ----------------------------------------------------------------------------
 # Setup and hold no worse than release 1.0's, cell area 1.1's less three
 # quarters of its hold buffers' area with room for spare cells and the tree,
