@@ -21,7 +21,10 @@ model and testbench. Findings R31 to R37 came from a review of the
 release 1.2 clock plan (specification section 6.4) by a reviewer who had no
 part in the plan, working concrete cases through it. Findings R38 to R41
 came from runs of the testbench at seeds 1 to 64 after release 1.2, and R42
-from reading the model against R38.
+from reading the model against R38. Findings R43 to R54 came from a review of
+the release 1.4 changes to the clock plan and the floorplan (specification
+sections 6.4 and 9) by a reviewer who had no part in them, working concrete
+cases through a candidate layout; R49 to R54 are cases found correct.
 
 The table below gives each finding with its failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Test names are runs
@@ -361,4 +364,60 @@ of the top-level testbench; run names are records in runs/.
          before the violating beat and is
          counted. Found by reading the model
          against R38's rule.
+   R43   On a candidate layout with the       high      None in the plan. The release      own clock check, run r18
+         blockage over the inner channels,              layout's tree builds 23.2 to 33.7
+         the tree built the SRAM lead 10.9              ps at FF, and the own clock check
+         to 13.7 ps at FF for the six data              stops a layout under the bar.
+         macros from h0_b1 to h1_b1, under
+         the bar of 20 ps: they hung from
+         one buffer whose leaves ran 103 um
+         along the south edge.
+   R44   The candidate's clock trees grew to  medium    Section 6.4 gives the 1.4 tree     run r18, section 2
+         1,609 buffers for a saving of 1.2              and power figures by run record
+         mW, and layout repair resized 143              r18 and says that repair may
+         of the 155 inferred gates, so the              resize the gates.
+         gate cell of the plan holds for
+         synthesis only.
+   R45   The blockage's extent differed       medium    The blockage stands over the two   floorplan log, run r18
+         between the plan, the flow and the             inner macros only, and section 9
+         candidate; over the inner channels             says so.
+         it covered the capture regions
+         above the band.
+   R46   The candidate's flow carried the     medium    Both changes are in the release    sign-off structure and
+         gating in synthesis, the main flow             flow. The gate count is checked    gatesim, run r18
+         not yet; a build without it would              by the sign-off structure and
+         join no gate in the scan swap and              gate-level runs, not by the scan
+         nothing would stop it.                         swap.
+   R47   The scan swap joins the test enable  low       None. All 390 gates of the         scan shift check, run r18
+         of any ICG cell off scan_en, so an             release reach scan_en; the scan
+         RTL gate wired otherwise would be              shift check covers every chain.
+         moved without notice.
+   R48   Section 6.4 said that write paths    low       The text gives the 1.2 figure.     run r18
+         keep over 600 ps of setup; the
+         worst is +292.4 ps in 1.2 and
+         +432.7 ps on the candidate.
+   R49   m_axis_tready to                     none      Worked and correct.                sign-off slack, run r18
+         u_assembler.packets_held[0] at SS:
+         +103.6 ps on the candidate (+74.1
+         in 1.2), no longer the worst.
+   R50   u_buffers.flags[1][114] to           none      Worked and correct.                sign-off slack, run r18
+         flag_rd_data[114] at FF: the flags
+         have one enable a bit and stay
+         ungated; +33.0 ps (+13.5 in 1.2).
+   R51   SRAM reads into the capture          none      Worked and correct.                sign-off slack, run r18
+         regions: +824.2 ps setup at SS and
+         +139.8 ps hold at FF at worst.
+   R52   Enables into the inferred gates:     none      Worked and correct.                sign-off slack, run r18
+         +191.2 ps setup at SS (coef_side)
+         and +27.3 ps hold at FF
+         (s_axil_wvalid) at worst.
+   R53   Input registers behind inferred      none      Worked and correct.                sign-off slack, run r18
+         gates with the 20 ps lead: all 280
+         arrive 17.7 to 34.2 ps early at SS;
+         u_input.link_side[15] holds +15.3
+         ps at FF from its port.
+   R54   Shift through registers behind       none      Worked and correct; shift hold at  scan shift check, sign-
+         inferred gates: every gate's test              FF is timed by sign-off in mode    off slack, run r18
+         enable reaches scan_en, so shift               shift.
+         clocks every register.
    ====  ===================================  ========  =================================  =========================

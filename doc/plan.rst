@@ -543,7 +543,7 @@ beyond the clock-to-output, which in release 1.0 cost 545 endpoints at the
 clock tree step, where the SRAM clock pins came 22 ps after the registers. The
 lead of 40 ps at SS comes to at least 20 ps at FF, which leaves a path about
 23 ps, and most write paths have that in wire alone. At SS the lead takes 40 ps
-from write paths, which keep over 600 ps of setup, and gives 40 ps to read
+from write paths, which keep over 290 ps of setup (release 1.2), and gives 40 ps to read
 paths, which start with the SRAM's read delay of 218 ps (240 ps with the
 constraints' 10% derate) and also keep over 600 ps. The lead lengthens the
 tree, because the SRAM clock pins lie about 120 um from the nearest registers
@@ -571,7 +571,8 @@ tree step. Routing and repair then move the means apart again by up to about
 30 ps, and hold repair covers the crossing paths in both directions.
 
 Synthesis turns the enables of registers into clock gates where eight bits
-or more share an enable, with the RTL's gate cell (ICGx2, LVT). Measured at
+or more share an enable, with the RTL's gate cell (ICGx2, LVT), which layout
+repair may resize. Measured at
 the workload on the release 1.2 layout, the flip-flops were the largest part
 of the logic's power, 13.0 mW of 24.6 mW, and the 4,017 flip-flops with an
 enable took 4.4 mW of it with their clocks running at every edge behind a
@@ -586,7 +587,9 @@ offsets are set on the same pins as before, on the clock pin of each input
 register whether or not a gate stands before it.
 
 The tree's insertion delay and size follow from these choices. Run record r14
-gives them against release 1.0, with the clock power at the workload.
+gives them for release 1.2 against release 1.0, and run record r18 for
+release 1.4 against 1.1 and 1.2, with the power of each group at the
+workload.
 
 The own clock check holds the routed trees to the bars below. Arrivals are the
 timer's late arrivals at each pin.
@@ -887,3 +890,13 @@ and the spare cells are still unused. Section 2.3 and the interface document
 had to guess: a broken first beat inside the discard run after ``rst_n``, and
 the band lines of a packet lost to ``rst_n`` in ``NOSLOT_ERR``. The RTL, the
 flow and the layout are those of release 1.2.
+
+Release 1.4 is a new layout of the same RTL, brought back under the power
+goal of 113.3 mW. Synthesis gates the registers of shared enables (section
+6.4), each data pair's capture registers stay in their channel and the read
+select's first rows are kept free (section 9), and global routing keeps less
+of M4 to M7 in reserve. Its first sign-off run reads 112.89 mW, +93.7 ps of
+setup at SS and +13.7 ps of hold at FF (run record r18). Global routing still
+ends 6 tracks over the adjusted capacity, and one site lies 31.4 um from its
+nearest spare group against 25 um; both are listed as open. The changes were
+reviewed with concrete cases (design review R43 to R54).

@@ -21,6 +21,8 @@ SINK_PINS = {"CLK", "clk"}
 
 
 def module_of(name, depth):
+    if name.startswith("clockgate$"):
+        return "(gates from synthesis)"
     parts = name.replace("\\", "").split(".")
     return ".".join(re.sub(r"\[\d+\]", "", p) for p in parts[:depth])
 
