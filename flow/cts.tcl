@@ -132,6 +132,69 @@ while {$core_mean - $axil_mean > $::env(AXIL_CLOCK_TOLERANCE)} {
 }
 puts [format "cts: axil_clk delayed by %d buffers, mean %.1f ps against %.1f ps of clk" $delays $axil_mean $core_mean]
 
+# ----------------------------------------------------------------------------
+# Neighbouring leaves within the tree's skew limit
+# ----------------------------------------------------------------------------
+# Gated branches are balanced against the free ones coarsely, and a leaf
+# with a planned offset can come out early by more than its plan. Where two
+# leaves of clk within CLOCK_LEAF_DISTANCE differ by more than the tree's
+# limit at SS, the earlier one gets a delay buffer before its driver, for up
+# to three rounds. The specification's bar allows 15 ps more for routing
+# (section 6.4).
+proc leaf_means {} {
+    set leaves {}
+    foreach pin [get_pins -hier */CLK] {
+        set clocks [get_property $pin clocks]
+        if {[llength $clocks] != 1 || [get_full_name $clocks] ne "clk"} continue
+        set inst [get_property $pin instance]
+        if {[regexp {^ICG} [get_property $inst ref_name]]} continue
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+        if {$driver eq ""} continue
+        dict lappend leaves [get_full_name [get_property $driver instance]] [get_property $pin arrival_max_rise]
+    }
+    set means {}
+    dict for {name arrivals} $leaves {
+        set box [[[ord::get_db_block] findInst $name] getBBox]
+        dict set means $name [list [mean $arrivals] [dbu [$box xMin]] [dbu [$box yMin]]]
+    }
+    return $means
+}
+
+proc leaf_pairs_over {means limit distance} {
+    set over {}
+    set names [dict keys $means]
+    foreach first $names {
+        lassign [dict get $means $first] first_mean first_x first_y
+        foreach second $names {
+            if {[string compare $second $first] <= 0} continue
+            lassign [dict get $means $second] second_mean second_x second_y
+            if {abs($first_x - $second_x) + abs($first_y - $second_y) > $distance} continue
+            if {abs($first_mean - $second_mean) <= $limit} continue
+            lappend over [expr {$first_mean < $second_mean ? $first : $second}]
+        }
+    }
+    return [lsort -unique $over]
+}
+
+set leaf_delays 0
+for {set round 0} {$round < 3} {incr round} {
+    set means [leaf_means]
+    set early [leaf_pairs_over $means $::env(CTS_MAX_SKEW) $::env(CLOCK_LEAF_DISTANCE)]
+    if {![llength $early]} break
+    foreach name $early {
+        set driver [[ord::get_db_block] findInst $name]
+        set input [lindex [get_pins -of_objects [get_cells $name] -filter "direction==input"] 0]
+        if {[regexp {^ICG} [[$driver getMaster] getName]]} { set input [get_pins $name/CLK] }
+        insert_buffer -buffer_cell $::env(CTS_LEAF_DELAY_BUFFER) -load_pins [list $input] \
+            -buffer_name leaf_delay -net_name leaf_delay
+        incr leaf_delays
+    }
+    estimate_parasitics -placement
+}
+set means [leaf_means]
+puts [format "cts: %d leaf delay buffers, %d pairs of leaves still over %s ps" $leaf_delays \
+    [llength [leaf_pairs_over $means $::env(CTS_MAX_SKEW) $::env(CLOCK_LEAF_DISTANCE)]] $::env(CTS_MAX_SKEW)]
+
 set registers [clock_arrivals */CLK clk]
 set srams [clock_arrivals */clk clk]
 set register_mean [mean $registers]

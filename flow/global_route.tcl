@@ -20,6 +20,9 @@ set_layer_adjustments
 # ----------------------------------------------------------------------------
 # First routes
 # ----------------------------------------------------------------------------
+# The router writes a congestion report only where some gcell is over, so
+# an older report must not stand in for a clean route.
+file delete -force $reports/congestion_first.rpt $reports/congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file $reports/congestion_first.rpt \
     -guide_file $build/grt_first.guide
 estimate_parasitics -global_routing

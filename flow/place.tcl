@@ -20,6 +20,12 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 # ----------------------------------------------------------------------------
 insert_spare_groups
 
+# The sign-off timer's DEF reader refuses a placement blockage that is both
+# soft and partial. The partial ones (regions.tcl) serve global placement only.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

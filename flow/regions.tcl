@@ -69,6 +69,16 @@ proc select_keepout {west_pair east_pair} {
     $keepout setSoft
     puts [format "regions: soft blockage over the read select rows %.2f,%.2f - %.2f,%.2f um" \
         [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+
+    # With the first rows free the select packed against the blockage's upper
+    # edge, and global routing overflowed there; the rows above it are filled
+    # to SELECT_SPREAD_DENSITY at most.
+    set y2 [expr {$y1 + [um $::env(SELECT_KEEPOUT_HEIGHT)]}]
+    set spread [odb::dbBlockage_create [ord::get_db_block] $x0 $y1 $x1 $y2]
+    $spread setSoft
+    $spread setMaxDensity $::env(SELECT_SPREAD_DENSITY)
+    puts [format "regions: rows %.2f - %.2f um above it filled to %s%% at most" \
+        [dbu $y1] [dbu $y2] $::env(SELECT_SPREAD_DENSITY)]
 }
 
 if {[llength $south_pairs] != 4} {

@@ -52,6 +52,8 @@ export CAPTURE_REGION_DEPTH := 38.0
 export CAPTURE_REGION_TOP   := 4.0
 # Rows above the inner data pairs kept free of placement for the read select
 export SELECT_KEEPOUT_HEIGHT := 6.0
+# Most fill, in percent, of as many rows again above them (run record r18)
+export SELECT_SPREAD_DENSITY := 60
 export TAP_CELL         := TAPCELL_ASAP7_75t_L
 export TAP_DISTANCE     := 25
 export MIN_ROW_WIDTH    := 5.0
@@ -108,6 +110,8 @@ export CTS_MAX_SKEW        := 30
 export CTS_MAX_SLEW        := 50
 export CTS_MAX_SINK_SLEW   := 60
 export CTS_CLUSTER_SPAN    := 40
+# Delay cell before a leaf that comes out early against a neighbour
+export CTS_LEAF_DELAY_BUFFER := BUFx4_ASAP7_75t_SL
 export CTS_SETUP_MARGIN    := 30
 export CTS_HOLD_MARGIN     := 13
 export HOLD_BUFFER_PERCENT := 20

@@ -177,6 +177,7 @@ proc insert_spare_groups {{margin 4.0}} {
                 $inst setOrient $orient
                 $inst setLocation $cursor $row_y0
                 $inst setPlacementStatus PLACED
+                spare_join_region $block $inst
                 lappend members $inst
                 incr cursor [$master getWidth]
                 incr area [expr {[$master getWidth] * [$master getHeight]}]
@@ -241,6 +242,23 @@ proc insert_spare_groups {{margin 4.0}} {
 # ----------------------------------------------------------------------------
 # Geometry helpers
 # ----------------------------------------------------------------------------
+# A spare cell that lands in a placement region (regions.tcl) joins the
+# region's group, since legal placement moves other cells out of a region.
+proc spare_join_region {block inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region [$block getRegions] {
+        foreach rect [$region getBoundaries] {
+            if {$x < [$rect xMin] || $x > [$rect xMax] || $y < [$rect yMin] || $y > [$rect yMax]} continue
+            set groups [$region getGroups]
+            if {![llength $groups]} continue
+            [lindex $groups 0] addInst $inst
+            return
+        }
+    }
+}
+
 proc spare_inside {macros x y} {
     foreach macro $macros {
         lassign $macro x0 x1 y0 y1
