@@ -25,6 +25,9 @@ from reading the model against R38. Findings R43 to R54 came from a review of
 the release 1.4 changes to the clock plan and the floorplan (specification
 sections 6.4 and 9) by a reviewer who had no part in them, working concrete
 cases through a candidate layout; R49 to R54 are cases found correct.
+Findings R55 to R62 came from a second such review of the leaf evening-out
+of the clock tree and the spare cells in the capture regions, on a trial
+layout; R60 to R62 are cases found correct.
 
 The table below gives each finding with its failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Test names are runs
@@ -420,4 +423,54 @@ of the top-level testbench; run names are records in runs/.
          inferred gates: every gate's test              FF is timed by sign-off in mode    off slack, run r18
          enable reaches scan_en, so shift               shift.
          clocks every register.
+   R55   The leaf evening-out of section 6.4  medium    None in the flow: with the         own clock check, hold at
+         compares raw arrivals, so its 19               planned offsets subtracted no      FF, run r18
+         buffers on the trial layout all                buffer went in and the layout
+         went before input-register leaves              missed the specification's raw
+         and took back most of their planned            bar of 45 ps (47.3 ps). Section
+         20 ps lead (u_input.link_data                  6.4 states that the evening-out
+         behind its inferred gates, 1 to 8              can take back part of a lead, and
+         ps ahead at SS); hold buffers rose             hold repair pads those paths.
+         from 1,627 to 1,685 and the worst
+         hold at FF behind them was +15.2
+         ps.
+   R56   One BUFx4 adds 24 to 33 ps at SS,    low       None; each round checks every      own clock check, run r18
+         about the whole 30 ps limit, so a              pair again, and the routed check
+         small excess overshoots                        holds the bar.
+         (link_commit and link_valid 27 to
+         28 ps after their neighbours).
+   R57   Section 6.4 quoted 19 buffers and    medium    Section 6.4 gives the figures of   run r18
+         45.1 to 32.6 ps from a trial layout            the released layout, by run
+         that has no run record, and                    record r18.
+         credited them to run r18.
+   R58   Section 9 said that a spare group    low       Section 9 says so.                 spare reach check, run
+         in a channel joins the region; the                                                r18
+         flow joins each spare cell whose
+         centre lies in a region, seven
+         groups on the trial layout.
+   R59   The neighbouring-leaf distance of    low       Section 6.4 says so.               none needed
+         30 um was not defined; it is the
+         Manhattan distance between leaf
+         drivers, and a leaf driven by a
+         clock gate gets its buffer before
+         the gate's clock pin.
+   R60   The failing pair of the trial        none      Worked and correct.                own clock check, run r18
+         layout: clknet_leaf_90_clk
+         (packet_inc, an input register) got
+         leaf_delay10854, and the pair went
+         from 45.1 to 25.7 ps at SS;
+         packet_inc keeps +137.8 ps setup at
+         SS and +70.7 ps hold at FF.
+   R61   SRAM lead after the evening-out:     none      Worked and correct.                own clock check, run r18
+         38.8 to 52.6 ps at SS and 23.9 to
+         35.5 ps at FF on the trial layout;
+         no delayed leaf drives an SRAM
+         clock pin.
+   R62   Spare reach with the join:           none      Worked and correct.                spare reach check, run
+         spare_g028 stays in the west inner                                                r18
+         channel, the site (67.365, 75.2) is
+         15.1 um from a group and the worst
+         site 22.9 um; each capture region
+         still holds its 256 registers, 25
+         to 30% full.
    ====  ===================================  ========  =================================  =========================

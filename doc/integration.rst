@@ -42,7 +42,10 @@ register (0x034) is part of the design. The layout carries spare cells for
 later changes in the metal layers (section 10). Release 1.3 hands off the
 same layout, views and timing as release 1.2. Only its testbench and its
 documents changed, and the interface document now states the count of
-``NOSLOT_ERR`` for a packet lost to ``rst_n``.
+``NOSLOT_ERR`` for a packet lost to ``rst_n``. Release 1.4 is a new layout of
+the same RTL with the same pins and outline, with clock gates that synthesis
+infers for registers of shared enables (Sourwood-XSE specification, section
+6.4), and its views, timing and spare cells are those given below.
 
 The withdrawn ``fakeram7_256x256`` appears in none of these files. The flow
 removes it from the macro set before synthesis, an own check fails any
@@ -85,9 +88,9 @@ The block's own trees are built for hold (specification, section 6.4). The
 SRAM clock pins are reached 40 ps ahead of the registers at SS, and the
 ``axil_clk`` tree is delayed at its root until its mean arrival matches that of
 ``clk``. Both offsets lie inside the block, so the chip balances the two clocks
-at the block's pins only, as above. The insertion delays of release 1.2, from
+at the block's pins only, as above. The insertion delays of release 1.4, from
 each clock pin to the register and SRAM clock pins, are given in run record
-r14. The chip's tree must allow for them when it balances the block against
+r18. The chip's tree must allow for them when it balances the block against
 its neighbours.
 
 Both resets are asynchronous and active low. Each passes through its own
@@ -112,45 +115,45 @@ clock-to-output delay. The figures include the block's own insertion delay,
 so the hold requirement at the inputs is large. Data at an input must stay
 stable for that long after the edge reaches the block's clock pin, and a chip
 whose tree reaches the block early must pad its inputs. The figures are those
-of the release 1.2 views (run record r14).
+of the release 1.4 views (run record r18).
 
 .. table:: Interface timing of the views (ps)
 
    ==================  ======  ========  ========  ==========  ==========
    Interface           Corner  Setup     Hold      Output min  Output max
    ==================  ======  ========  ========  ==========  ==========
-   link inputs         SS      192.3     188.1     -           -
-   link inputs         FF      66.0      124.2     -           -
-   coef_ready          SS      -         -         493.8       727.0
-   coef_ready          FF      -         -         277.2       398.6
-   stream outputs      SS      -         -         389.2       585.9
-   stream outputs      FF      -         -         224.5       332.1
-   m_axis_tready       SS      110.9     179.6     -           -
-   m_axis_tready       FF      32.8      122.7     -           -
-   register inputs     SS      22.4      209.2     -           -
-   register inputs     FF      -24.8     144.5     -           -
-   register outputs    SS      -         -         405.5       596.5
-   register outputs    FF      -         -         245.2       349.8
-   irq                 SS      -         -         406.9       417.7
-   irq                 FF      -         -         245.6       251.2
+   link inputs         SS      233.0     181.2     -           -
+   link inputs         FF      81.9      124.0     -           -
+   coef_ready          SS      -         -         460.2       640.4
+   coef_ready          FF      -         -         261.3       383.7
+   stream outputs      SS      -         -         379.5       490.8
+   stream outputs      FF      -         -         221.3       290.7
+   m_axis_tready       SS      114.9     188.1     -           -
+   m_axis_tready       FF      34.4      132.7     -           -
+   register inputs     SS      -55.3     215.1     -           -
+   register inputs     FF      -66.3     148.2     -           -
+   register outputs    SS      -         -         438.1       590.0
+   register outputs    FF      -         -         258.3       337.5
+   irq                 SS      -         -         437.5       459.0
+   irq                 FF      -         -         258.4       265.1
    ==================  ======  ========  ========  ==========  ==========
 
-The requirements and delays of release 1.2 are larger than those of 1.0
-because the trees are longer (specification, section 6.4). At SS the mean
-arrival at the ``clk`` registers rose from about 231 to 282 ps, and that at
-the ``axil_clk`` registers from about 117 to 304 ps, since that tree is
-delayed to match ``clk``. The register inputs' hold requirement rose by about
-190 ps at SS and the register outputs' delays by about the same. A chip that
-balances its tree to the block's clock pins must pad the AXI4-Lite inputs
-accordingly.
+The requirements and delays of release 1.2 and later are larger than those
+of 1.0 because the trees are longer (specification, section 6.4). At SS the
+mean arrival at the ``clk`` registers rose from about 231 to 282 ps in 1.2,
+and that at the ``axil_clk`` registers from about 117 to 304 ps, since that
+tree is delayed to match ``clk``. Against the 1.2 views, those of 1.4 ask
+for up to 41 ps more setup at the link inputs at SS and deliver the stream
+outputs up to 95 ps sooner at SS; the two layouts' trees differ. A chip that balances its tree
+to the block's clock pins must pad the AXI4-Lite inputs accordingly.
 
 The Liberty views model the functional mode, in which ``scan_en`` and
 ``test_mode`` are held at 0 and have no arcs. Scan shift at the chip is timed
 on the netlist and SPEF with the shift SDC.
 
 The block's own timing against its budgets is met in both modes at every corner
-(run record r14, release 1.2), with a worst setup slack of +74.1 ps at SS and
-a worst hold slack of +13.5 ps at FF in both modes.
+(run record r18, release 1.4), with a worst setup slack of +80.8 ps at SS and
+a worst hold slack of +13.7 ps at FF in both modes.
 
 5 Hold margin for flat timing
 =============================
@@ -158,7 +161,7 @@ a worst hold slack of +13.5 ps at FF in both modes.
 A chip's flat timing reads hold inside an ASAP7 block 4 to 6 ps worse than the
 block alone. The flow therefore repairs hold on the routed block to 13 ps at FF
 on the extracted wires and 2 ps more for what sign-off reads beyond the flow's
-extraction, and the block signs off with +13.5 ps at FF (run record r14). At
+extraction, and the block signs off with +13.7 ps at FF (run record r18). At
 least 10 ps of that is left for the chip's flat timing and its own clock
 uncertainty.
 
@@ -199,9 +202,9 @@ paths are listed in the Sourwood-XSE measurements document.
 8 Power and IR drop
 ===================
 
-The block's power at the sustained workload is 113.8 mW at TT (run record
-r14, release 1.2), 0.5 mW over the release's goal of 113.3 mW, which is listed
-as open. The 16 SRAM macros take 89.2 mW of it: what their typical
+The block's power at the sustained workload is 111.8 mW at TT (run record
+r18, release 1.4), within the release's goal of 113.3 mW. The 16 SRAM macros
+take 89.0 mW of it: what their typical
 views give, plus 3 mW added for each macro, the figure of the specification
 (section 10). The macros have a typical timing and power view only, so these
 figures are estimates.
@@ -213,7 +216,7 @@ pitch in both directions, on 16 um pads centred on the die, each bump feeding
 the M9 straps of its net across its pad (specification, section 10). The
 requirements give no bump plan, so chip integration must confirm it; a coarser
 plan needs the drop checked again. With it, the worst static drop is
-2.61% on VDD and 1.90% on VSS, against 3% per rail (run record r14,
+2.61% on VDD and 1.90% on VSS, against 3% per rail (run record r18,
 estimates on the typical-only SRAM model). The 3% limit of the specification is
 the block's whole budget; where the chip adds its own drop above the block, the
 two must be shared out so that their sum stays within the chip's limit.
@@ -293,8 +296,9 @@ A change in the metal layers uses the spares as follows:
 4. The changed nets are routed again with the placement and the base layers
    fixed, and the block is signed off again.
 
-Release 1.3 changed no logic, so every group is still unused and every mask
-equals release 1.2's.
+Release 1.3 changed no logic. Release 1.4 is a new layout with 79 groups at
+new places, spare cells that fall in a capture region kept in it, every
+site within 23.0 um of a group, and every group unused.
 
 11 Not checked
 ==============

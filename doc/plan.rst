@@ -586,6 +586,20 @@ against the rest of the tree like the RTL's gated branches. The planned
 offsets are set on the same pins as before, on the clock pin of each input
 register whether or not a gate stands before it.
 
+Gated branches are balanced against the free ones coarsely, and a leaf with
+a planned offset can come out earlier than its plan. After the tree is built,
+any two ``clk`` leaves whose drivers lie within 30 um of each other
+(Manhattan) and whose mean register arrivals at SS differ by more than the
+tree's limit of 30 ps are evened out: the earlier leaf gets a BUFx4 before
+its driver, or before the clock pin of a gate that drives it, and every pair
+is checked again, for up to three rounds. A BUFx4 adds 24 to 33 ps at SS.
+The comparison takes raw arrivals, as the bar below does, so that the
+evening-out can take back part of an input register's lead of 20 ps, and
+hold repair then pads that register's input paths (design review R55).
+Compared against the planned offsets instead, a trial layout got no buffer
+and missed the bar with 47.3 ps. Run record r18 gives the buffers and the
+largest neighbouring skew of the released layout.
+
 The tree's insertion delay and size follow from these choices. Run record r14
 gives them for release 1.2 against release 1.0, and run record r18 for
 release 1.4 against 1.1 and 1.2, with the power of each group at the
@@ -798,8 +812,15 @@ stay open to the capture registers. Packed into those
 rows, its wires spilled over the inner macros on M6, the only horizontal
 layer free above a macro, and global routing overflowed on gcells of the
 macros' pin edges whose M6 capacity is 3 or 4 tracks after the adjustment,
-against 6 or 7 elsewhere (run record r18, section 3). The coefficient pins sit on the west edge of the logic band and the
-stream pins on its east edge; AXI4-Lite and ``irq`` sit on the north edge in the
+against 6 or 7 elsewhere (run record r18, section 3). With those rows free,
+the select packed against the blockage's upper edge and overflowed there, so
+the next 6 um of rows are filled to 60% at most during global placement.
+Legal placement keeps every other cell out of a region, so each spare cell
+whose centre falls in a capture region joins that region, to keep every site
+within reach of a group.
+
+The coefficient pins sit on the west edge of the logic band and the stream
+pins on its east edge; AXI4-Lite and ``irq`` sit on the north edge in the
 corridor.
 
 10 Power
@@ -892,11 +913,12 @@ the band lines of a packet lost to ``rst_n`` in ``NOSLOT_ERR``. The RTL, the
 flow and the layout are those of release 1.2.
 
 Release 1.4 is a new layout of the same RTL, brought back under the power
-goal of 113.3 mW. Synthesis gates the registers of shared enables (section
-6.4), each data pair's capture registers stay in their channel and the read
-select's first rows are kept free (section 9), and global routing keeps less
-of M4 to M7 in reserve. Its first sign-off run reads 112.89 mW, +93.7 ps of
-setup at SS and +13.7 ps of hold at FF (run record r18). Global routing still
-ends 6 tracks over the adjusted capacity, and one site lies 31.4 um from its
-nearest spare group against 25 um; both are listed as open. The changes were
-reviewed with concrete cases (design review R43 to R54).
+goal of 113.3 mW and to zero global-route overflow. Synthesis gates the
+registers of shared enables (section 6.4), each data pair's capture
+registers stay in their channel, the read select's first rows are kept free
+and the next ones filled to 60% at most (section 9), global routing keeps
+less of M4 to M7 in reserve, and neighbouring clock leaves are evened out
+after the tree is built (section 6.4). Its sign-off reads 111.79 mW, +80.8 ps
+of setup at SS and +13.7 ps of hold at FF, with no global-route overflow
+(run record r18). The changes were reviewed with concrete cases (design
+review R43 to R62).

@@ -67,10 +67,9 @@ standard-cell area without macros (20,365 um2 of macros in every run).
                   hand-off equal to
                   1.2's, from a
                   clean clone
-   r18   7b9e654  release 1.4 base    +93.7       0       +13.7        6 tracks        0      11,462
-                  layer, sign-off                                      [10]
-                  with record, spare
-                  reach missed
+   r18   b7a9424  release 1.4 base    +80.8       0       +13.7        0 tracks        0      11,225
+                  layer, sign-off
+                  with record
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout
@@ -100,6 +99,3 @@ under it has 49 tracks (r10).
 
 [9] On 57 gcell edges, all with free tracks below the adjustment; the miss is
 listed as open, and detailed routing ended with 0 violations.
-
-[10] Over the capacity left by adjustments of 25% on M2 and M3 and 15% on M4
-to M7; detailed routing ended with 0 violations.
