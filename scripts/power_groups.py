@@ -13,6 +13,7 @@
 import argparse
 import collections
 import json
+import re
 import sys
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
@@ -29,6 +30,7 @@ def main():
     parser.add_argument("--macro-mw", type=float, required=True, help="fixed power of each macro, in mW")
     parser.add_argument("--spare-prefix", default="spare_")
     parser.add_argument("--label", default="")
+    parser.add_argument("--activity", help="activity.tcl of the sign-off power check, for the gated share")
     parser.add_argument("--json")
     args = parser.parse_args()
 
@@ -44,6 +46,7 @@ def main():
                 clock_drivers.add(inst.replace("\\", ""))
 
     sums = {g: collections.Counter() for g in GROUPS}
+    flops = []
     counts = collections.Counter()
     macros = 0
     with open(args.instances) as handle:
@@ -69,6 +72,7 @@ def main():
                 group = "clock_buffers"
             elif cell.startswith(("DFF", "SDF", "ASYNC", "DHL", "DLL")):
                 group = "flip_flops"
+                flops.append((inst, cell))
             elif inst.startswith("hold"):
                 group = "hold_buffers"
             else:
@@ -87,6 +91,27 @@ def main():
                                                          s["leakage"], s["total"]))
     print("%-16s %8d %10s %10s %10s %10.3f" % ("sum", sum(counts.values()) - counts["sram_fixed"], "", "", "",
                                                total))
+    if args.activity:
+        # Share of the flip-flops' clock edges that the gates hold back, against
+        # the edges of their clock at its full rate.
+        rates = {}
+        pattern = re.compile(r'^set "::so::activity\((.+)\.(CLK)\)" \{(\S+) (\S+)\}$')
+        for line in open(args.activity):
+            match = pattern.match(line.strip())
+            if match:
+                rates[match.group(1).replace("\\", "")] = float(match.group(3))
+        full = {"clk": max(rates.values())}
+        seen = edges = 0.0
+        count = 0
+        for inst, cell in flops:
+            rate = rates.get(inst.replace("\\", ""))
+            if rate is None:
+                sys.exit("power_groups: no clock activity for %s" % inst)
+            top = full["clk"] if not inst.startswith(("u_regs.", "u_rst_axil.")) else full["clk"] / 2
+            seen += rate
+            edges += top
+            count += 1
+        print("flip-flop clock edges gated off: %.1f%% over %d flip-flops" % (100 * (1 - seen / edges), count))
     if args.json:
         with open(args.json, "w") as handle:
             json.dump({"groups": {g: dict(sums[g]) for g in GROUPS}, "counts": dict(counts), "total_mw": total},
