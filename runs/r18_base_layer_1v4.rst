@@ -106,7 +106,9 @@ every edge behind a feedback multiplexer (``queue_data`` 0.78 mW, ``flags``
 0.56 mW, ``head_coef`` 0.38 mW, ``link_data`` 0.36 mW, ``collect`` 0.26 mW
 and others). Gating those of shared enables was estimated at 1.2 to 1.5 mW,
 the half of their clock energy that their enables leave idle, less the new
-gates. The first layout with the gates read 112.53 mW, and the released one
+gates. In the workload, 50.3% of the flip-flops' clock edges were held back
+by gates in 1.1 and 50.2% in 1.3, and 58.9% in
+1.4. The first layout with the gates read 112.53 mW, and the released one
 reads 111.79 mW: the flip-flops fell by 1.74 mW and the gates rose by
 0.28 mW. The ``clk`` tree above the gates, which still builds the leads as
 skew, took 3.38 mW (414 buffers, 9.0 mm of wire, 41 of the buffers from the
@@ -276,9 +278,9 @@ some input registers, and hold repair pads their paths (R55).
 - The SRAM lead at FF (21.6 ps) and the ``axil_clk`` offset at SS (+34.8 ps)
   stand within 2 and 6 ps of their bars.
 - The DRC check covered 116 of the die's 580 windows in this run; seeds 1 to
-  9 are run on the release layout.
-- ``make seeds`` and the hand mutants were not run again; the RTL,
-  testbench and model equal those of release 1.3 (run r16).
+  9 ran on the same GDS with the release run (run record r19).
+- ``make seeds`` and the hand mutants ran on the 1.4 sources with the
+  release run (run record r19); ``make seeds-event`` was not run again.
 - ``make paths`` was not run on this layout.
 - No chip-level flat timing was run. The drop rests on the assumed bump plan,
   and every power and SRAM figure on the typical-only view.

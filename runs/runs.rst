@@ -70,6 +70,12 @@ standard-cell area without macros (20,365 um2 of macros in every run).
    r18   b7a9424  release 1.4 base    +80.8       0       +13.7        0 tracks        0      11,225
                   layer, sign-off
                   with record
+   r19   b6fbf9b  release 1.4: sign-  +80.8       0       +13.7        0 tracks        0      11,225
+                  off with the
+                  release bars,
+                  hand-off, DRC
+                  seeds 1 to 9, from
+                  a clean clone
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout

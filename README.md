@@ -34,17 +34,23 @@ b7a9424) passed every check of the sign-off command with every goal met
 (SIGNOFF PASS), and every own check and planted fault: power 111.79 mW,
 setup +80.8 ps at SS, hold +13.7 ps at FF in both modes, no global-route
 overflow, cell area 11,225 um2, 1,687 hold buffers. The changes were
-reviewed with concrete cases (design review R43 to R62). The release run is
-made from a clean checkout of the release commit, with the release bars, the
-hand-off and the DRC check at seeds 1 to 9.
+reviewed with concrete cases (design review R43 to R62). Release 1.4 is tag
+`v1.4`, commit b6fbf9b. Its release run r19 rebuilt the layout in a clean
+checkout with an empty build folder and ran `make signoff
+SIGNOFF_FLAGS=--release` and `make handoff`: SIGNOFF PASS, every figure equal
+to r18's, the GDS equal byte for byte, every own check and planted fault
+passing. The DRC check passed at seeds 1 to 9 on that GDS. The run records
+are runs/r18_base_layer_1v4.rst (the measurements, the diagnosis and the
+layout) and runs/r19_release_1v4.rst (the release run).
 
 ### Targets
 
 The table gives the targets of the specification and of release 1.4, with
-the figures of run r18. Figures that touch the SRAMs rest on their
-typical-only view and are estimates.
+the figures of the release run r19 at commit b6fbf9b, which equal run r18's.
+Figures that touch the SRAMs rest on their typical-only view and are
+estimates.
 
-| Target | Specification or goal | Measured (r18) | Status |
+| Target | Specification or goal | Measured (r19) | Status |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup slack +80.8 ps (goal at least +71.6) | met |
 | Hold | every corner, FF included; at least +13 ps at FF in both modes | +13.7 ps at FF in func and shift | met |
@@ -68,10 +74,10 @@ typical-only view and are estimates.
 | Throughput | 13,271 coefficients a 1,000 cycles | 15,848; uneven 11.9/5.9/5.9 mix 13,609 | met |
 | Fill latency | 20 cycles (specification section 8.1) | 20 | met |
 | Withdrawn macro | no netlist, layout or view names it | own check passes on the netlists, DEF and GDS | met |
-| DRC, LVS | clean | 0 violations on the 116 of 580 windows sampled by r18, LVS clean | met on the sample |
+| DRC, LVS | clean | 0 violations on the 116 of 580 windows sampled by r19 and by each of seeds 1 to 9, LVS clean | met on the samples |
 | Coverage | 90% of lines and branches | sign-off `coverage` passes (99.5% of lines) | met |
-| Mutants | 85% of 30, 70% of 20 in control | sign-off `mutants` passes | met |
-| Testbench seeds | every test passes at seeds 1 to 64 | 768 of 768 runs pass in each simulator on the same RTL and testbench (run r16) | met |
+| Mutants | 85% of 30, 70% of 20 in control | sign-off `mutants` passes; fifteen hand mutants of the counter logic each killed (`make hand-mutants`, r19) | met |
+| Testbench seeds | every test passes at seeds 1 to 64 | 768 of 768 runs pass (`make seeds`, r19), and under the event simulator on the same RTL and testbench (r16) | met |
 | Size | about 50,000 cells planned, corrected to 53,200 | 51,121 synthesized, 60,799 placed in the layout | met |
 
 ### Releases 1.0 to 1.3
@@ -80,16 +86,18 @@ Release 1.0 is tag `v1.0`, commit 0b799f8 (release run r11), release 1.1 is
 tag `v1.1`, commit 96eee2a (release run r13), release 1.2 is tag `v1.2`,
 commit 0554e8c (release run r15), and release 1.3 is tag `v1.3`, commit
 98d94af (release run r17). Each is built from its own commit:
-`make release-build RELEASE=1.0`, `1.1`, `1.2` or `1.3` clones this
+`make release-build RELEASE=1.0`, `1.1`, `1.2`, `1.3` or `1.4` clones this
 repository into build/release_1v0 and so on, checks out the release commit,
 runs that commit's `make signoff` and `make handoff`, and compares the
 hand-off files with the release's sums (releases/). The 1.1 rebuild of run
 r14 matched its manifest, with the GDS dates cleared and the SRAM derate
 lines sorted, which moved from run to run in those releases; release 1.2 and
-later write them without dates and sorted. A rebuild takes about 25 minutes.
-Release 1.3 is the layout of release 1.2 signed off again with a corrected
-testbench (run records r16 and r17); it missed the power and overflow goals
-of 1.2, which release 1.4 addresses.
+later write them without dates and sorted. After the 1.4 changes, the
+rebuilds of 1.2 and 1.3 equal their sums in every file (run record r19). A
+rebuild takes 25 to 35 minutes. Release 1.3 is
+the layout of release 1.2 signed off again with a corrected testbench (run
+records r16 and r17); it missed the power and overflow goals of 1.2, which
+release 1.4 meets.
 
 ### Hand-off
 
@@ -114,7 +122,7 @@ clock tree planned for hold, scan order along the tree, routing with a hold
 ECO on the routed database, and GDS; timing in both modes at every corner
 with at least 13 ps of hold at FF; power under its goal; global routing
 without overflow; static IR drop; DRC on the sampled windows, LVS, crossings
-and equivalence; the rebuild of release 1.1.
+and equivalence; the rebuilds of releases 1.1, 1.2 and 1.3.
 
 Open items follow. None fails a target of release 1.4; they are margins,
 assumptions and known weaknesses.
@@ -130,9 +138,9 @@ assumptions and known weaknesses.
   by the SRAM view, which charges its clock pin on every edge; it needs an
   RTL change and was not made.
 - The DRC check samples 116 of the die's 580 10-um windows a run, drawn by its
-  seed, so "DRC 0" above holds for the windows judged. The release run r15
-  added seeds 1 to 9 on the 1.2 GDS (`make drc-seeds`), each with its own
-  output folder, and each passed; the union of the samples was not counted.
+  seed, so "DRC 0" above holds for the windows judged. Seeds 1 to 9 ran on
+  the 1.4 GDS (as `make drc-seeds` runs them), each with its own output
+  folder, and each passed; the union of the samples was not counted.
 - The drop is worst at the sign SRAMs (VDD 2.61% in 1.2 and 1.4). It rests on a bump plan that
   the requirements do not give (specification section 10), which chip
   integration must confirm.
@@ -158,9 +166,8 @@ assumptions and known weaknesses.
 
 Not run or not applicable: the antenna check is not applicable because the
 kit's technology LEF has no antenna rules, so it finds nothing by
-construction. `make seeds`, `make seeds-event` and the hand mutants were not
-run again for release 1.4, whose RTL, testbench and model equal release
-1.3's (run r16). No metal-only change has yet been made with the spare cells. No
+construction. `make seeds-event` was not run again for release 1.4, whose
+RTL, testbench and model equal release 1.3's. No metal-only change has yet been made with the spare cells. No
 chip-level flat timing was run. The SRAM macros have a typical view only, so
 every figure that touches them (SRAM paths, power, drop) is an estimate.
 
@@ -193,7 +200,7 @@ The main targets are listed below.
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and every own check with its planted faults |
 | `make drc-seeds` | the DRC check with seeds 1 to 9, each with its own output folder |
 | `make handoff` | the hand-off folder and its manifest, from the signed-off layout |
-| `make release-build RELEASE=1.0`, `1.1`, `1.2` or `1.3` | a released version rebuilt from its commit and compared with its hand-off sums |
+| `make release-build RELEASE=1.0`, `1.1`, `1.2`, `1.3` or `1.4` | a released version rebuilt from its commit and compared with its hand-off sums |
 | `make hand-mutants` | the fifteen hand mutants of the counter logic against the testbench, outside CI |
 | `make seeds` | every test of the testbench at seeds 1 to 64 with the sign-off bench's simulator, and a table of failures by test and seed, outside CI |
 | `make seeds-event`, `make seeds-event-listed` | the same table under the event simulator, and the sign-off bench's own runs as listed in design.json, outside CI |
