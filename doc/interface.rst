@@ -161,6 +161,9 @@ one address or resource have the outcomes listed in section 4.3.
 - A write to a counter clears it at the first ``clk`` edge after the write takes
   effect, and the counter then holds the increment of the ``clk`` cycle that ends
   at that edge.
+- A counter whose increment does not fit in 16 bits at a ``clk`` edge sets its
+  overflow flag, bit 31, at that edge. The flag then stays 1 until the counter
+  is cleared (section 4.2 gives the rules).
 - A violating beat that the link register takes at ``clk`` edge a is counted
   by ``FRAME_ERR`` at edge a + 2, and ``FRAME_ERR_SIDE`` is loaded at the same
   edge.
@@ -190,13 +193,16 @@ The registers are listed below; they form the block's memory map.
    0x008   ``STATUS``       RO    see below    core state
    0x00C   ``IRQ_ENABLE``   RW    0x00000000   bits 3:0, one per error counter
    0x010   ``IRQ_STATUS``   RO    0x00000000   bits 3:0, error counter not zero
-   0x020   ``FRAME_ERR``    RC    0            bits 15:0, framing errors
-   0x024   ``NOSLOT_ERR``   RC    0            bits 15:0, predictions without
-                                               a slot
-   0x028   ``RESET_LOST``   RC    0            bits 15:0, packets lost to
-                                               ``rst_n``
-   0x02C   ``RESET_CLOSE``  RC    0            bits 15:0, closing beats
-   0x030   ``PACKETS``      RC    0            bits 15:0, packets sent
+   0x020   ``FRAME_ERR``    RC    0            bits 15:0 framing errors,
+                                               bit 31 overflow
+   0x024   ``NOSLOT_ERR``   RC    0            bits 15:0 predictions without
+                                               a slot, bit 31 overflow
+   0x028   ``RESET_LOST``   RC    0            bits 15:0 packets lost to
+                                               ``rst_n``, bit 31 overflow
+   0x02C   ``RESET_CLOSE``  RC    0            bits 15:0 closing beats,
+                                               bit 31 overflow
+   0x030   ``PACKETS``      RC    0            bits 15:0 packets sent,
+                                               bit 31 overflow
    0x034   ``FRAME_ERR_     RO    0            bits 23:0 sideband of the first
            SIDE``                              beat counted by ``FRAME_ERR``,
                                                bit 31 valid
@@ -206,7 +212,31 @@ The registers are listed below; they form the block's memory map.
    ======  ===============  ====  ===========  =================================
 
 RC registers are read-only counters that a write clears. The unused bits of
-every register read 0.
+every register read 0; in a counter these are bits 30:16.
+
+Bit 31 of each counter is its overflow flag, so that software can tell a
+counter that has lost counts from one that has exactly its value. The rules
+are these:
+
+- At each ``clk`` edge a counter adds the increment of the cycle that ends at
+  that edge: 0 or 1, or 0, 1 or 2 for ``RESET_LOST``. The sum is taken from 0
+  in the cycle in which the counter is cleared, and from the counter's value in
+  every other cycle.
+- The flag is set at the edge at which that sum is more than 0xFFFF: an error
+  counter at 0xFFFF that counts again, ``RESET_LOST`` at 0xFFFE or 0xFFFF that
+  adds 2, or at 0xFFFF that adds 1, and ``PACKETS`` at 0xFFFF that wraps to 0.
+  A counter that reaches exactly 0xFFFF does not set it. The error counters
+  then stay at 0xFFFF, and ``PACKETS`` counts on from 0.
+- The flag stays 1 until the counter is cleared. The clear of a counter (a
+  write with any strobe bit set, section 4.1) clears the flag at the same
+  ``clk`` edge, and ``axil_rst_n`` clears it with the counter. ``rst_n`` leaves
+  it unchanged, as it leaves the counters.
+- Since the sum of a clearing cycle starts from 0, it always fits, and the flag
+  is 0 after a clear, whatever the counter held before.
+- A read returns the flag and the count of the same edge, as one 32-bit word.
+- ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` do not read the flags. A
+  ``PACKETS`` wrap does not raise ``irq``; an error counter that overflows is
+  not zero, so its ``IRQ_STATUS`` bit is already 1.
 
 ``FRAME_ERR_SIDE`` is loaded at the ``clk`` edge at which ``FRAME_ERR`` counts
 while its bit 31 is 0, or in the cycle of a clear. It is cleared with
@@ -260,6 +290,22 @@ given below.
    Counter read and increment        The read returns the value at the
                                      performing ``axil_clk`` edge, which leaves
                                      out an increment at that same edge.
+   Counter overflow and clear in     The clear wins: the counter holds the
+   one ``clk`` cycle                 cycle's increment and its flag is 0, since
+                                     no count was lost.
+   Counter read at the edge that     The read returns the value before that
+   sets its flag                     edge: the flag is 0 and the count is
+                                     0xFFFF (or 0xFFFE for ``RESET_LOST``
+                                     adding 2). A read one ``axil_clk`` cycle
+                                     later returns the flag set.
+   Clear of a saturated counter      The counter holds the clearing cycle's
+                                     increment and the flag is 0; a later
+                                     overflow sets the flag again.
+   ``axil_rst_n`` or ``rst_n`` with  ``axil_rst_n`` clears every counter and
+   a flag set                        flag; ``rst_n`` alone leaves both, and the
+                                     counters go on counting events that the
+                                     reset itself causes (``RESET_LOST``,
+                                     ``RESET_CLOSE``).
    ``FRAME_ERR`` clear and a         ``FRAME_ERR_SIDE`` is cleared and takes the
    framing error in one ``clk``      sideband of that cycle's counted beat, with
    cycle                             bit 31 set, as the counter keeps the count.
@@ -294,5 +340,9 @@ Each release of the block is listed below with its change to the interface.
    1.3      98d94af  no change to the interface; section 2 now states which
                      band lines of a packet lost to ``rst_n`` count in
                      ``NOSLOT_ERR``
+   1.4      b6fbf9b  no change to the interface, new layout
+   1.5      v1.5     bit 31 of each counter is an overflow flag (section
+                     4.2), made in the metal layers of the 1.4 layout; bits
+                     30:16 still read 0
    =======  =======  ==========================================================
 
