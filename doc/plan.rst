@@ -632,7 +632,9 @@ routing and repair were seen to add.
 
 The counters below are 16 bits wide. The error counters saturate at 65,535;
 ``PACKETS`` wraps. Each is cleared by ``axil_rst_n`` and by a write to its
-address.
+address. From release 1.5 each counter has an overflow flag in bit 31, set when
+an increment does not fit in 16 bits and kept until the counter is cleared
+(Sourwood-XSE interface, section 4.2).
 
 .. table:: Counters
 
@@ -922,3 +924,51 @@ after the tree is built (section 6.4). Its sign-off reads 111.79 mW, +80.8 ps
 of setup at SS and +13.7 ps of hold at FF, with no global-route overflow
 (run record r18). The changes were reviewed with concrete cases (design
 review R43 to R62).
+
+Release 1.5 adds the counters' overflow flags (section 7) as a metal-only
+change of the 1.4 layout, made from its spare cells. Section 12.1 gives the
+change.
+
+12.1 Overflow flags in the metal layers
+---------------------------------------
+
+Each flag is a register on ``clk`` beside its counter. With ``keep`` low in
+reset and in the counter's clearing cycle, and ``carry`` high when the sum of
+section 7 does not fit in 16 bits, the next flag is ``keep & (flag | carry)``.
+Read data bit 31 takes the flag of the counter that is read, ORed into the
+bit's 1.4 logic, which carries ``FRAME_ERR_SIDE`` bit 31. The RTL, model and
+testbench change is a patch applied to a copy of the 1.4 sources, which stay
+as they are. The patched copy is synthesized by the unchanged synthesis step.
+
+The spare flip-flop has only an inverted output, so each flag register takes
+an AOI22 whose inputs are the inverted flag, the inverted carry and the
+inverted ``keep``. A script simulates the 1.4 netlist and the patched
+synthesis on the same register values and finds the 1.4 nets that already
+carry a function of the new logic. The following were found for every
+counter: the inverted read select (the counter's address, ``read_go`` and the
+reset), the carry for the saturating counters (the saturation condition), and
+the clear pulse or ``keep`` itself. ``PACKETS`` wraps, so its carry is not in
+the 1.4 netlist and is built from the carry into bit 15 and bit 15.
+
+.. table:: Logic of the change in spare cells
+
+   ========================  =====  =============================================
+   Function                  Cells  Kind
+   ========================  =====  =============================================
+   flag registers            5      SDFH, clock from the nearest ``clk`` leaf
+   flag next state           5      AOI22
+   inverted carry            6      INV, and NOR2 for the ``PACKETS`` carry
+   inverted ``keep``         5      INV for ``FRAME_ERR``, NAND2 of reset and
+                                    inverted pulse for the others, with an INV
+                                    where only the pulse is at hand
+   read data bit 31          6      two OAI22, three NOR2, one NAND2
+   ========================  =====  =============================================
+
+The estimate written before the ECO was run is 28 cells in at least five
+groups (five AOI22 and five flip-flops, one of each to a group) and 84 nets
+routed again: 28 new nets, 21 nets of 1.4 that gain a pin, five clock leaf
+nets, five scan enable nets, five scan nets, and at most 20 tie nets of the
+groups used. The bar on nets routed again is twice the estimate, 168 nets.
+Each flag joins the ``clk`` chain of the nearest register ahead of it, which
+changes that chain's length and polarity. Its scan enable and clock come from
+the nearest register on the ungated ``clk`` tree.

@@ -83,16 +83,19 @@ MOVE
 
     # congestion over its bound stops the flow at global route, and so does
     # overflow that the pending list does not name
-    if [[ ! -f $build/grt.def ]]; then
-        echo "check_faults: no global-route DEF in $build"
+    grt_build=${GRT_BUILD:-$build}
+    grt_log=${GRT_LOG:-$build/logs/global_route.log}
+    [[ $grt_build == "$build" ]] || echo "check_faults: congestion fault on the global routes of $grt_build"
+    if [[ ! -f $grt_build/grt.def ]]; then
+        echo "check_faults: no global-route DEF in $grt_build"
         failed=1
     else
-        expect_failure congestion python3 scripts/congestion_map.py --guides "$build/grt.guide" --def "$build/grt.def" \
+        expect_failure congestion python3 scripts/congestion_map.py --guides "$grt_build/grt.guide" --def "$grt_build/grt.def" \
             --lef "$KIT_TECH_LEF" --adjustment "$ROUTING_ADJUSTMENT" --adjustment-upper "$ROUTING_ADJUSTMENT_UPPER" --max-overfull 0.5 \
             --report "$work/congestion.txt" --out "$work/congestion.png"
     fi
     : > "$work/no_pending"
-    expect_failure route_overflow python3 tools/route_overflow.py --log "$build/logs/global_route.log" --max -1 \
+    expect_failure route_overflow python3 tools/route_overflow.py --log "$grt_log" --max -1 \
         --report "$work/overflow.txt" --pending "$work/no_pending"
 
     # withdrawn macro in the GDS

@@ -288,6 +288,14 @@ def check_cells(design, masters, groups, options):
         for cell in cells:
             name = cell["name"]
             component = design["components"].get(name)
+            # A cell taken by a change keeps its master and place; its pins are
+            # the change's.
+            if name in options.taken_cells:
+                if component is None:
+                    faults.append(f"{name}: taken, but removed")
+                elif component["master"] != cell["master"]:
+                    faults.append(f"{name}: taken, master {component['master']}, listed {cell['master']}")
+                continue
             if not name.startswith(options.prefix):
                 faults.append(f"{name}: name lacks the prefix {options.prefix}")
             if component is None:
@@ -310,6 +318,8 @@ def check_cells(design, masters, groups, options):
                 if name in ties:
                     for inst, load in others:
                         load_view = pin_view(design, masters, inst, load)
+                        if inst in options.taken_cells:
+                            continue
                         if inst not in names or inst in ties or load_view["direction"] != "INPUT":
                             faults.append(f"{name}/{pin}: drives {inst}/{load}, not an input of its group")
                     continue
@@ -438,6 +448,16 @@ def run_check(options):
     print(f"check_spares: {len(groups)} groups, {cell_count} cells, {area:.2f} um2, "
           f"{flops} flip-flops in {options.def_file}")
 
+    # Groups that a change has used from are left out of the reach, which
+    # is then reported and not judged.
+    if options.taken_cells:
+        unknown = options.taken_cells - {cell["name"] for group in groups for cell in group["cells"]}
+        if unknown:
+            faults.append(f"taken cells in no group: {' '.join(sorted(unknown)[:5])}")
+        used = [group for group in groups if any(cell["name"] in options.taken_cells for cell in group["cells"])]
+        groups = [group for group in groups if group not in used]
+        print(f"check_spares: {len(options.taken_cells)} cells taken from {len(used)} groups; "
+              f"reach of the {len(groups)} groups left")
     centres = cell_centres(design, masters, groups)
     if not centres:
         faults.append("no spare cell is placed, so no site is reached")
@@ -448,7 +468,7 @@ def run_check(options):
           f"centre to the centre of the farthest cell of the nearest group")
     print(f"check_spares: worst {distance:.3f} um at ({where[0]:.3f}, {where[1]:.3f}) in {row}, "
           f"group {nearest}, reach {options.reach:.3f} um")
-    if distance > options.reach + 1e-6:
+    if distance > options.reach + 1e-6 and not options.taken_cells:
         faults.append(f"site at ({where[0]:.3f}, {where[1]:.3f}) in {row} lies {distance:.3f} um "
                       f"from the nearest group, over the reach of {options.reach:.3f} um")
     return faults
@@ -522,7 +542,9 @@ def run_faults(options):
     # Group nearest the middle of the die, which its neighbours cannot cover
     middle_x = sum(group["x"] for group in groups) / len(groups)
     middle_y = sum(group["y"] for group in groups) / len(groups)
-    victim = min(groups, key=lambda group: abs(group["x"] - middle_x) + abs(group["y"] - middle_y))
+    untouched = [group for group in groups
+                 if not any(cell["name"] in options.taken_cells for cell in group["cells"])]
+    victim = min(untouched, key=lambda group: abs(group["x"] - middle_x) + abs(group["y"] - middle_y))
     cells = victim["cells"]
     logic = [cell for cell in cells if any(view["direction"] == "INPUT"
                                            for view in masters[cell["master"]]["pins"].values())]
@@ -553,8 +575,20 @@ def run_faults(options):
     (folder / "group_removed.json").write_text(
         json.dumps([group for group in groups if group is not victim], indent=1))
 
+    # With cells taken, the reach is not judged, so a taken cell resized
+    # stands in for the removed group.
+    if options.taken_cells:
+        taken = sorted(options.taken_cells)[0]
+        master = next(cell["master"] for group in groups for cell in group["cells"] if cell["name"] == taken)
+        other = next((master.replace(old, new) for old, new in (("x1_", "x2_"), ("x2_", "x3_"))
+                      if old in master and master.replace(old, new) in masters), None)
+        if other is None:
+            raise CheckError(f"no other size for the taken cell {taken}")
+        cases[2] = ("taken_resized", f"taken {taken} made {other}", {"renames": {taken: other}}, options.json)
+
     command = [sys.executable, str(pathlib.Path(__file__).resolve()), "--lef", *options.lef]
-    for key, attribute in (("--settings", "settings"), ("--prefix", "prefix"), ("--reach", "reach")):
+    for key, attribute in (("--settings", "settings"), ("--prefix", "prefix"), ("--reach", "reach"),
+                           ("--taken", "taken")):
         if getattr(options, attribute) is not None:
             command += [key, str(getattr(options, attribute))]
     results = []
@@ -594,10 +628,21 @@ def main():
     parser.add_argument("--settings", default="flow/settings.mk")
     parser.add_argument("--prefix")
     parser.add_argument("--reach", type=float)
+    parser.add_argument("--taken", help="JSON with the list 'taken' of spare cells that a change used")
     parser.add_argument("--fault", metavar="FOLDER",
                         help="write faulty copies into FOLDER and show that each fails")
     options = parser.parse_args()
     options.cells = options.tie_low = options.tie_high = None
+    options.taken_cells = set()
+    if options.taken:
+        try:
+            options.taken_cells = set(json.loads(pathlib.Path(options.taken).read_text())["taken"])
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            print(f"check_spares: FAIL: cannot read taken cells from {options.taken}: {error!r}")
+            return 1
+        if not options.taken_cells:
+            print(f"check_spares: FAIL: {options.taken} lists no taken cell")
+            return 1
 
     try:
         if options.fault:
