@@ -38,6 +38,11 @@ if [[ -n "$EQUIV_STRIP_PREFIX" ]]; then
     sed -i -E "s/\\\\${EQUIV_STRIP_PREFIX}(u_[A-Za-z0-9_.]+(\\[[0-9]+\\])?) /\\\\\\1 /g" "$work/in/net.v"
     grep -q "\\\\${EQUIV_STRIP_PREFIX}u_" "$work/in/net.v" && { echo "eqcheck.sh: ${EQUIV_STRIP_PREFIX} names left"; exit 1; }
 fi
+# A metal-only ECO keeps its spare flip-flops' names, so a table pairs them
+# with the patched synthesis's registers.
+if [[ -n "$EQUIV_RENAMES" ]]; then
+    python3 scripts/rename_cells.py "$EQUIV_RENAMES" "$work/in/net.v"
+fi
 cp -r "$stages" "$work/in/stages"
 
 lib_list=$(for lib in $EQUIV_LIBS; do printf "'%s', " "$(realpath "$lib")"; done)
