@@ -20,7 +20,8 @@ ECO_VARS := BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=signoff/
             ECO_BASE=build/$(DESIGN_NAME) HANDOFF=build/handoff_1v5 \
             SIGNOFF_REPORT=build/signoff/$(DESIGN_NAME)-1v5/report.json
 
-.PHONY: eco-source eco-synth eco-layout eco-equiv eco-image eco-layers eco-layers-fault signoff-1.5 own-checks-1.5 ci-1.5
+.PHONY: eco-source eco-synth eco-layout eco-equiv eco-image eco-layers eco-layers-fault signoff-1.5 own-checks-1.5 ci-1.5 \
+        seeds-1.5 hand-mutants-1.5
 
 # ----------------------------------------------------------------------------
 # Patched copy
@@ -145,6 +146,16 @@ signoff-1.5: $(BUILD)/final.gds $(VIEW_FILES) $(SYNTH_OUT)/synth.v runs/eco_spar
 own-checks-1.5: eco-source
 	env -u MAKEFLAGS -u MFLAGS $(foreach pair,$(ECO_VARS),-u $(firstword $(subst =, ,$(pair)))) \
 	    $(MAKE) --no-print-directory -C $(ECO_SOURCE) KIT=$(abspath $(KIT)) own-checks
+
+# Seed table and hand mutants of the patched sources, run in the copy
+COPY_MAKE = env -u MAKEFLAGS -u MFLAGS $(foreach pair,$(ECO_VARS),-u $(firstword $(subst =, ,$(pair)))) \
+                $(MAKE) --no-print-directory -C $(ECO_SOURCE) KIT=$(abspath $(KIT))
+
+seeds-1.5: eco-source
+	$(COPY_MAKE) seeds SEED_OUT=$(abspath build/seeds_1v5)
+
+hand-mutants-1.5: eco-source
+	$(COPY_MAKE) hand-mutants MUTANT_OUT=$(abspath build/mutants_1v5)
 
 # ----------------------------------------------------------------------------
 # Continuous integration of 1.5

@@ -578,12 +578,16 @@ def run_faults(options):
     # With cells taken, the reach is not judged, so a taken cell resized
     # stands in for the removed group.
     if options.taken_cells:
-        taken = sorted(options.taken_cells)[0]
-        master = next(cell["master"] for group in groups for cell in group["cells"] if cell["name"] == taken)
-        other = next((master.replace(old, new) for old, new in (("x1_", "x2_"), ("x2_", "x3_"))
-                      if old in master and master.replace(old, new) in masters), None)
+        listed = {cell["name"]: cell["master"] for group in groups for cell in group["cells"]}
+        other = None
+        for taken in sorted(options.taken_cells):
+            master = listed.get(taken, "")
+            other = next((master.replace(old, new) for old, new in (("x1_", "x2_"), ("x2_", "x3_"))
+                          if old in master and master.replace(old, new) in masters), None)
+            if other:
+                break
         if other is None:
-            raise CheckError(f"no other size for the taken cell {taken}")
+            raise CheckError("no other size for any taken cell")
         cases[2] = ("taken_resized", f"taken {taken} made {other}", {"renames": {taken: other}}, options.json)
 
     command = [sys.executable, str(pathlib.Path(__file__).resolve()), "--lef", *options.lef]
