@@ -45,7 +45,9 @@ documents changed, and the interface document now states the count of
 ``NOSLOT_ERR`` for a packet lost to ``rst_n``. Release 1.4 is a new layout of
 the same RTL with the same pins and outline, with clock gates that synthesis
 infers for registers of shared enables (Sourwood-XSE specification, section
-6.4), and its views, timing and spare cells are those given below.
+6.4). Release 1.5 is a change of the 1.4 layout in the metal layers alone,
+which adds an overflow flag to each counter (section 6), and its views,
+timing and spare cells are those given below.
 
 The withdrawn ``fakeram7_256x256`` appears in none of these files. The flow
 removes it from the macro set before synthesis, an own check fails any
@@ -187,6 +189,15 @@ handler reads ``FRAME_ERR`` and ``FRAME_ERR_SIDE`` and then clears
 runs unchanged, except that 0x034, which was unmapped in that release, answers
 OKAY.
 
+From release 1.5, bit 31 of each counter (0x020 to 0x030) is an overflow
+flag. It is set when an increment does not fit in 16 bits, so that software
+can tell a saturated error counter from one that holds exactly 0xFFFF, and
+see that ``PACKETS`` wrapped between two reads. The flag is read with its
+count in one word and cleared with the counter by a write. Bits 30:16 still
+read 0, and ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` do not change.
+Software that masks the counters to 16 bits runs unchanged. The interface
+document (section 4.2) gives the exact rules.
+
 7 Rate
 ======
 
@@ -240,12 +251,14 @@ synchronizers, so the resets act straight from their pins in test; it must be
    Chain  Scan in         Scan out         Clock      Length    Output
    =====  ==============  ===============  =========  ========  ==========
    0-5    ``scan_in[i]``  ``scan_out[i]``  clk        2,639     inverted
-   6      ``scan_in[6]``  ``scan_out[6]``  clk        2,638     as shifted
+   6      ``scan_in[6]``  ``scan_out[6]``  clk        2,643     inverted
    7      ``scan_in[7]``  ``scan_out[7]``  axil_clk   377       inverted
    =====  ==============  ===============  =========  ========  ==========
 
-Scan reaches every flip-flop of the design and no more. The spare flip-flops
-of section 10 are outside the chains. The SRAM arrays are not tested
+Scan reaches every flip-flop of the design and no more. In release 1.5 the
+five counter flags, which are spare flip-flops, joined chain 6, which was
+2,638 long in release 1.4 and delivered its pattern as shifted. The unused
+spare flip-flops of section 10 are outside the chains. The SRAM arrays are not tested
 by scan, and the block has no memory self-test; the SRAMs' address, data and
 control inputs are observed only through functional patterns. The reset
 synchronizers' first stages are outside the chains.
@@ -300,6 +313,18 @@ Release 1.3 changed no logic. Release 1.4 is a new layout with 79 groups at
 new places, spare cells that fall in a capture region kept in it, every
 site within 23.0 um of a group, and every group unused.
 
+Release 1.5 took 32 cells from seven groups for the counter flags, by the
+steps above (Sourwood-XSE specification, section 12.1, lists them). The
+changed masks are M1 to M7 and V1 to V6, which carry the new wires. Every
+other layer, V0 and the cells' own layers among them, is equal to that of
+release 1.4 (``make signoff`` compares the two GDS files layer by layer).
+Groups ``spare_g054``, ``spare_g057``, ``spare_g060``, ``spare_g061`` and
+``spare_g073`` gave the logic, ``spare_g055`` and ``spare_g078`` one buffer
+each, and ``spare_g057`` has no free logic cell left. The other 72 groups are
+whole, and 758 logic spare cells are free. The whole groups reach every site
+within 51.5 um; the partly used groups still hold free cells near the
+register bank.
+
 11 Not checked
 ==============
 
@@ -314,5 +339,5 @@ estimates.
 - The static drop rests on the assumed bump plan of section 8.
 - The block's timing views are not checked against flat timing of the chip,
   which does not exist here. Section 5 gives the margin left for it.
-- No change has yet been made with the spare cells, so the steps of section
-  10 have not been tried on this layout.
+- The steps of section 10 were tried once, by release 1.5, near the
+  register bank; other regions of the layout have not had a change.

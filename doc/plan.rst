@@ -972,3 +972,33 @@ groups used. The bar on nets routed again is twice the estimate, 168 nets.
 Each flag joins the ``clk`` chain of the nearest register ahead of it, which
 changes that chain's length and polarity. Its scan enable and clock come from
 the nearest register on the ungated ``clk`` tree.
+
+The flags' read path reaches the read data register on ``axil_clk``, whose
+tree arrives about 40 ps after that of ``clk`` at FF, through three gates, and
+missed hold by 13.6 ps. Two spare buffers each go in after the gates that
+carry only flags, ahead of the OR with the 1.4 logic of bit 31, which has hold
+buffers of its own. The ECO takes the spare cells below, 32 of the 790 logic
+spare cells, from seven groups. Every cell, master and place of 1.4 is kept,
+and 83 nets are routed again against a bar of 168 (run record r20).
+
+.. table:: Spare cells taken by release 1.5
+
+   ============  =================================================================
+   Group         Cells taken
+   ============  =================================================================
+   spare_g054    SDFH (``FRAME_ERR`` flag), AOI22, two INV, NAND2 (``NOSLOT_ERR``
+                 clear), OAI22 (read of the first two flags)
+   spare_g057    every logic cell: SDFH (``NOSLOT_ERR`` flag), AOI22, two INV,
+                 two NAND2, two NOR2, OAI22 and the BUF, for ``NOSLOT_ERR``,
+                 the ``RESET_LOST`` clear and the read path
+   spare_g060    SDFH (``RESET_CLOSE`` flag), AOI22, INV, NAND2
+   spare_g061    SDFH (``RESET_LOST`` flag), AOI22, INV, NAND2 (``PACKETS``
+                 clear), two NOR2 (``PACKETS`` carry, read of its flag), BUF
+   spare_g073    SDFH (``PACKETS`` flag), AOI22, INV
+   spare_g055    BUF (read path hold)
+   spare_g078    BUF (read path hold)
+   ============  =================================================================
+
+The five flags join scan chain 6, whose length goes from 2,638 to 2,643.
+Seventy-two groups are left whole. Their reach from every site is 51.5 um,
+against 23.0 um with all 79, and 758 logic spare cells remain.

@@ -98,7 +98,7 @@ def compare(old_path, new_path):
         new_placed = instances(new_cell, new)
         if old_placed != new_placed:
             moved = set(old_placed) ^ set(new_placed)
-            for child, *_ in sorted(moved)[:50]:
+            for child in sorted({entry[0] for entry in moved}):
                 for layout, cells, keys, memo in ((old, old_cells, old_keys, old_memo), (new, new_cells, new_keys, new_memo)):
                     if child in cells:
                         for key in layers_below(layout, cells[child], keys, memo):
