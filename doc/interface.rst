@@ -239,7 +239,7 @@ are these:
   not zero, so its ``IRQ_STATUS`` bit is already 1.
 
 ``FRAME_ERR_SIDE`` is loaded at the ``clk`` edge at which ``FRAME_ERR`` counts
-while its bit 31 is 0, or in the cycle of a clear. It is cleared with
+while ``FRAME_ERR_SIDE`` bit 31 (valid) is 0, or in the cycle of a clear. It is cleared with
 ``FRAME_ERR``, by ``axil_rst_n`` and by a write that clears ``FRAME_ERR`` (a
 write with no strobe bit set clears neither). It keeps its value while the
 counter saturates. Specification section 2.3 gives the beat whose

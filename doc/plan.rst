@@ -958,9 +958,10 @@ the 1.4 netlist and is built from the carry into bit 15 and bit 15.
    flag registers            5      SDFH, clock from the nearest ``clk`` leaf
    flag next state           5      AOI22
    inverted carry            6      INV, and NOR2 for the ``PACKETS`` carry
-   inverted ``keep``         5      INV for ``FRAME_ERR``, NAND2 of reset and
+   inverted ``keep``         6      INV for ``FRAME_ERR``, NAND2 of reset and
                                     inverted pulse for the others, with an INV
-                                    where only the pulse is at hand
+                                    for ``RESET_LOST``, whose pulse is at hand
+                                    only uninverted
    read data bit 31          6      two OAI22, three NOR2, one NAND2
    ========================  =====  =============================================
 
@@ -975,11 +976,14 @@ the nearest register on the ungated ``clk`` tree.
 
 The flags' read path reaches the read data register on ``axil_clk``, whose
 tree arrives about 40 ps after that of ``clk`` at FF, through three gates, and
-missed hold by 13.6 ps. Two spare buffers each go in after the gates that
+missed hold by 17.3 ps on global routes. Two spare buffers each go in after the gates that
 carry only flags, ahead of the OR with the 1.4 logic of bit 31, which has hold
 buffers of its own. The ECO takes the spare cells below, 32 of the 790 logic
 spare cells, from seven groups. Every cell, master and place of 1.4 is kept,
-and 83 nets are routed again against a bar of 168 (run record r20).
+and 83 nets are routed again against a bar of 168 (run record r20). The ECO
+stage counts 78 nets whose pins changed. The sign-off command's comparison
+with the 1.4 layout counts 83, since the router also moved five neighbouring
+wires.
 
 .. table:: Spare cells taken by release 1.5
 
@@ -1000,5 +1004,6 @@ and 83 nets are routed again against a bar of 168 (run record r20).
    ============  =================================================================
 
 The five flags join scan chain 6, whose length goes from 2,638 to 2,643.
-Seventy-two groups are left whole. Their reach from every site is 51.5 um,
+Group ``spare_g057`` has no free logic cell left, and its low tie drives
+nothing. Seventy-two groups are left whole. Their reach from every site is 51.5 um,
 against 23.0 um with all 79, and 758 logic spare cells remain.

@@ -557,6 +557,33 @@ set left 0
 dict for {kind entries} $free { incr left [llength $entries] }
 puts $report [format "%-46s %8d" "free spare cells after" $left]
 close $report
+# Each new path by its own ends: a flag's D and scan input, the scan input of
+# the register after it, and the flag to read data bit 31.
+proc path_slack {kind corner args} {
+    set least 1e9
+    foreach path [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+        set least [expr {min($least, [get_property $path slack])}]
+    }
+    return $least
+}
+set channel [open $reports/counter_overflow_paths.txt w]
+puts $channel [format "%-12s %-44s %12s %12s" flag path "setup SS ps" "hold FF ps"]
+set read_pin [get_pins [$read_register getName]/D]
+foreach entry $eco_flops {
+    lassign $entry index name
+    set flop [[dict get $flop_of $index] getName]
+    set successor [dict get $successor_of_flag $index]
+    foreach {label options} [list \
+            "$flop/D" [list -to [get_pins $flop/D]] \
+            "$flop/SI" [list -to [get_pins $flop/SI]] \
+            "$successor/SI" [list -to [get_pins $successor/SI]] \
+            "$flop to read data bit 31" [list -from [get_cells $flop] -to $read_pin]] {
+        puts $channel [format "%-12s %-44s %12.1f %12.1f" $name $label \
+                           [path_slack max SS {*}$options] [path_slack min FF {*}$options]]
+    }
+}
+close $channel
+
 report_checks -path_delay max -corner SS -through $new_pins -digits 1 -group_path_count 8 \
     > $reports/counter_overflow_setup.txt
 report_checks -path_delay min -corner FF -through $new_pins -digits 1 -group_path_count 8 \
