@@ -219,12 +219,14 @@ counter that has lost counts from one that has exactly its value. The rules
 are these:
 
 - At each ``clk`` edge a counter adds the increment of the cycle that ends at
-  that edge: 0 or 1, or 0, 1 or 2 for ``RESET_LOST``. The sum is taken from 0
+  that edge: 0 or 1, or 0 to 3 for ``RESET_LOST``, which counts up to three
+  packets lost to one ``rst_n``. The sum is taken from 0
   in the cycle in which the counter is cleared, and from the counter's value in
   every other cycle.
 - The flag is set at the edge at which that sum is more than 0xFFFF: an error
-  counter at 0xFFFF that counts again, ``RESET_LOST`` at 0xFFFE or 0xFFFF that
-  adds 2, or at 0xFFFF that adds 1, and ``PACKETS`` at 0xFFFF that wraps to 0.
+  counter at 0xFFFF that counts again, ``RESET_LOST`` whose count and
+  increment together pass 0xFFFF (0xFFFD adding 3, 0xFFFE adding 2 or 3,
+  0xFFFF adding 1 to 3), and ``PACKETS`` at 0xFFFF that wraps to 0.
   A counter that reaches exactly 0xFFFF does not set it. The error counters
   then stay at 0xFFFF, and ``PACKETS`` counts on from 0.
 - The flag stays 1 until the counter is cleared. The clear of a counter (a
@@ -294,10 +296,11 @@ given below.
    one ``clk`` cycle                 cycle's increment and its flag is 0, since
                                      no count was lost.
    Counter read at the edge that     The read returns the value before that
-   sets its flag                     edge: the flag is 0 and the count is
-                                     0xFFFF (or 0xFFFE for ``RESET_LOST``
-                                     adding 2). A read one ``axil_clk`` cycle
-                                     later returns the flag set.
+   sets its flag                     edge: the flag is 0 and the count is the
+                                     one before the edge (0xFFFF, or down to
+                                     0xFFFD for ``RESET_LOST``). A read one
+                                     ``axil_clk`` cycle later returns the flag
+                                     set.
    Clear of a saturated counter      The counter holds the clearing cycle's
                                      increment and the flag is 0; a later
                                      overflow sets the flag again.
