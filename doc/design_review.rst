@@ -27,7 +27,11 @@ sections 6.4 and 9) by a reviewer who had no part in them, working concrete
 cases through a candidate layout; R49 to R54 are cases found correct.
 Findings R55 to R62 came from a second such review of the leaf evening-out
 of the clock tree and the spare cells in the capture regions, on a trial
-layout; R60 to R62 are cases found correct.
+layout; R60 to R62 are cases found correct. Findings R63 to R77 came from a
+review of the release 1.5 counter flags (specification section 12.1) before
+the ECO's sign-off runs, by a reviewer who had no part in the change and was
+given the requirements, the specification and the plan of the change with
+the ECO's trial layout; R69 to R77 are cases found correct.
 
 The table below gives each finding with its failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Test names are runs
@@ -473,4 +477,83 @@ of the top-level testbench; run names are records in runs/.
          site 22.9 um; each capture region
          still holds its 256 registers, 25
          to 30% full.
+   R63   The 1.5 patch changed the RTL        high      The patch extends the model,       test ``registers``,
+         alone: the bench's counter check               checks bit 31 and bits 30:16 on    ``make flags-long``, hand
+         failed any read with bits 31:16                every counter read, and brings     mutants 16 to 27
+         set, the model had no flag, and no             counters over 0xFFFF from the
+         test took a counter near 0xFFFF, so            ports (RESET_LOST, NOSLOT_ERR in
+         the flags were never simulated.                the bench; the others in the long
+                                                        runs).
+   R64   Specification section 12.1 gave 83   low       Figures taken from run r20: 78     run r20
+         nets where the ECO report counts               nets of changed pins, 83 by the
+         78, a hold miss of 13.6 ps from an             sign-off comparison, which also
+         earlier trial, and 5 cells for the             counts five neighbours that the
+         inverted keep against 6.                       router moved; -17.3 ps; 6 cells.
+   R65   Interface section 4.2 loaded         low       The sentence names FRAME_ERR_SIDE  test ``framing``
+         FRAME_ERR_SIDE while 'its bit 31'              bit 31 (valid).
+         is 0, which now reads also as the
+         FRAME_ERR flag and would load a
+         second beat's sideband.
+   R66   Every logic cell of spare_g057 is    low       None in the layout; section 12.1   spare check, run r20
+         taken, and its low tie drives                  and the integration notes list
+         nothing.                                       the group as spent.
+   R67   The ECO's hold report showed the     low       The ECO writes one line for each   ECO report, run r20
+         worst eight paths through the new              flag's D and SI, the next
+         cells, and four new scan paths                 register's SI and the flag to
+         (32.6 to 40.0 ps) were not in it.              read data bit 31.
+   R68   In shift mode the timer's case on    low       None in 1.5; listed open. The      open
+         scan_en turns off the clock gates'             same paths read 20.4 and 23.4 ps
+         arcs, so 16,083 of 18,874 sinks                in functional mode over the same
+         have no clock in a plain timer                 clock paths.
+         session, and the RESET_LOST flag's
+         scan input is untimed there (as in
+         1.4).
+   R69   Each counter at 0xFFFE and 0xFFFF    none      Worked and correct.                test ``registers``,
+         with each increment (RESET_LOST                                                   ``make flags-long``,
+         adding 2 at 0xFFFE, PACKETS                                                       equivalence
+         wrapping): counter and flag after,
+         in the rules, the RTL and the
+         routed gates, over every state of
+         the cone.
+   R70   The tapped nets: keep of FRAME_ERR,  none      Worked and correct.                equivalence, run r20
+         the carries of the four error
+         counters, inverted clear pulses,
+         the synchronized axil reset, and
+         the PACKETS carry into bit 15 with
+         bit 15.
+   R71   FRAME_ERR at 0xFFFF with the flag    none      Worked and correct.                test ``registers``,
+         set, cleared with one event in the                                                ``make flags-long``
+         clearing cycle: reads 0x00000001
+         with the flag 0; RESET_LOST adding
+         2 there reads 0x00000002.
+   R72   A read whose performing edge is the  none      Worked and correct.                test ``registers``
+         one that sets the flag returns
+         0x0000FFFF, and the next
+         0x8000FFFF; read bit 31 at gate
+         level over every state of its
+         inputs.
+   R73   axil_rst_n alone clears count and    none      Worked and correct.                test ``registers``
+         flag, and a read in the first cycle
+         after release returns 0; rst_n
+         alone leaves a set flag, and
+         RESET_LOST at 0xFFFE sets it when
+         two packets are lost.
+   R74   Setup at SS of each new endpoint:    none      Worked and correct.                run r20
+         worst 120.2 ps (RESET_LOST flag D,
+         40 stages from the link); the flag
+         to read data bit 31 674.2 ps.
+   R75   Hold at FF of the new scan and read  none      Worked and correct.                ECO report, run r20
+         paths: 17.6 ps least
+         (frame_side_valid SI), 20.5 ps for
+         the flag to read data bit 31 with
+         the spare buffers.
+   R76   Scan: all five flags join chain 6,   none      Worked and correct.                scan shift, run r20
+         2,638 to 2,643, which now inverts,
+         and each flag's SE traces to
+         scan_en.
+   R77   AOI22 B2 tied high in every group;   none      Worked and correct.                sign-off frozen and
+         clock bars with the new sinks (leaf                                               clocks, run r20
+         227 +6.7 ps); base layers equal;
+         port reference pin moved, 4 ps on
+         port paths within their bars.
    ====  ===================================  ========  =================================  =========================
