@@ -142,14 +142,16 @@ signoff-1.5: $(BUILD)/final.gds $(VIEW_FILES) $(SYNTH_OUT)/synth.v runs/eco_spar
 	    exit $$status
 
 # The copy's checks run with its own defaults, so the 1.5 layout's variables
-# are kept out of the inner make.
+# are kept out of the inner make. The copy makes its own kit folder: given
+# this one, it rewrote kit.mk with absolute paths, whose new sum then made
+# the synthesis of 1.4 run again.
+COPY_MAKE = env -u MAKEFLAGS -u MFLAGS $(foreach pair,$(ECO_VARS),-u $(firstword $(subst =, ,$(pair)))) \
+                $(MAKE) --no-print-directory -C $(ECO_SOURCE)
+
 own-checks-1.5: eco-source
-	env -u MAKEFLAGS -u MFLAGS $(foreach pair,$(ECO_VARS),-u $(firstword $(subst =, ,$(pair)))) \
-	    $(MAKE) --no-print-directory -C $(ECO_SOURCE) KIT=$(abspath $(KIT)) own-checks
+	$(COPY_MAKE) own-checks
 
 # Seed table and hand mutants of the patched sources, run in the copy
-COPY_MAKE = env -u MAKEFLAGS -u MFLAGS $(foreach pair,$(ECO_VARS),-u $(firstword $(subst =, ,$(pair)))) \
-                $(MAKE) --no-print-directory -C $(ECO_SOURCE) KIT=$(abspath $(KIT))
 
 seeds-1.5: eco-source
 	$(COPY_MAKE) seeds SEED_OUT=$(abspath build/seeds_1v5)
