@@ -76,6 +76,11 @@ standard-cell area without macros (20,365 um2 of macros in every run).
                   hand-off, DRC
                   seeds 1 to 9, from
                   a clean clone
+   r20   be95079  release 1.5 ECO on  +81.0       0       +13.7        0 tracks [10]   0      11,225
+                  the 1.4 layout:
+                  both sign-offs,
+                  paths, DRC seeds
+                  1 to 9
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout
@@ -105,3 +110,6 @@ under it has 49 tracks (r10).
 
 [9] On 57 gcell edges, all with free tracks below the adjustment; the miss is
 listed as open, and detailed routing ended with 0 violations.
+
+[10] The router's closing report of the ECO's last incremental global route,
+over the touched nets; the 1.4 layout under it has 0 tracks (r18).

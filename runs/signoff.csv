@@ -35,3 +35,21 @@ sourwood_xse-1v1,setup_slack_ns,0.071566
 sourwood_xse-1v1,synth_cells,53280
 sourwood_xse-1v1,timed_endpoints,80222
 sourwood_xse-1v1,wire_length_um,607667
+sourwood_xse-1v5,bench_beat_interval_cycles,1
+sourwood_xse-1v5,bench_coef_per_kcycle,15848
+sourwood_xse-1v5,bench_fill_latency_cycles,20
+sourwood_xse-1v5,bench_luma_heavy_coef_per_kcycle,12929
+sourwood_xse-1v5,bench_uneven_coef_per_kcycle,13609
+sourwood_xse-1v5,cell_area_um2,11224.7
+sourwood_xse-1v5,core_area_um2,52636.5
+sourwood_xse-1v5,die_area_um2,54678.4
+sourwood_xse-1v5,excepted_endpoints,1880
+sourwood_xse-1v5,exceptions,6
+sourwood_xse-1v5,hold_slack_ns,0.013708
+sourwood_xse-1v5,max_delays_ns,11.111
+sourwood_xse-1v5,period_ns,1.111
+sourwood_xse-1v5,power_mw,111.797
+sourwood_xse-1v5,setup_slack_ns,0.080951
+sourwood_xse-1v5,synth_cells,51256
+sourwood_xse-1v5,timed_endpoints,80546
+sourwood_xse-1v5,wire_length_um,617144

@@ -11,152 +11,142 @@ error counters. The block is one flat level, `sourwood_xse`, on ASAP7 at
 
 ![Routed layout](runs/routed_small.png)
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is a new layout of the RTL of release 1.3, made to bring power
-back under 113.3 mW and global routing to zero overflow, each at its
-measured cause (run record r18). On the 1.2 layout the flip-flops were the
-largest part of the logic's power, and the 4,017 with an enable were clocked
-at every edge, so synthesis now turns enables shared by eight bits or more
-into clock gates (specification section 6.4). The global-route overflow of
-1.2 lay on M6 over the inner data macros, crossed by the read data of the
-outer pairs, whose capture registers the placer had drawn up to 70 um
-towards the read select. Each pair's capture registers now stay in the
-pair's channel, the band's first rows above the inner macros are kept free
-for the select and the next ones filled to 60% at most (specification
-section 9), and global routing keeps 15% of M4 to M7 in reserve against 25%
-of M2 and M3. After the tree is built, neighbouring clock leaves more than
-30 ps apart are evened out with a delay buffer. The testbench and model are
-those of release 1.3, the pins those of the 1.0 abstract.
+Release 1.5 gives each of the five counters an overflow flag in bit 31, set
+when an increment does not fit in 16 bits and kept until the counter is
+cleared (interface section 4.2), so that software can tell a saturated error
+count from exactly 65,535 events and see that `PACKETS` wrapped. It is a
+change of the 1.4 layout in the metal layers alone: 32 of the 1.4 spare
+cells were wired into five flag registers, their logic and the read of bit
+31, and no cell was added, removed, moved or resized (specification section
+12.1, run record r20). The 1.4 sources stay as they are; eco/ holds the
+patch of the RTL, model and testbench, the net search that maps the patched
+synthesis onto the 1.4 netlist, and the ECO stage.
 
-The run r18 (`make signoff SIGNOFF_FLAGS=--record` with the flow of commit
-b7a9424) passed every check of the sign-off command with every goal met
-(SIGNOFF PASS), and every own check and planted fault: power 111.79 mW,
-setup +80.8 ps at SS, hold +13.7 ps at FF in both modes, no global-route
-overflow, cell area 11,225 um2, 1,687 hold buffers. The changes were
-reviewed with concrete cases (design review R43 to R62). Release 1.4 is tag
-`v1.4`, commit b6fbf9b. Its release run r19 rebuilt the layout in a clean
-checkout with an empty build folder and ran `make signoff
-SIGNOFF_FLAGS=--release` and `make handoff`: SIGNOFF PASS, every figure equal
-to r18's, the GDS equal byte for byte, every own check and planted fault
-passing. The DRC check passed at seeds 1 to 9 on that GDS. The run records
-are runs/r18_base_layer_1v4.rst (the measurements, the diagnosis and the
-layout) and runs/r19_release_1v4.rst (the release run).
+The run r20 (`make signoff SIGNOFF_FLAGS=--record`, commit be95079) built
+1.4 and then 1.5 and signed off both with every own check and planted fault:
+SIGNOFF PASS for each. Release 1.5 is tag `v1.5`, and its release run r21
+rebuilds both from a clean checkout of that commit with `make signoff
+SIGNOFF_FLAGS=--release` and `make handoff`. The change was reviewed with
+concrete cases before its sign-off runs (design review R63 to R77). Release
+1.4 is tag `v1.4`, commit b6fbf9b (runs r18 and r19), and is built by `make
+release-build RELEASE=1.4`.
 
 ### Targets
 
-The table gives the targets of the specification and of release 1.4, with
-the figures of the release run r19 at commit b6fbf9b, which equal run r18's.
-Figures that touch the SRAMs rest on their typical-only view and are
-estimates.
+The table gives the targets of release 1.5 and of the specification, with
+the figures of run r20, which the release run r21 repeats. Figures that
+touch the SRAMs rest on their typical-only view and are estimates.
 
-| Target | Specification or goal | Measured (r19) | Status |
+| Target | Specification or goal | Measured (r20) | Status |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup slack +80.8 ps (goal at least +71.6) | met |
-| Hold | every corner, FF included; at least +13 ps at FF in both modes | +13.7 ps at FF in func and shift | met |
+| Cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 (sign-off `frozen`); 32 spare cells wired | met |
+| Nets rerouted | at most twice the estimate of 84 written before the ECO, 168 | 83 (78 with changed pins, 5 moved by the router) | met |
+| Setup at SS | at least +71.6 ps (1.4: +80.8) | +81.0 ps | met |
+| Hold at FF, func and shift | at least +13 ps (1.4: +13.7) | +13.7 ps; new paths at least +17.6 ps | met |
+| Power at the workload | at most 113.3 mW (1.4: 111.79) | 111.80 mW (estimate) | met |
+| Cell area, spare cells included | at most 11,600 um2 (1.4: 11,225) | 11,225 um2 | met |
+| Global-route overflow after the ECO | 0 | 0 | met |
+| GDS layers that differ from 1.4's | metal and via layers only, each named | M1 to M7 and V1 to V6; no layer below M1 (`make eco-layers`) | met |
+| Clock plan bars | specification section 6.4 | insertion 295 ps, spread 67 ps, leaf skew 29.4 ps, SRAM lead 36.9 to 48.6 ps at SS and 21.5 to 33.8 ps at FF, `axil_clk` +34.8 ps | met |
+| Spare reach of the groups left | reported | 72 whole groups, worst site 51.5 um; 758 logic spare cells free | reported |
+| LEF outline and pins | equal to 1.0's (563 pins) | SIZE and all 563 pins equal the 1.0 table | met |
+| DRC, LVS | clean, DRC at seeds 1 to 9 | 0 violations on the sampled windows of r20 and of seeds 1 to 9, LVS clean | met on the samples |
+| Equivalence | ECO netlist equal to the patched RTL | sign-off `rtl` and `equiv` pass; `make eco-equiv` proves it against the patched synthesis | met |
+| Function | the patched testbench passes on RTL and netlists | sign-off `bench`, `gatesim`, `coverage`, `mutants` pass; 29 of 30 and 20 of 20 mutants | met |
+| Flag tests | each counter's flag set, kept, read, cleared | `RESET_LOST` and `NOSLOT_ERR` in the sign-off bench (test `registers`); all five, with the first overflow of `RESET_LOST` by each add, in the four long runs of `make flags-long` (0.2 to 3.0 million cycles each) | met |
+| Hand mutants of the flag logic | each killed | seventeen of the flag logic (16 to 32), with the fifteen of 1.4, against the twelve runs and the four long runs (`make hand-mutants-1.5`) | see below |
+| Testbench seeds | every test passes at seeds 1 to 64, patched sources | `make seeds-1.5` | see below |
+| Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup slack +81.0 ps | met |
 | Register clock | 450 MHz, `clk` divided by two, synchronous | timed with `clk`, with 20 ps of pin skew on the paths between them | met |
-| Uncertainty | setup 33 ps core, 67 ps register; hold 10 ps | in the SDC, sign-off `sdc` passes | met |
-| Port budgets | link 450 ps, stream 610 ps, AXI4-Lite 1.1 ns | in the SDC, sign-off `sdc` and `clocks` pass; port skew 24.2 ps | met |
-| Scan shift mode | 100 MHz on both clocks | setup +4.4 ns, hold +13.7 ps | met |
-| Full scan | eight chains, clock gating | 18,849 scan flip-flops in eight chains; the shift simulation passes through every chain | met |
-| Hold buffers | at most 2,800 | 1,687 (134.1 um2) | met |
-| Cell area | at most 11,600 um2, spare cells included | 11,225 um2 | met |
-| Power | at most 113.3 mW at the workload (1.3: 113.77) | 111.79 mW, 89.0 mW of it in the SRAMs (estimate) | met |
-| Global-route overflow | 0 tracks (1.3: 64) | 0 | met |
-| Spare-cell reach | every site within 25 um (Manhattan) of a group | 79 groups, 948 cells, worst site 23.0 um | met |
-| LEF outline and pins | equal to 1.0's | SIZE and all 563 pins equal the 1.0 table | met |
-| Clock plan bars | specification section 6.4 | insertion 295 ps, spread 67 ps, leaf skew 29.4 ps, SRAM lead 37 to 49 ps at SS and 21.6 to 33.8 ps at FF, `axil_clk` +35 ps | met |
+| Scan | eight chains, every functional flip-flop | 18,854 scan flip-flops; chain 6 2,643 long with the five flags; the shift simulation passes through every chain | met |
+| Hold buffers | at most 2,800 | 1,687 (the four spare buffers of the ECO are spare cells) | met |
 | SLVT share | at most 28% of cells | 4.08% | met |
-| Outline | 3:2, 56% utilization, fixed at RTL freeze; die at most 54,680 um2 | die 191.59 x 285.39 um = 54,678 um2; 60.44% | met |
-| Pin sides | link west, stream east, AXI4-Lite north | floorplan check passes | met |
-| Layers | signals M1 to M7, power M8 and M9 | sign-off `routing` passes | met |
 | Static IR drop | 3% per rail | VDD 2.61%, VSS 1.90% (estimates, assumed bump plan) | met |
 | Throughput | 13,271 coefficients a 1,000 cycles | 15,848; uneven 11.9/5.9/5.9 mix 13,609 | met |
-| Fill latency | 20 cycles (specification section 8.1) | 20 | met |
 | Withdrawn macro | no netlist, layout or view names it | own check passes on the netlists, DEF and GDS | met |
-| DRC, LVS | clean | 0 violations on the 116 of 580 windows sampled by r19 and by each of seeds 1 to 9, LVS clean | met on the samples |
-| Coverage | 90% of lines and branches | sign-off `coverage` passes (99.5% of lines) | met |
-| Mutants | 85% of 30, 70% of 20 in control | sign-off `mutants` passes; fifteen hand mutants of the counter logic each killed (`make hand-mutants`, r19) | met |
-| Testbench seeds | every test passes at seeds 1 to 64 | 768 of 768 runs pass (`make seeds`, r19), and under the event simulator on the same RTL and testbench (r16) | met |
-| Size | about 50,000 cells planned, corrected to 53,200 | 51,121 synthesized, 60,799 placed in the layout | met |
+| Size | about 50,000 cells planned, corrected to 53,200 | 51,256 synthesized, 60,799 in the layout | met |
 
-### Releases 1.0 to 1.3
+### Releases 1.0 to 1.4
 
 Release 1.0 is tag `v1.0`, commit 0b799f8 (release run r11), release 1.1 is
-tag `v1.1`, commit 96eee2a (release run r13), release 1.2 is tag `v1.2`,
-commit 0554e8c (release run r15), and release 1.3 is tag `v1.3`, commit
-98d94af (release run r17). Each is built from its own commit:
-`make release-build RELEASE=1.0`, `1.1`, `1.2`, `1.3` or `1.4` clones this
-repository into build/release_1v0 and so on, checks out the release commit,
-runs that commit's `make signoff` and `make handoff`, and compares the
-hand-off files with the release's sums (releases/). The 1.1 rebuild of run
-r14 matched its manifest, with the GDS dates cleared and the SRAM derate
-lines sorted, which moved from run to run in those releases; release 1.2 and
-later write them without dates and sorted. After the 1.4 changes, the
-rebuilds of 1.2 and 1.3 equal their sums in every file (run record r19). A
-rebuild takes 25 to 35 minutes. Release 1.3 is
-the layout of release 1.2 signed off again with a corrected testbench (run
-records r16 and r17); it missed the power and overflow goals of 1.2, which
-release 1.4 meets.
+tag `v1.1`, commit 96eee2a (r13), release 1.2 is tag `v1.2`, commit 0554e8c
+(r15), release 1.3 is tag `v1.3`, commit 98d94af (r17), and release 1.4 is
+tag `v1.4`, commit b6fbf9b (r19). Each is built from its own commit:
+`make release-build RELEASE=1.0` (or `1.1` to `1.4`) clones this repository
+into build/release_1v0 and so on, checks out the release commit, runs that
+commit's `make signoff` and `make handoff`, and compares the hand-off files
+with the release's sums (releases/). A rebuild takes 25 to 55 minutes.
+Release 1.4 is a new layout of the 1.3 RTL that brought power back under
+113.3 mW (111.79 mW) and global routing to zero overflow, each at its
+measured cause (run record r18); release 1.3 signed off the 1.2 layout again
+with a corrected testbench. Release 1.5 is made on the 1.4 layout, which
+`make signoff` builds first from the 1.4 sources of this repository.
 
 ### Hand-off
 
-`make handoff` builds build/handoff/ from the signed-off layout: the GDS, the
-LEF, Liberty for SS, TT and FF, the final netlist, SPEF for each corner, one
-plain SDC for each mode (func and shift), the memory map and the measurement
-report, with a manifest of each file's size, SHA-256, commit and run. The GDS
-is written without dates and the SDCs with sorted derates, so a rebuild gives
-the same bytes. None of it is committed. The integration notes
-(doc/integration.rst) give the interface timing of the 1.4 views and the
-spare cells.
+`make handoff` builds build/handoff_1v5/ from the signed-off 1.5 layout: the
+GDS, the LEF, Liberty for SS, TT and FF, the final netlist, SPEF for each
+corner, one plain SDC for each mode (func and shift), the memory map with
+the new bits and the measurement report, with a manifest of each file's
+size, SHA-256, commit and run. None of it is committed. The integration
+notes (doc/integration.rst) say what 1.5 changes at the registers, which
+masks change (M1 to M7 and V1 to V6) and which spare cells are taken and
+left.
 
 ### Closed and open
 
-Closed: the specification with the reviews' cases, among them R31 to R37 and
-R43 to R62 on the clock plan and floorplan and R38 to R42 on the testbench's
-reset accounting and stimulus; the reference model and the testbench,
-passing every test at seeds 1 to 64 in both simulators; the RTL with
-`FRAME_ERR_SIDE`; synthesis with inferred clock gates, floorplan with the
-1.0 pins and the capture regions, scan, placement with spare cells, the
-clock tree planned for hold, scan order along the tree, routing with a hold
-ECO on the routed database, and GDS; timing in both modes at every corner
-with at least 13 ps of hold at FF; power under its goal; global routing
-without overflow; static IR drop; DRC on the sampled windows, LVS, crossings
-and equivalence; the rebuilds of releases 1.1, 1.2 and 1.3.
+Closed: the specification with the reviews' cases, R63 to R77 on the counter
+flags among them; the reference model and the testbench; the 1.4 layout,
+rebuilt and signed off; the 1.5 change as a metal-only ECO, with no cell
+added, removed, moved or resized, its logic found on the 1.4 nets and built
+from spare cells, incremental routing without overflow, and the masks that
+change named; timing in both modes at every corner, hold at least 13 ps at
+FF; power under its goal; DRC on the sampled windows at seeds 1 to 9, LVS,
+crossings and equivalence of the ECO netlist with the patched RTL.
 
-Open items follow. None fails a target of release 1.4; they are margins,
-assumptions and known weaknesses.
+Open items follow. None fails a target of release 1.5; they are misses of
+the testbench, margins, assumptions and known weaknesses.
 
+- The sign-off bench brings only `RESET_LOST` and `NOSLOT_ERR` over 0xFFFF;
+  `FRAME_ERR`, `RESET_CLOSE` and `PACKETS` need from 131,000 to 3 million
+  cycles, beyond the bench's time. Four long runs of the same testbench
+  (`make flags-long`, run by the patched copy's own checks and CI) take
+  every counter over 0xFFFF from the ports, the `PACKETS` wrap in about
+  1.25 million cycles; they are own checks, outside the sign-off bench and its
+  gate-level runs.
+- The hand mutants of the patched copy (`make hand-mutants-1.5`) run the
+  four long runs for each mutant, about an hour, and the seed table of the
+  patched sources (`make seeds-1.5`) 768 runs; both are outside CI, and
+  their results are those of run record r21.
+- In a plain timer session of the shift mode, the case on `scan_en` turns
+  off the clock gates' arcs, so gated registers, and the `RESET_LOST` flag's
+  scan input among them, are not timed there (design review R68, as in
+  1.4); the sign-off command's shift timing passed, and the same paths have
+  20.4 ps and more of hold in the functional mode.
+- Group `spare_g057` has no free logic cell left, and the 72 whole groups
+  reach every site within 51.5 um instead of 23.0 um; the partly used groups
+  still hold cells near the register bank.
 - The sign FIFO's 184 gated trees span the FIFO, whose placer groups it by
-  bit (250 buffers and 18.6 mm of clock wire in 1.4, 0.02 mW). They are the
-  knot in the 1.2 clock-tree picture and were not changed.
-- The SRAM lead at FF (21.6 ps against a bar of 20) and the `axil_clk` offset
-  at SS (+34.8 ps against 40) stand close to their bars. The leaf evening-out
-  can take back part of an input register's lead, which hold repair then
-  pads (design review R55).
+  bit (250 buffers and 18.6 mm of clock wire, 0.02 mW). They were not changed.
+- The SRAM lead at FF (21.5 ps against a bar of 20) and the `axil_clk`
+  offset at SS (+34.8 ps against 40) stand close to their bars.
 - Gating the SRAMs' clocks while a macro is idle would save up to about 32 mW
   by the SRAM view, which charges its clock pin on every edge; it needs an
   RTL change and was not made.
 - The DRC check samples 116 of the die's 580 10-um windows a run, drawn by its
-  seed, so "DRC 0" above holds for the windows judged. Seeds 1 to 9 ran on
-  the 1.4 GDS (as `make drc-seeds` runs them), each with its own output
-  folder, and each passed; the union of the samples was not counted.
-- The drop is worst at the sign SRAMs (VDD 2.61% in 1.2 and 1.4). It rests on a bump plan that
-  the requirements do not give (specification section 10), which chip
+  seed, so "DRC 0" above holds for the windows judged; the union of the
+  samples of seeds 1 to 9 was not counted.
+- The drop is worst at the sign SRAMs (VDD 2.61%). It rests on a bump plan
+  that the requirements do not give (specification section 10), which chip
   integration must confirm.
-- One mutant survives (rtl/xse_aligner.sv:51, bit 1 of the fill offset stuck
-  at 1 in the byte-12 mask comparator). `make proof-aligner` proves it
+- One drawn mutant survives (rtl/xse_aligner.sv:51, bit 1 of the fill offset
+  stuck at 1 in the byte-12 mask comparator). `make proof-aligner` proves it
   equivalent by k-induction under the assembler's limit of 16 bytes a chunk;
   that limit is read from the assembler's RTL and is not proved on it.
-- A seed names a different scenario in the two simulators, since their
-  random generators differ and the event simulator gives each process of the
-  testbench its own. The seed tables of the two are therefore two samples,
-  not one sample run twice. The sign-off bench check uses the cycle-based
-  simulator.
 - One band line of a packet lost to `rst_n` may or may not count in
-  `NOSLOT_ERR` (interface section 2), and the testbench accepts both. The
-  `held_noslot` case reaches the uncounted side; no case is built to reach
-  the counted one.
+  `NOSLOT_ERR` (interface section 2), and the testbench accepts both.
 - The limits' planned size (`cells = 100000`) is about twice the
   specification's 53,200; sign-off allows 1.5 times that figure, so the size
   check is looser than the specification intends. The synthesized count meets
@@ -166,10 +156,9 @@ assumptions and known weaknesses.
 
 Not run or not applicable: the antenna check is not applicable because the
 kit's technology LEF has no antenna rules, so it finds nothing by
-construction. `make seeds-event` was not run again for release 1.4, whose
-RTL, testbench and model equal release 1.3's. No metal-only change has yet been made with the spare cells. No
-chip-level flat timing was run. The SRAM macros have a typical view only, so
-every figure that touches them (SRAM paths, power, drop) is an estimate.
+construction. `make seeds-event` was not run for release 1.5. No chip-level
+flat timing was run. The SRAM macros have a typical view only, so every
+figure that touches them (SRAM paths, power, drop) is an estimate.
 
 ## Building and testing
 
@@ -180,11 +169,13 @@ OpenROAD and its timer, Yosys, SymbiYosys, Verilator, KLayout's Python module
 equivalence tools that the flow calls, with their versions and the step that
 each runs, are listed in tools/README.rst. All output goes to `build/`.
 
-The test command is `make test`. It runs `make ci`: the testbench, coverage
-and mutants through the sign-off command, the four-state reset simulation,
-the fixed-path unit benches and the mutant proof with their planted faults,
-and the flow through placement with its own checks (floorplan, scan, spare
-cells), equivalence and the early sign-off. It takes about ten minutes.
+The test command is `make test`. It runs `make ci` on the 1.4 sources: the
+testbench, coverage and mutants through the sign-off command, the four-state
+reset simulation, the fixed-path unit benches and the mutant proof with their
+planted faults, and the flow through placement with its own checks
+(floorplan, scan, spare cells), equivalence and the early sign-off. It then
+runs `make ci-1.5`: the same function checks on the patched copy of release
+1.5, with the four long overflow runs. It takes about twenty minutes.
 
 The main targets are listed below.
 
@@ -197,10 +188,11 @@ The main targets are listed below.
 | `make gds` | clock trees with scan order, global routing with its overflow gate, detailed routing, the hold ECO and the merged GDS |
 | `make views` | LEF, Liberty and SPEF of each corner, netlist and SDC, and the views' interface timing |
 | `make paths` | worst and interface paths of each corner and mode |
-| `make signoff` | everything above from a clean checkout, the whole sign-off run and every own check with its planted faults |
+| `make signoff` | from a clean checkout, the 1.4 layout and its whole sign-off, then the patched copy, the 1.5 ECO, its views and GDS, and its whole sign-off, each with every own check and planted fault |
+| `make eco-layout`, `make eco-equiv`, `make eco-layers` | the 1.5 layout; its equivalence with the patched synthesis; the GDS layers that differ from 1.4's |
 | `make drc-seeds` | the DRC check with seeds 1 to 9, each with its own output folder |
-| `make handoff` | the hand-off folder and its manifest, from the signed-off layout |
-| `make release-build RELEASE=1.0`, `1.1`, `1.2`, `1.3` or `1.4` | a released version rebuilt from its commit and compared with its hand-off sums |
-| `make hand-mutants` | the fifteen hand mutants of the counter logic against the testbench, outside CI |
-| `make seeds` | every test of the testbench at seeds 1 to 64 with the sign-off bench's simulator, and a table of failures by test and seed, outside CI |
+| `make handoff` | the 1.5 hand-off folder and its manifest, from the signed-off layout |
+| `make release-build RELEASE=1.0` to `1.4` | a released version rebuilt from its commit and compared with its hand-off sums |
+| `make hand-mutants`, `make hand-mutants-1.5` | the hand mutants of the counter logic against the testbench (fifteen on 1.4; thirty-two on the patched copy, with the long runs), outside CI |
+| `make seeds`, `make seeds-1.5` | every test of the testbench at seeds 1 to 64 with the sign-off bench's simulator, on 1.4 and on the patched copy, and a table of failures by test and seed, outside CI |
 | `make seeds-event`, `make seeds-event-listed` | the same table under the event simulator, and the sign-off bench's own runs as listed in design.json, outside CI |
