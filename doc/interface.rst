@@ -344,7 +344,7 @@ Each release of the block is listed below with its change to the interface.
                      band lines of a packet lost to ``rst_n`` count in
                      ``NOSLOT_ERR``
    1.4      b6fbf9b  no change to the interface, new layout
-   1.5      v1.5     bit 31 of each counter is an overflow flag (section
+   1.5      6f4e12d  bit 31 of each counter is an overflow flag (section
                      4.2), made in the metal layers of the 1.4 layout; bits
                      30:16 still read 0
    =======  =======  ==========================================================

@@ -11,6 +11,7 @@
 #   make release-build RELEASE=1.0   commit 0b799f8, about 55 minutes
 #   make release-build RELEASE=1.3   commit 98d94af, about 45 minutes
 #   make release-build RELEASE=1.4   commit b6fbf9b, about 30 minutes
+#   make release-build RELEASE=1.5   commit 6f4e12d, about 70 minutes
 #
 # Release  Clone               Hand-off in the clone  Record  Sums
 # 1.0      build/release_1v0   build/handoff          r11     releases/1v0.sha256
@@ -18,6 +19,7 @@
 # 1.2      build/release_1v2   build/handoff          r15     releases/1v2.sha256
 # 1.3      build/release_1v3   build/handoff          r17     releases/1v3.sha256
 # 1.4      build/release_1v4   build/handoff          r19     releases/1v4.sha256
+# 1.5      build/release_1v5   build/handoff_1v5      r21     releases/1v5.sha256
 #
 # The runs r11 and r13 signed off with the release bars, which
 # RELEASE_SIGNOFF_FLAGS=--release repeats.
@@ -39,16 +41,19 @@ RELEASE_COMMIT_1.1    := 96eee2acde3bafd840c2e8977550bcede0f70ef5
 RELEASE_COMMIT_1.2    := 0554e8c8d7514f138395960ff7f67538d1482b51
 RELEASE_COMMIT_1.3    := 98d94af6b5001c802822877076875d60888f797f
 RELEASE_COMMIT_1.4    := b6fbf9bac419646d9941e9dfbc253d37a629f782
+RELEASE_COMMIT_1.5    := 6f4e12d4f3bcb1cb67df4e171a65922c49af0f2e
 RELEASE_RECORD_1.0    := r11
 RELEASE_RECORD_1.1    := r13
 RELEASE_RECORD_1.2    := r15
 RELEASE_RECORD_1.3    := r17
 RELEASE_RECORD_1.4    := r19
+RELEASE_RECORD_1.5    := r21
 RELEASE_HANDOFF_1.0   := build/handoff
 RELEASE_HANDOFF_1.1   := build/handoff_1v1
 RELEASE_HANDOFF_1.2   := build/handoff
 RELEASE_HANDOFF_1.3   := build/handoff
 RELEASE_HANDOFF_1.4   := build/handoff
+RELEASE_HANDOFF_1.5   := build/handoff_1v5
 RELEASE_SIGNOFF_FLAGS ?=
 
 RELEASE_NAME  = $(subst .,v,$(RELEASE))
@@ -70,7 +75,7 @@ RELEASE_UNSET = $(sort MAKELEVEL $(foreach name,$(filter-out SHELL MAKEFLAGS MFL
 RELEASE_MAKE  = env -u MAKEFLAGS -u MFLAGS $(addprefix -u ,$(RELEASE_UNSET)) make --no-print-directory -C $(RELEASE_CLONE)
 
 release-build:
-	@[[ -n "$(RELEASE_COMMIT_$(RELEASE))" ]] || { echo "release-build: give RELEASE=1.0, 1.1, 1.2, 1.3 or 1.4"; exit 1; }
+	@[[ -n "$(RELEASE_COMMIT_$(RELEASE))" ]] || { echo "release-build: give RELEASE=1.0, 1.1, 1.2, 1.3, 1.4 or 1.5"; exit 1; }
 	rm -rf $(RELEASE_CLONE)
 	git clone --quiet --no-checkout $(CURDIR) $(RELEASE_CLONE)
 	git -C $(RELEASE_CLONE) checkout --quiet --detach $(RELEASE_COMMIT_$(RELEASE))

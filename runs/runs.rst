@@ -81,6 +81,11 @@ standard-cell area without macros (20,365 um2 of macros in every run).
                   both sign-offs,
                   paths, DRC seeds
                   1 to 9
+   r21   6f4e12d  release 1.5: sign-  +81.0       0       +13.7        0 tracks [10]   0      11,225
+                  off with the
+                  release bars,
+                  hand-off, from a
+                  clean clone
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout

@@ -26,17 +26,21 @@ synthesis onto the 1.4 netlist, and the ECO stage.
 
 The run r20 (`make signoff SIGNOFF_FLAGS=--record`, commit be95079) built
 1.4 and then 1.5 and signed off both with every own check and planted fault:
-SIGNOFF PASS for each. Release 1.5 is tag `v1.5`, and its release run r21
-rebuilds both from a clean checkout of that commit with `make signoff
-SIGNOFF_FLAGS=--release` and `make handoff`. The change was reviewed with
-concrete cases before its sign-off runs (design review R63 to R77). Release
-1.4 is tag `v1.4`, commit b6fbf9b (runs r18 and r19), and is built by `make
-release-build RELEASE=1.4`.
+SIGNOFF PASS for each. Release 1.5 is tag `v1.5`, commit 6f4e12d. Its
+release run r21 rebuilt both from a clean checkout of that commit with `make
+signoff SIGNOFF_FLAGS=--release` and `make handoff`: SIGNOFF PASS for 1.4,
+and for 1.5 under the release bars with the lock and the record check
+passing, every own check and planted fault passing, and the 1.5 GDS equal to
+r20's byte for byte. Its hand-off sums are releases/1v5.sha256. The change
+was reviewed with concrete cases before its sign-off runs (design review R63
+to R77). The run records are runs/r20_eco_1v5.rst (the change, its steps and
+figures) and runs/r21_release_1v5.rst (the release run).
 
 ### Targets
 
 The table gives the targets of release 1.5 and of the specification, with
-the figures of run r20, which the release run r21 repeats. Figures that
+the figures of run r20 at commit be95079, which the release run r21 at
+commit 6f4e12d repeats. Figures that
 touch the SRAMs rest on their typical-only view and are estimates.
 
 | Target | Specification or goal | Measured (r20) | Status |
@@ -56,8 +60,8 @@ touch the SRAMs rest on their typical-only view and are estimates.
 | Equivalence | ECO netlist equal to the patched RTL | sign-off `rtl` and `equiv` pass; `make eco-equiv` proves it against the patched synthesis | met |
 | Function | the patched testbench passes on RTL and netlists | sign-off `bench`, `gatesim`, `coverage`, `mutants` pass; 29 of 30 and 20 of 20 mutants | met |
 | Flag tests | each counter's flag set, kept, read, cleared | `RESET_LOST` and `NOSLOT_ERR` in the sign-off bench (test `registers`); all five, with the first overflow of `RESET_LOST` by each add, in the four long runs of `make flags-long` (0.2 to 3.0 million cycles each) | met |
-| Hand mutants of the flag logic | each killed | seventeen of the flag logic (16 to 32), with the fifteen of 1.4, against the twelve runs and the four long runs (`make hand-mutants-1.5`) | see below |
-| Testbench seeds | every test passes at seeds 1 to 64, patched sources | `make seeds-1.5` | see below |
+| Hand mutants of the flag logic | each killed | 32 of 32 killed: seventeen of the flag logic (16 to 32) and the fifteen of 1.4, against the twelve runs and the four long runs (`make hand-mutants-1.5`, r21) | met |
+| Testbench seeds | every test passes at seeds 1 to 64, patched sources | 0 of 768 runs fail (`make seeds-1.5`, r21) | met |
 | Core clock | 900 MHz (1.111 ns) at SS, 0.63 V, 100 C, 5% OCV | setup slack +81.0 ps | met |
 | Register clock | 450 MHz, `clk` divided by two, synchronous | timed with `clk`, with 20 ps of pin skew on the paths between them | met |
 | Scan | eight chains, every functional flip-flop | 18,854 scan flip-flops; chain 6 2,643 long with the five flags; the shift simulation passes through every chain | met |
@@ -74,10 +78,12 @@ Release 1.0 is tag `v1.0`, commit 0b799f8 (release run r11), release 1.1 is
 tag `v1.1`, commit 96eee2a (r13), release 1.2 is tag `v1.2`, commit 0554e8c
 (r15), release 1.3 is tag `v1.3`, commit 98d94af (r17), and release 1.4 is
 tag `v1.4`, commit b6fbf9b (r19). Each is built from its own commit:
-`make release-build RELEASE=1.0` (or `1.1` to `1.4`) clones this repository
+`make release-build RELEASE=1.0` (or `1.1` to `1.5`) clones this repository
 into build/release_1v0 and so on, checks out the release commit, runs that
 commit's `make signoff` and `make handoff`, and compares the hand-off files
-with the release's sums (releases/). A rebuild takes 25 to 55 minutes.
+with the release's sums (releases/). A rebuild takes 25 to 55 minutes, and
+about 80 for 1.5, which builds 1.4 first. `make release-build RELEASE=1.4`
+rebuilt 1.4 beside run r21, equal to its sums in all 13 files.
 Release 1.4 is a new layout of the 1.3 RTL that brought power back under
 113.3 mW (111.79 mW) and global routing to zero overflow, each at its
 measured cause (run record r18); release 1.3 signed off the 1.2 layout again
@@ -116,10 +122,11 @@ the testbench, margins, assumptions and known weaknesses.
   every counter over 0xFFFF from the ports, the `PACKETS` wrap in about
   1.25 million cycles; they are own checks, outside the sign-off bench and its
   gate-level runs.
-- The hand mutants of the patched copy (`make hand-mutants-1.5`) run the
-  four long runs for each mutant, about an hour, and the seed table of the
-  patched sources (`make seeds-1.5`) 768 runs; both are outside CI, and
-  their results are those of run record r21.
+- The hand mutants of the patched copy (`make hand-mutants-1.5`, about 80
+  minutes with the long runs) and the seed table of the patched sources
+  (`make seeds-1.5`) are outside CI; run record r21 gives their results.
+  `RESET_LOST`'s first overflow by +3 at 0xFFFE and by +2 or +3 at 0xFFFF is
+  not run, and the long runs use seed 1 only.
 - In a plain timer session of the shift mode, the case on `scan_en` turns
   off the clock gates' arcs, so gated registers, and the `RESET_LOST` flag's
   scan input among them, are not timed there (design review R68, as in
@@ -192,7 +199,7 @@ The main targets are listed below.
 | `make eco-layout`, `make eco-equiv`, `make eco-layers` | the 1.5 layout; its equivalence with the patched synthesis; the GDS layers that differ from 1.4's |
 | `make drc-seeds` | the DRC check with seeds 1 to 9, each with its own output folder |
 | `make handoff` | the 1.5 hand-off folder and its manifest, from the signed-off layout |
-| `make release-build RELEASE=1.0` to `1.4` | a released version rebuilt from its commit and compared with its hand-off sums |
+| `make release-build RELEASE=1.0` to `1.5` | a released version rebuilt from its commit and compared with its hand-off sums |
 | `make hand-mutants`, `make hand-mutants-1.5` | the hand mutants of the counter logic against the testbench (fifteen on 1.4; thirty-two on the patched copy, with the long runs), outside CI |
 | `make seeds`, `make seeds-1.5` | every test of the testbench at seeds 1 to 64 with the sign-off bench's simulator, on 1.4 and on the patched copy, and a table of failures by test and seed, outside CI |
 | `make seeds-event`, `make seeds-event-listed` | the same table under the event simulator, and the sign-off bench's own runs as listed in design.json, outside CI |
