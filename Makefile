@@ -30,7 +30,7 @@ export BUILD REPORTS
 
 RTL_FILES = $(shell python3 scripts/design_files.py $(DESIGN_JSON) files)
 
-.PHONY: all kit synth floorplan place cts grt route eco gds views images paths routed-checks routed-faults signoff signoff-1.4 drc-seeds timing image equiv early checks check-faults ci-flow clean FORCE
+.PHONY: all kit synth floorplan place cts grt route eco gds views images paths routed-checks routed-faults signoff drc-seeds timing image equiv early checks check-faults ci-flow clean FORCE
 all: place timing image checks equiv early
 
 # ----------------------------------------------------------------------------
@@ -141,15 +141,11 @@ $(BUILD)/routed.odb: $(HASH)/route.sha $(REPORTS)/congestion.txt $(REPORTS)/grt_
 	$(call layout_step,detail_route)
 
 # Hold at FF on the routed, extracted wires, as an ECO of the routed database.
-# A later release's layout starts from this one (ECO_BASE) and is made by its
-# own ECO stage.
 eco: $(BUILD)/final.def
-ifeq ($(ECO_BASE),)
 $(BUILD)/final.def: $(HASH)/eco.sha
 	$(call layout_step,eco_hold)
 	cat $(REPORTS)/eco_hold.txt
 	python3 scripts/check_withdrawn.py $(BUILD)/final.def $(BUILD)/final.v
-endif
 
 # ----------------------------------------------------------------------------
 # GDS and hand-off views
@@ -255,9 +251,7 @@ $(REPORTS)/congestion.txt: $(BUILD)/grt.def scripts/congestion_map.py
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-# A metal-only change lists the spare cells that it took.
-SPARE_CHECK = python3 scripts/check_spares.py --json $(REPORTS)/spares.json --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
-              $(if $(ECO_BASE),--taken $(REPORTS)/counter_overflow.json)
+SPARE_CHECK = python3 scripts/check_spares.py --json $(REPORTS)/spares.json --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 checks: $(BUILD)/placed.def
 	python3 scripts/check_withdrawn.py $(SYNTH_OUT)/synth.v $(BUILD)/placed.v $(BUILD)/floorplan.def $(BUILD)/placed.def
@@ -286,27 +280,14 @@ routed-checks: $(BUILD)/final.gds $(VIEW_FILES)
 	python3 scripts/power_sources.py --def $(BUILD)/final.def --config $(SIGNOFF_CONFIG) --pitch $(BUMP_PITCH)
 	$(MAKE) --no-print-directory scan-shift
 
-# An ECO routes incrementally, so the congestion fault reads the base
-# layout's global routes and the overflow fault the ECO's own log.
 routed-faults: $(BUILD)/final.gds $(VIEW_FILES)
-	GRT_BUILD=$(or $(ECO_BASE),$(BUILD)) GRT_LOG=$(if $(ECO_BASE),$(LOGS)/counter_overflow.log,$(LOGS)/global_route.log) \
-	    scripts/check_faults.sh routed
+	GRT_BUILD=$(BUILD) GRT_LOG=$(LOGS)/global_route.log scripts/check_faults.sh routed
 	$(SPARE_CHECK) --def $(BUILD)/final.def --fault $(BUILD)/faults/spares_final
 	$(MAKE) --no-print-directory scan-shift-fault
 
-# Release 1.5: the 1.4 layout and its whole sign-off, then the ECO on it and
-# the ECO's sign-off. Only the 1.5 run takes SIGNOFF_FLAGS (--record).
-ifeq ($(ECO_BASE),)
-signoff: eco-source
-	$(MAKE) --no-print-directory signoff-1.4 SIGNOFF_FLAGS= && status=0 || status=1; \
-	    $(MAKE) --no-print-directory $(ECO_VARS) signoff-1.5 || status=1; \
-	    exit $$status
-endif
-
-# Release 1.4: the whole sign-off, then every own check, whose faults are
-# shown whatever the verdict. The target fails with the sign-off command or
-# any own check.
-signoff-1.4: $(BUILD)/final.gds $(VIEW_FILES) images
+# The whole sign-off, then every own check, whose faults are shown whatever
+# the verdict. The target fails with the sign-off command or any own check.
+signoff: $(BUILD)/final.gds $(VIEW_FILES) images
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 && status=0 || status=$$?; \
 	    tail -40 $(LOGS)/signoff.log; \
 	    $(MAKE) --no-print-directory routed-checks routed-faults lef-pins-check lef-pins-fault || status=1; \
@@ -338,25 +319,17 @@ early: $(BUILD)/placed.def
 
 ci-flow: place checks check-faults equiv early
 
-# The test command: the 1.4 sources as CI has always run them, then the
-# patched copy of 1.5
+# The test command
 .PHONY: test
-test: ci ci-1.5
+test: ci
 
 clean:
 	rm -rf $(BUILD) $(KIT)
 
-# The hand-off names the layout's folders, so it comes after them. make
-# handoff hands off release 1.5; release 1.4 is rebuilt by make release-build.
+# The hand-off names the layout's folders, so it comes after them. Released
+# versions are rebuilt from their commits by make release-build.
 include releases/releases.mk
-include eco/eco.mk
-ifeq ($(ECO_BASE),)
-.PHONY: handoff sdc-check
-handoff sdc-check:
-	$(MAKE) --no-print-directory $(ECO_VARS) $@
-else
 include flow/handoff.mk
-endif
 include tests/mutants.mk
 include tests/seeds.mk
 

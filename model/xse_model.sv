@@ -159,8 +159,9 @@ package xse_model_pkg;
     bit [3:0]     store[STORE_COUNTS];
     bit           store_known[STORE_COUNTS];
 
-    // Expected counter increments, as a range where the specification leaves
-    // the outcome open
+    // Expected counts since the last clear, as a range where the
+    // specification leaves the outcome open. A total above 0xFFFF means that
+    // some edge's sum did not fit in 16 bits, which is the overflow flag.
     int           count_low[COUNTERS];
     int           count_high[COUNTERS];
 
@@ -294,6 +295,20 @@ package xse_model_pkg;
     function void bump(counter_e counter, int low, int high);
       count_low[counter] += low;
       count_high[counter] += high;
+    endfunction
+
+    // Word that a read of the counter returns, at the low or the high end of
+    // the range: bit 31 the overflow flag, bits 15:0 the count. The error
+    // counters saturate at 0xFFFF and PACKETS wraps.
+    function bit [31:0] counter_word(counter_e counter, bit high);
+      int        total;
+      bit [15:0] count;
+      total = high ? count_high[counter] : count_low[counter];
+      if (counter == PACKETS || total <= 65535)
+        count = 16'(total);
+      else
+        count = 16'hFFFF;
+      return {total > 65535, 15'd0, count};
     endfunction
 
     // ------------------------------------------------------------------------

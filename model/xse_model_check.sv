@@ -211,6 +211,62 @@ module xse_model_check;
     expect_equal("noslot without pred_enable", model.count_low[NOSLOT_ERR], 2);
   endtask
 
+  // Counter words with the overflow flag
+  task automatic expect_word(string what, counter_e counter, bit [31:0] low, bit [31:0] high);
+    bit [31:0] actual_low;
+    bit [31:0] actual_high;
+    actual_low = model.counter_word(counter, 1'b0);
+    actual_high = model.counter_word(counter, 1'b1);
+    if (actual_low != low || actual_high != high) begin
+      $display("ERROR %s: %08h to %08h, expected %08h to %08h", what, actual_low, actual_high,
+               low, high);
+      errors++;
+    end
+  endtask
+
+  task automatic check_overflow();
+    model.reset_all();
+
+    // Saturating counters: 0xFFFF alone leaves the flag clear
+    model.bump(FRAME_ERR, 65534, 65534);
+    expect_word("FRAME_ERR at 0xFFFE", FRAME_ERR, 32'h0000_FFFE, 32'h0000_FFFE);
+    model.bump(FRAME_ERR, 1, 1);
+    expect_word("FRAME_ERR at 0xFFFF", FRAME_ERR, 32'h0000_FFFF, 32'h0000_FFFF);
+    model.bump(FRAME_ERR, 1, 1);
+    expect_word("FRAME_ERR past 0xFFFF", FRAME_ERR, 32'h8000_FFFF, 32'h8000_FFFF);
+    model.bump(FRAME_ERR, 7, 7);
+    expect_word("FRAME_ERR saturated", FRAME_ERR, 32'h8000_FFFF, 32'h8000_FFFF);
+
+    // RESET_LOST adds up to three at one edge
+    model.bump(RESET_LOST, 65534, 65534);
+    model.bump(RESET_LOST, 2, 2);
+    expect_word("RESET_LOST 0xFFFE add 2", RESET_LOST, 32'h8000_FFFF, 32'h8000_FFFF);
+    model.clear_counter(RESET_LOST);
+    model.bump(RESET_LOST, 65533, 65533);
+    model.bump(RESET_LOST, 3, 3);
+    expect_word("RESET_LOST 0xFFFD add 3", RESET_LOST, 32'h8000_FFFF, 32'h8000_FFFF);
+
+    // PACKETS wraps and keeps counting
+    model.bump(PACKETS, 65535, 65535);
+    expect_word("PACKETS at 0xFFFF", PACKETS, 32'h0000_FFFF, 32'h0000_FFFF);
+    model.bump(PACKETS, 3, 3);
+    expect_word("PACKETS wrapped", PACKETS, 32'h8000_0002, 32'h8000_0002);
+
+    // An open count at 0xFFFF leaves the flag open too
+    model.bump(NOSLOT_ERR, 65535, 65535);
+    model.bump(NOSLOT_ERR, 0, 1);
+    expect_word("NOSLOT_ERR open at 0xFFFF", NOSLOT_ERR, 32'h0000_FFFF, 32'h8000_FFFF);
+
+    // A clear and the register reset clear the flag, the core reset keeps it
+    model.clear_counter(FRAME_ERR);
+    expect_word("FRAME_ERR cleared", FRAME_ERR, 32'h0, 32'h0);
+    model.reset_core();
+    expect_word("PACKETS after core reset", PACKETS, 32'h8000_0002, 32'h8000_0002);
+    model.reset_registers();
+    for (int i = 0; i < COUNTERS; i++)
+      expect_word("after register reset", counter_e'(i), 32'h0, 32'h0);
+  endtask
+
   initial begin
     errors = 0;
     model = new();
@@ -219,6 +275,7 @@ module xse_model_check;
     check_framing();
     check_first_side();
     check_noslot();
+    check_overflow();
     if (errors == 0)
       $display("MODEL PASS");
     else

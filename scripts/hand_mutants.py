@@ -116,7 +116,7 @@ def run(folder, bench, plusargs, run_words, timeout):
         try:
             status = subprocess.run(words, stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
         except subprocess.TimeoutExpired:
-            return "hangs"
+            return f"hangs past {timeout} s"
     lines = log_path.read_text(errors="replace").splitlines()
     body = [line for line in lines if not REPORT_LINE.match(line)]
     if status != 0:
@@ -136,8 +136,11 @@ def mutant(name, patch, settings):
     if problem:
         return {"name": name, "error": problem, "seconds": time.time() - start}
     failures = []
-    for plusargs in settings.bench["runs"]:
-        verdict = run(folder, settings.bench, plusargs, settings.run_words, settings.run_timeout)
+    seconds = {}
+    for plusargs, timeout in settings.runs:
+        began = time.time()
+        verdict = run(folder, settings.bench, plusargs, settings.run_words, timeout)
+        seconds[run_name(plusargs)] = time.time() - began
         if verdict:
             failures.append((run_name(plusargs), verdict))
             if patch is not None:
@@ -146,7 +149,7 @@ def mutant(name, patch, settings):
     # The build takes some 200 MB a copy; build.log holds its command.
     shutil.rmtree(folder / "obj", ignore_errors=True)
     return {"name": name, "failures": failures, "seconds": time.time() - start,
-            "runs": len(settings.bench["runs"])}
+            "runs": len(settings.runs), "run_seconds": seconds}
 
 
 # ----------------------------------------------------------------------------
@@ -164,10 +167,22 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--build-timeout", type=int, default=1800)
     parser.add_argument("--run-timeout", type=int, default=120)
+    parser.add_argument("--extra-run", action="append", default=[], metavar="PLUSARGS",
+                        help="a run outside design.json, after its runs; repeatable")
+    parser.add_argument("--extra-run-timeout", type=int, default=1800)
     settings = parser.parse_args()
     settings.bench = read_bench(settings.design)
     settings.out = pathlib.Path(settings.out)
     settings.run_words = shlex.split(settings.run_args)
+
+    # Runs outside design.json go last, so that a mutant that a short run
+    # kills never reaches them.
+    extra = [words.strip() for words in settings.extra_run if words.strip()]
+    settings.runs = [(plusargs, settings.run_timeout) for plusargs in settings.bench["runs"]]
+    settings.runs += [(plusargs, settings.extra_run_timeout) for plusargs in extra]
+    settings.run_names = [run_name(plusargs) for plusargs, _ in settings.runs]
+    if len(set(settings.run_names)) != len(settings.run_names):
+        fail("two runs have the same plusargs")
     missing = [name for name in settings.models if not pathlib.Path(name).is_file()]
     if missing:
         fail(f"missing models: {' '.join(missing)}")
@@ -192,6 +207,8 @@ def main():
         fail(f"the unmutated RTL fails {len(control['failures'])} of {control['runs']} runs, "
              f"see {settings.out}/control/runs")
     print(f"hand-mutants: {'control':28s} all {control['runs']} runs pass, {control['seconds']:.0f} s", flush=True)
+    for name in settings.run_names[len(settings.bench["runs"]):]:
+        print(f"hand-mutants: {'control':28s} {name} passes, {control['run_seconds'][name]:.0f} s", flush=True)
 
     # Mutants
     killed = survived = listed = broken = 0

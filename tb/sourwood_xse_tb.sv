@@ -191,6 +191,7 @@ module sourwood_xse_tb;
   bit [147:0]  stream_held     = '0;
   longint      stream_beats    = 0;
   longint      stream_last_edge = -1;
+  longint      close_edge       = -1;
   bit          packets_ambiguous = 1'b0;
 
   // Packets as received, for decoding their fields
@@ -354,6 +355,7 @@ module sourwood_xse_tb;
                        open_dest, m_axis_tlast, m_axis_tkeep, m_axis_tdest));
       model.bump(RESET_CLOSE, 1, 1);
       closes_out++;
+      close_edge = cycle;
       expect_close = 1'b0;
       stream_open = 1'b0;
       return;
@@ -816,32 +818,42 @@ module sourwood_xse_tb;
   // --------------------------------------------------------------------------
   // Counters
   // --------------------------------------------------------------------------
+  function automatic string counter_name(counter_e counter);
+    case (counter)
+      FRAME_ERR:   return "FRAME_ERR";
+      NOSLOT_ERR:  return "NOSLOT_ERR";
+      RESET_LOST:  return "RESET_LOST";
+      RESET_CLOSE: return "RESET_CLOSE";
+      default:     return "PACKETS";
+    endcase
+  endfunction
+
+  // Bits 30:16 read 0 and bit 31 must be the model's flag. The count is
+  // judged only where the model follows every clear.
+  function automatic void check_counter_read(string where, counter_e counter, bit [31:0] value,
+                                             bit count_known = 1'b1);
+    bit [31:0] low;
+    bit [31:0] high;
+    low = model.counter_word(counter, 1'b0);
+    high = model.counter_word(counter, 1'b1);
+    if (value[30:16] != 0 || value[31] < low[31] || value[31] > high[31] ||
+        (count_known && (value[15:0] < low[15:0] || value[15:0] > high[15:0])))
+      fail($sformatf("%s: %s reads %08h, expected %08h to %08h%s", where, counter_name(counter),
+                     value, low, high, count_known ? "" : " in bits 31:16"));
+  endfunction
+
   task automatic check_counters(string where);
     bit [31:0] value;
     bit [3:0]  status_low;
     bit [3:0]  status_high;
-    int        low;
-    int        high;
-    string     names[COUNTERS];
-    names = '{"FRAME_ERR", "NOSLOT_ERR", "RESET_LOST", "RESET_CLOSE", "PACKETS"};
     status_low = '0;
     status_high = '0;
     for (int i = 0; i < COUNTERS; i++) begin
       axil_read(ADDR_COUNTERS + 12'(4 * i), value);
-      low = model.count_low[i];
-      high = model.count_high[i];
-      if (i == PACKETS) begin
-        low = low % 65536;
-        high = high % 65536;
-      end else begin
-        if (low > 65535) low = 65535;
-        if (high > 65535) high = 65535;
-      end
-      if (value[31:16] != 0 || int'(value) < low || int'(value) > high)
-        fail($sformatf("%s: %s is %0d, expected %0d to %0d", where, names[i], value, low, high));
+      check_counter_read(where, counter_e'(i), value);
       if (i < 4) begin
-        status_low[i] = low != 0;
-        status_high[i] = high != 0;
+        status_low[i] = model.count_low[i] != 0;
+        status_high[i] = model.count_high[i] != 0;
       end
     end
     axil_read(ADDR_FRAME_SIDE, value);
@@ -993,9 +1005,15 @@ module sourwood_xse_tb;
       "axil_reset":   begin cycle_limit = cycle + 30000;  test_axil_reset();   end
       "reset_edges":  begin cycle_limit = cycle + 20000;  test_reset_edges();  end
       "enable":       begin cycle_limit = cycle + 30000;  test_enable();       end
-      "registers":    begin cycle_limit = cycle + 30000;  test_registers();    end
+      "registers":    begin cycle_limit = cycle + 200000; test_registers();    end
       "framing":      begin cycle_limit = cycle + 30000;  test_framing();      end
       "stale_prediction": begin cycle_limit = cycle + 20000; test_stale_prediction(); end
+
+      // Long overflow runs, outside the sign-off set
+      "overflow_frame_err":   begin cycle_limit = cycle + 240000;  test_overflow_frame_err();   end
+      "overflow_reset_lost":  begin cycle_limit = cycle + 480000;  test_overflow_reset_lost();  end
+      "overflow_packets":     begin cycle_limit = cycle + 1600000; test_overflow_packets();     end
+      "overflow_reset_close": begin cycle_limit = cycle + 3600000; test_overflow_reset_close(); end
       default:        fail({"unknown test ", test_name});
     endcase
   endtask

@@ -83,7 +83,7 @@ scan-shift-fault: $(SCAN_WORK)/models/models.f
 # flow through placement with its own checks. own-checks holds the checks of
 # the RTL that make signoff runs after the sign-off command.
 .PHONY: ci own-checks
-own-checks: reset-x reset-x-fault reset-x-core-only unit unit-faults proof-aligner proof-aligner-fault
+own-checks: reset-x reset-x-fault reset-x-core-only unit unit-faults proof-aligner proof-aligner-fault flags-long
 
 ci: bench own-checks
 	$(MAKE) ci-flow

@@ -216,8 +216,9 @@
       fail($sformatf("%s: model counts FRAME_ERR %0d to %0d, the case expects %0d", where,
                      model.count_low[FRAME_ERR], model.count_high[FRAME_ERR], count));
     axil_read(ADDR_COUNTERS, value);
-    if (value != 32'(count))
-      fail($sformatf("%s: FRAME_ERR %0d, expected %0d", where, value, count));
+    if (value != model.counter_word(FRAME_ERR, 1'b0))
+      fail($sformatf("%s: FRAME_ERR reads %08h, expected %08h", where, value,
+                     model.counter_word(FRAME_ERR, 1'b0)));
   endtask
 
   // A write of all ones and a read of FRAME_ERR_SIDE, both offered from now
@@ -916,6 +917,7 @@
   task automatic lost_case_begin();
     bit [31:0] value;
     axil_read(ADDR_COUNTERS + 12'(4 * RESET_LOST), value);
+    check_counter_read("lost case start", RESET_LOST, value);
     lost_before = int'(value);
     lost_model_before = model.count_low[RESET_LOST];
   endtask
@@ -929,6 +931,7 @@
     release_core_reset(4, 1'b0);
     drain(name);
     axil_read(ADDR_COUNTERS + 12'(4 * RESET_LOST), value);
+    check_counter_read(name, RESET_LOST, value);
     measured = int'(value) - lost_before;
     counted = model.count_low[RESET_LOST] - lost_model_before;
     $display("LOST case=%s edge=%0d packets=%0d counted=%0d measured=%0d", name,
@@ -1071,6 +1074,7 @@
       link_pause = 1'b0;
       lost_case_begin();
       axil_read(ADDR_COUNTERS + 12'(4 * NOSLOT_ERR), value);
+      check_counter_read(name, NOSLOT_ERR, value);
       noslot_before = int'(value);
       for (int p = 0; p < 4; p++)
         queue_plain(LOST_ENTRY + p, 1, 1'(vpred));
@@ -1086,6 +1090,7 @@
       tready_percent = 100;
       lost_case_end(name, 3);
       axil_read(ADDR_COUNTERS + 12'(4 * NOSLOT_ERR), value);
+      check_counter_read(name, NOSLOT_ERR, value);
       $display("NOSLOT case=%s rose=%0d", name, int'(value) - noslot_before);
     end
 
@@ -1604,8 +1609,10 @@
       bit [31:0] first_value;
       longint    first_at;
       axil_read(ADDR_COUNTERS + 12'h4, first_value);
+      check_counter_read("increment rate", NOSLOT_ERR, first_value, 1'b0);
       first_at = last_ar_cycle;
       axil_read(ADDR_COUNTERS + 12'h4, value);
+      check_counter_read("increment rate", NOSLOT_ERR, value, 1'b0);
       steady = (value - first_value) == 2 * (last_ar_cycle - first_at);
       step($sformatf("NOSLOT_ERR grew by %0d in %0d axil_clk cycles", value - first_value,
                      last_ar_cycle - first_at));
@@ -1619,6 +1626,7 @@
         axil_write(ADDR_COUNTERS + 12'h4, 32'h0);
         axil_read(ADDR_COUNTERS + 12'h4, value);
       join
+      check_counter_read("clear meets increment", NOSLOT_ERR, value, 1'b0);
       trials++;
       step($sformatf("clear meets increment: read %0d, %0d beats accepted so far", value, link_beats));
       if (value == 1) ones++;
@@ -1638,6 +1646,8 @@
     expect_write(ADDR_COUNTERS + 12'h4, 32'h0);
     model.clear_counter(NOSLOT_ERR);
     check_counters("registers");
+
+    counter_overflow();
   endtask
 
   // Second write and read wait for the first response to be taken
@@ -1722,6 +1732,319 @@
                      s_axil_rdata));
     s_axil_rready <= #(DRIVE_SKEW) 1'b0;
     expect_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Counter overflow
+  // --------------------------------------------------------------------------
+  // Every beat here is on entry 44 or 45 (stream 7, component 1), neither of
+  // which has a valid slot entry, so that a band line with vpred counts in
+  // NOSLOT_ERR.
+  localparam bit [31:0] COUNT_TOP  = 32'h0000_FFFF;
+  localparam bit [31:0] OVERFLOWED = 32'h8000_FFFF;
+
+  typedef enum int {NOSLOT_EVENT, LOST_ONE, LOST_TWO, LOST_THREE, FRAME_EVENT, PACKET_EVENT,
+                    CLOSE_EVENT} overflow_event_e;
+
+  function automatic bit [11:0] counter_address(counter_e counter);
+    return ADDR_COUNTERS + 12'(4 * int'(counter));
+  endfunction
+
+  function automatic int counted(counter_e counter);
+    return model.count_low[counter];
+  endfunction
+
+  function automatic beat_t overflow_beat(input int band, input bit vpred, input bit first,
+                                          input bit last, input bit line = 1'b0);
+    return beat_t'({make_side(3'd7, 2'd1, line, 5'(band), 4'd0, vpred, 1'b1, 1, last, first),
+                    256'h0});
+  endfunction
+
+  // Component 3 breaks F3
+  function automatic beat_t broken_first_beat(input bit line);
+    return beat_t'({make_side(3'd7, 2'd3, line, 5'd0, 4'd0, 1'b0, 1'b1, 1, 1'b1, 1'b1), 256'h0});
+  endfunction
+
+  // The model must hold exactly the value that the case was built for
+  task automatic expect_counter(input string where, input counter_e counter,
+                                input bit [31:0] expected);
+    bit [31:0] value;
+    if (model.counter_word(counter, 1'b0) != expected || model.counter_word(counter, 1'b1) != expected)
+      fail($sformatf("%s: model gives %s %08h to %08h, the case expects %08h", where,
+                     counter_name(counter), model.counter_word(counter, 1'b0),
+                     model.counter_word(counter, 1'b1), expected));
+    axil_read(counter_address(counter), value);
+    if (value != expected || last_resp != OKAY)
+      fail($sformatf("%s: %s reads %08h resp %0d, expected %08h", where, counter_name(counter),
+                     value, last_resp, expected));
+  endtask
+
+  // rst_n pulses of three cycles low and three high, with single-beat packets
+  // waiting on the link. After each release two packets take the buffer
+  // halves and a third is taken into the link register at the asserting
+  // edge, so every reset loses three. The first two have vpred set and also
+  // count in NOSLOT_ERR. The third has it clear, because the count of a first
+  // beat taken at the asserting edge is left open. The second is on the
+  // other line, since a first beat of the entry that is leaving the link
+  // register would drop coef_ready for a cycle.
+  task automatic lose_packets(input int packets);
+    int bursts;
+    int whole;
+
+    bursts = (packets + 2) / 3;
+    whole = 3 * (packets / 3);
+    for (int i = 0; i < packets; i++)
+      link_queue.push_back(overflow_beat(0, i < whole && i % 3 != 2, 1'b1, 1'b1, i % 3 == 1));
+    link_pause = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    for (int i = 0; i <= bursts; i++) begin
+      rst_n = 1'b0;
+      repeat (3) @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      link_pause = 1'b0;
+      repeat (3) @(posedge clk);
+      #(period_ns * 0.3);
+    end
+    if (link_queue.size() > 0 || coef_valid)
+      fail($sformatf("%0d packets of the reset bursts not taken", link_queue.size()));
+    wait_cycles(40);
+  endtask
+
+  // Packets of up to 32 band lines of one group, with vpred: a NOSLOT_ERR
+  // count every cycle
+  task automatic noslot_lines(input int lines);
+    for (int i = 0; i < lines; i++)
+      link_queue.push_back(overflow_beat(i % 32, 1'b1, i % 32 == 0, i % 32 == 31 || i == lines - 1));
+    drain("band lines without a slot", 2 * lines + 1000);
+  endtask
+
+  // One event placed against a read or a clear of its counter. A read whose
+  // address is taken at edge r returns the value of edge r + 4 before that
+  // edge's update, and a clear written at edge h lands at h + 5. The event
+  // counts offset edges after that edge. A beat lifted from link_pause after
+  // edge e counts at e + 4, and a reset whose pin falls after edge e adds
+  // its lost packets at e + 3. A packet or closing beat waiting with tready
+  // low, lifted after edge e, counts at e + 2 + its stream beats. delay
+  // holds the access back by whole axil_clk cycles.
+  function automatic counter_e event_counter(overflow_event_e kind);
+    case (kind)
+      NOSLOT_EVENT: return NOSLOT_ERR;
+      FRAME_EVENT:  return FRAME_ERR;
+      PACKET_EVENT: return PACKETS;
+      CLOSE_EVENT:  return RESET_CLOSE;
+      default:      return RESET_LOST;
+    endcase
+  endfunction
+
+  task automatic release_stream(input int edges);
+    repeat (edges) @(posedge clk);
+    #(period_ns * 0.3);
+    tready_percent = 100;
+  endtask
+
+  task automatic event_at_access(input string where, input overflow_event_e kind,
+                                 input bit clear, input int offset, output bit [31:0] value,
+                                 input int delay = 0);
+    counter_e counter;
+    int       lead;
+    int       resets;
+    int       added;
+    int       waiting;
+    longint   access_edge;
+    longint   count_edge;
+
+    counter = event_counter(kind);
+    added = kind == LOST_THREE ? 3 : kind == LOST_TWO ? 2 : 1;
+    lead = (clear ? 7 : 6) + 2 * delay + offset;
+    resets = core_resets;
+    value = '0;
+
+    // Packets and closing beats are armed by the caller
+    waiting = 0;
+    if (kind == PACKET_EVENT || kind == CLOSE_EVENT) begin
+      waiting = expect_close ? 1 : stream_beats_left();
+      if (tready_percent != 0 || !m_axis_tvalid || waiting == 0 || lead - 2 - waiting < 0) begin
+        fail($sformatf("%s: no beat held on the stream for a lift %0d edges ahead", where,
+                       lead - 2 - waiting));
+        return;
+      end
+    end else begin
+      link_pause = 1'b1;
+      for (int i = 0; i < added; i++)
+        link_queue.push_back(kind == FRAME_EVENT ? broken_first_beat(1'(i)) :
+                             overflow_beat(0, kind == NOSLOT_EVENT, 1'b1, 1'b1, 1'(i)));
+    end
+
+    @(posedge axil_clk);
+    fork
+      begin
+        repeat (delay) @(posedge axil_clk);
+        if (clear)
+          axil_write(counter_address(counter), 32'h0, 4'h1);
+        else
+          axil_read(counter_address(counter), value);
+      end
+      case (kind)
+        NOSLOT_EVENT, FRAME_EVENT: release_link(lead - 4);
+        PACKET_EVENT, CLOSE_EVENT: release_stream(lead - 2 - waiting);
+        default: begin
+          release_link(0);
+          repeat (lead - 3) @(posedge clk);
+          #(period_ns * 0.3);
+          rst_n = 1'b0;
+          repeat (3) @(posedge clk);
+          #(period_ns * 0.3);
+          rst_n = 1'b1;
+        end
+      endcase
+    join
+    if (counter == RESET_LOST) begin
+      wait (core_sync_n);
+      if (core_resets != resets + 1)
+        fail({where, ": the core reset was not seen"});
+    end
+    drain(where);
+
+    access_edge = clear ? last_write_edge + 5 : last_ar_edge + 4;
+    case (kind)
+      NOSLOT_EVENT: count_edge = link_last_accept + 2;
+      FRAME_EVENT:  count_edge = frame_count_edge + 2;
+      PACKET_EVENT: count_edge = stream_last_edge + 1;
+      CLOSE_EVENT:  count_edge = close_edge + 1;
+      default:      count_edge = core_reset_edge + 1;
+    endcase
+    if (count_edge - access_edge != offset)
+      fail($sformatf("%s: counted at edge %0d, %0d edges from the %s, expected %0d", where,
+                     count_edge, count_edge - access_edge, clear ? "clear" : "read", offset));
+
+    // The model counted the event before the clear, which keeps it
+    if (clear) begin
+      model.clear_counter(counter);
+      if (offset >= 0 && kind == FRAME_EVENT)
+        model.frame_count(frame_count_side);
+      else if (offset >= 0)
+        model.bump(counter, added, added);
+    end
+  endtask
+
+  // rst_n alone with flags set: one packet lost, another offered through the
+  // reset and taken in the first cycle after the release, and a read whose
+  // address is taken in that cycle too
+  task automatic core_reset_with_flags();
+    bit [31:0] value;
+    int        resets;
+    longint    release_edge;
+
+    link_queue.push_back(overflow_beat(0, 1'b0, 1'b1, 1'b1));
+    while (link_queue.size() > 0 || coef_valid) @(posedge clk);
+    resets = core_resets;
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    wait_core_reset(resets);
+    link_queue.push_back(overflow_beat(0, 1'b1, 1'b1, 1'b1));
+    repeat (3) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    wait (core_sync_n);
+    release_edge = cycle;
+    axil_read(counter_address(NOSLOT_ERR), value);
+    if (value != OVERFLOWED || last_ar_edge > release_edge + 2)
+      fail($sformatf("rst_n with flags set: NOSLOT_ERR read %08h at edge %0d, released at %0d",
+                     value, last_ar_edge, release_edge));
+    if (link_last_accept != release_edge + 1)
+      fail($sformatf("rst_n with flags set: beat taken at edge %0d, released at %0d",
+                     link_last_accept, release_edge));
+    drain("rst_n with flags set");
+  endtask
+
+  // axil_rst_n alone, its pin rising between axil_clk edges, and a read of a
+  // counter whose address arrives in the first cycle after the release
+  task automatic register_reset_with_flags(input counter_e counter = NOSLOT_ERR);
+    bit [31:0] value;
+
+    @(posedge axil_clk);
+    #(period_ns * 0.5);
+    axil_rst_n = 1'b0;
+    repeat (6) @(posedge axil_clk);
+    #(period_ns * 1.5);
+    axil_rst_n = 1'b1;
+    repeat (2) @(posedge axil_clk);
+    axil_read(counter_address(counter), value);
+    if (value != 32'h0 || last_resp != OKAY)
+      fail($sformatf("first cycle after axil_rst_n: %s reads %08h resp %0d", counter_name(counter),
+                     value, last_resp));
+    for (int i = 0; i < COUNTERS; i++)
+      expect_counter("after axil_rst_n", counter_e'(i), 32'h0);
+  endtask
+
+  task automatic counter_overflow();
+    bit [31:0] value;
+
+    tready_percent = 100;
+    clear_counters();
+
+    // RESET_LOST to 0xFFFE in resets of three lost packets, then each add
+    step("RESET_LOST run up");
+    lose_packets(65534);
+    expect_counter("RESET_LOST run up", RESET_LOST, 32'h0000_FFFE);
+    lose_packets(0);
+    expect_counter("RESET_LOST 0xFFFE, reset losing nothing", RESET_LOST, 32'h0000_FFFE);
+    event_at_access("RESET_LOST 0xFFFE add 1", LOST_ONE, 1'b0, 0, value);
+    if (value != 32'h0000_FFFE)
+      fail($sformatf("RESET_LOST read at its counting edge: %08h, expected 0000fffe", value));
+    expect_counter("RESET_LOST at 0xFFFF", RESET_LOST, COUNT_TOP);
+    event_at_access("RESET_LOST 0xFFFF add 2", LOST_TWO, 1'b0, 0, value);
+    if (value != COUNT_TOP)
+      fail($sformatf("RESET_LOST read at the edge that sets its flag: %08h, expected 0000ffff",
+                     value));
+    expect_counter("RESET_LOST overflow", RESET_LOST, OVERFLOWED);
+    for (int added = 1; added <= 3; added++) begin
+      lose_packets(added);
+      expect_counter($sformatf("RESET_LOST saturated, add %0d", added), RESET_LOST, OVERFLOWED);
+    end
+    check_counters("RESET_LOST overflow");
+
+    // NOSLOT_ERR on from the counts of the bursts to 0xFFFE in band lines,
+    // then set with a read one axil_clk cycle after the setting edge
+    step("NOSLOT_ERR run up");
+    noslot_lines(65534 - counted(NOSLOT_ERR));
+    expect_counter("NOSLOT_ERR run up", NOSLOT_ERR, 32'h0000_FFFE);
+    event_at_access("NOSLOT_ERR 0xFFFE add 1", NOSLOT_EVENT, 1'b0, 0, value);
+    if (value != 32'h0000_FFFE)
+      fail($sformatf("NOSLOT_ERR read at its counting edge: %08h, expected 0000fffe", value));
+    expect_counter("NOSLOT_ERR at 0xFFFF", NOSLOT_ERR, COUNT_TOP);
+    wait_cycles(20);
+    expect_counter("NOSLOT_ERR at 0xFFFF, idle", NOSLOT_ERR, COUNT_TOP);
+    event_at_access("NOSLOT_ERR 0xFFFF add 1", NOSLOT_EVENT, 1'b0, -2, value);
+    if (value != OVERFLOWED)
+      fail($sformatf("NOSLOT_ERR read one cycle after the edge that sets its flag: %08h, expected 8000ffff",
+                     value));
+    expect_counter("NOSLOT_ERR overflow", NOSLOT_ERR, OVERFLOWED);
+    noslot_lines(1);
+    expect_counter("NOSLOT_ERR saturated", NOSLOT_ERR, OVERFLOWED);
+    check_counters("two flags set");
+
+    // rst_n alone and writes without strobes leave the flags
+    step("two flags set");
+    core_reset_with_flags();
+    for (int i = NOSLOT_ERR; i <= RESET_LOST; i++) begin
+      expect_write(counter_address(counter_e'(i)), 32'h0, 4'h0);
+      expect_counter("written with no strobe", counter_e'(i), OVERFLOWED);
+    end
+
+    // A clear of the saturated RESET_LOST at an edge where it counts again:
+    // the clear wins, so the count is the one of that edge and the flag is 0
+    event_at_access("RESET_LOST overflow and clear", LOST_ONE, 1'b1, 0, value);
+    expect_counter("RESET_LOST overflow and clear", RESET_LOST, 32'h1);
+    check_counters("RESET_LOST cleared");
+
+    // axil_rst_n with the NOSLOT_ERR flag set
+    register_reset_with_flags();
+    check_counters("axil_rst_n with a flag set");
+    write_ctrl(1'b1, 1'b1);
+    step("overflow done");
   endtask
 
   // --------------------------------------------------------------------------
@@ -2152,4 +2475,322 @@
     send_count_line("moved: line N+1", moved, 5, 5, 1'b0);
     send_count_line("moved: line N+2", moved, 5, 0, 1'b1);
     check_counters("stale_prediction");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Long overflow runs
+  // --------------------------------------------------------------------------
+  // These run-ups take from 130,000 to 1.5 million cycles each, so the runs
+  // are left out of design.json and run by make flags-long.
+  localparam bit [31:0] WRAPPED = 32'h8000_0000;
+
+  task automatic expect_value(input string where, input counter_e counter, input bit [31:0] value,
+                              input bit [31:0] expected);
+    if (value != expected)
+      fail($sformatf("%s: %s read %08h, expected %08h", where, counter_name(counter), value,
+                     expected));
+  endtask
+
+  // A clear written while the counter has no event
+  task automatic clear_idle_counter(input string where, input counter_e counter);
+    longint counted_before;
+    counted_before = model.count_high[counter];
+    expect_write(counter_address(counter), 32'h0, 4'h1);
+    wait_cycles(10);
+    if (model.count_high[counter] != counted_before)
+      fail({where, ": the counter counted around its clear"});
+    model.clear_counter(counter);
+    expect_counter(where, counter, 32'h0);
+  endtask
+
+  // rst_n alone and a write with no strobe leave count and flag
+  task automatic flag_kept(input string where, input counter_e counter, input bit [31:0] expected);
+    pulse_core_reset(4);
+    drain({where, ", rst_n"});
+    expect_counter({where, ", rst_n alone"}, counter, expected);
+    expect_write(counter_address(counter), 32'h0, 4'h0);
+    expect_counter({where, ", written with no strobe"}, counter, expected);
+  endtask
+
+  // Broken first beats, one a cycle. They alternate between the lines,
+  // because a first beat of the entry leaving the link register drops
+  // coef_ready for a cycle.
+  task automatic frame_errors(input int count);
+    for (int i = 0; i < count; i++)
+      link_queue.push_back(broken_first_beat(1'(i)));
+    drain("broken first beats", 2 * count + 1000);
+  endtask
+
+  // Single-beat packets. Each holds a buffer half until its stream beats are
+  // queued, which limits the rate to about one packet in ten cycles. The
+  // bench's packet records are dropped after each block to keep the run small.
+  task automatic send_packets(input int count);
+    int block;
+    while (count > 0) begin
+      block = count > 4096 ? 4096 : count;
+      for (int i = 0; i < block; i++)
+        link_queue.push_back(overflow_beat(0, 1'b0, 1'b1, 1'b1, 1'(i)));
+      drain("single-beat packets", 20 * block + 1000);
+      count -= block;
+      made_packets = {};
+      done_coefficients = {};
+      start_cycle = {};
+      beat_span = {};
+      beat_count = {};
+    end
+  endtask
+
+  // One packet held whole at the stream with tready low
+  task automatic hold_packet();
+    tready_percent = 0;
+    link_queue.push_back(overflow_beat(0, 1'b0, 1'b1, 1'b1));
+    while (!(model.sent.size() > 0 && m_axis_tvalid === 1'b1))
+      @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  // Rounds of one packet each. Its header leaves on the stream 21 edges after
+  // its beat is taken, at the edge where a short rst_n is asserted, so the
+  // packet is lost open. The closing beat and the next packet's beat are
+  // then taken together in the first cycle after the release, 23 edges after
+  // the last beat. With hold set, the last closing beat waits with tready low.
+  task automatic close_rounds(input int rounds, input bit hold = 1'b0);
+    longint taken;
+    longint closes;
+    int     resets;
+
+    tready_percent = 100;
+    closes = closes_out;
+    resets = core_resets;
+    link_queue.push_back(overflow_beat(0, 1'b0, 1'b1, 1'b1));
+    for (int i = 0; i < rounds; i++) begin
+      // Sampled between edges, away from the edge's own processes
+      taken = link_beats;
+      do @(negedge clk); while (link_beats == taken);
+      repeat (19) @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      if (hold && i == rounds - 1)
+        tready_percent = 0;
+      @(posedge clk);
+      #(period_ns * 0.3);
+      if (i < rounds - 1)
+        link_queue.push_back(overflow_beat(0, 1'b0, 1'b1, 1'b1));
+    end
+    wait (core_sync_n);
+    if (!hold)
+      drain("closing rounds");
+    else
+      wait_cycles(4);
+    if (core_resets - resets != rounds || closes_out - closes != rounds - (hold ? 1 : 0) ||
+        (hold && !(expect_close && m_axis_tvalid === 1'b1)))
+      fail($sformatf("%0d closing rounds gave %0d resets and %0d closing beats", rounds,
+                     core_resets - resets, closes_out - closes));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // overflow_frame_err: three run-ups of FRAME_ERR
+  // --------------------------------------------------------------------------
+  task automatic test_overflow_frame_err();
+    bit [31:0] value;
+    bit [31:0] first_side;
+
+    standard_setup();
+    tready_percent = 100;
+
+    // First overflow, read at the setting edge
+    step("FRAME_ERR first run up");
+    frame_errors(65534);
+    expect_counter("FRAME_ERR run up", FRAME_ERR, 32'h0000_FFFE);
+    first_side = side_word(broken_first_beat(1'b0).side);
+    expect_frame_side("FRAME_ERR run up", first_side);
+    event_at_access("FRAME_ERR 0xFFFE add 1", FRAME_EVENT, 1'b0, 0, value);
+    expect_value("FRAME_ERR read at its counting edge", FRAME_ERR, value, 32'h0000_FFFE);
+    expect_counter("FRAME_ERR at 0xFFFF", FRAME_ERR, COUNT_TOP);
+    wait_cycles(20);
+    expect_counter("FRAME_ERR at 0xFFFF, idle", FRAME_ERR, COUNT_TOP);
+    event_at_access("FRAME_ERR first overflow", FRAME_EVENT, 1'b0, 0, value);
+    expect_value("FRAME_ERR read at the edge that sets its flag", FRAME_ERR, value, COUNT_TOP);
+    expect_counter("FRAME_ERR first overflow", FRAME_ERR, OVERFLOWED);
+
+    // Flag kept while the counter saturates, over rst_n and a stray beat
+    // that the reset makes count, and over a write with no strobe
+    frame_errors(3);
+    expect_counter("FRAME_ERR saturated", FRAME_ERR, OVERFLOWED);
+    expect_frame_side("FRAME_ERR saturated", first_side);
+    pulse_core_reset(4);
+    link_queue.push_back(overflow_beat(1, 1'b0, 1'b0, 1'b1));
+    drain("stray beat after rst_n");
+    if (model.count_low[FRAME_ERR] != 65540)
+      fail($sformatf("stray beat after rst_n: model counts FRAME_ERR %0d, expected 65540",
+                     model.count_low[FRAME_ERR]));
+    flag_kept("FRAME_ERR overflow", FRAME_ERR, OVERFLOWED);
+    expect_frame_side("FRAME_ERR overflow, rst_n", first_side);
+    check_counters("FRAME_ERR first overflow");
+
+    // Clear at a saturated count, then the second overflow, read one
+    // axil_clk cycle after the setting edge
+    clear_idle_counter("FRAME_ERR cleared", FRAME_ERR);
+    expect_frame_side("FRAME_ERR cleared", 32'h0);
+    step("FRAME_ERR second run up");
+    frame_errors(65535);
+    expect_counter("FRAME_ERR second run up", FRAME_ERR, COUNT_TOP);
+    event_at_access("FRAME_ERR second overflow", FRAME_EVENT, 1'b0, -2, value);
+    expect_value("FRAME_ERR read one cycle after the setting edge", FRAME_ERR, value, OVERFLOWED);
+    expect_counter("FRAME_ERR second overflow", FRAME_ERR, OVERFLOWED);
+    check_counters("FRAME_ERR second overflow");
+
+    // axil_rst_n alone with the flag set
+    register_reset_with_flags(FRAME_ERR);
+    expect_frame_side("FRAME_ERR after axil_rst_n", 32'h0);
+    check_counters("FRAME_ERR after axil_rst_n");
+    write_ctrl(1'b1, 1'b1);
+
+    // Clear in the cycle of the first overflow: the count of that edge is
+    // kept, the flag stays 0 and FRAME_ERR_SIDE takes the counted beat
+    step("FRAME_ERR third run up");
+    frame_errors(65535);
+    expect_counter("FRAME_ERR third run up", FRAME_ERR, COUNT_TOP);
+    event_at_access("FRAME_ERR overflow and clear", FRAME_EVENT, 1'b1, 0, value);
+    expect_counter("FRAME_ERR overflow and clear", FRAME_ERR, 32'h1);
+    expect_frame_side("FRAME_ERR overflow and clear", side_word(frame_count_side));
+    frame_errors(1);
+    expect_counter("FRAME_ERR after the clear", FRAME_ERR, 32'h2);
+    check_counters("overflow_frame_err");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // overflow_reset_lost: each add that sets the flag from 0xFFFD up
+  // --------------------------------------------------------------------------
+  task automatic test_overflow_reset_lost();
+    bit [31:0] value;
+
+    standard_setup();
+    tready_percent = 100;
+
+    // 0xFFFD adding 3, read at the setting edge
+    step("RESET_LOST run up to 0xFFFD");
+    lose_packets(65533);
+    expect_counter("RESET_LOST run up", RESET_LOST, 32'h0000_FFFD);
+    event_at_access("RESET_LOST 0xFFFD add 3", LOST_THREE, 1'b0, 0, value);
+    expect_value("RESET_LOST read at the edge that sets its flag", RESET_LOST, value,
+                 32'h0000_FFFD);
+    expect_counter("RESET_LOST 0xFFFD add 3", RESET_LOST, OVERFLOWED);
+    flag_kept("RESET_LOST 0xFFFD add 3", RESET_LOST, OVERFLOWED);
+    clear_idle_counter("RESET_LOST cleared", RESET_LOST);
+
+    // 0xFFFE adding 2 after the clear, read one axil_clk cycle later
+    step("RESET_LOST run up to 0xFFFE");
+    lose_packets(65534);
+    expect_counter("RESET_LOST run up", RESET_LOST, 32'h0000_FFFE);
+    event_at_access("RESET_LOST 0xFFFE add 2", LOST_TWO, 1'b0, -2, value);
+    expect_value("RESET_LOST read one cycle after the setting edge", RESET_LOST, value,
+                 OVERFLOWED);
+    expect_counter("RESET_LOST 0xFFFE add 2", RESET_LOST, OVERFLOWED);
+    register_reset_with_flags(RESET_LOST);
+    check_counters("RESET_LOST after axil_rst_n");
+    write_ctrl(1'b1, 1'b1);
+
+    // 0xFFFF adding 1, read at the setting edge
+    step("RESET_LOST run up to 0xFFFF");
+    lose_packets(65535);
+    expect_counter("RESET_LOST run up", RESET_LOST, COUNT_TOP);
+    event_at_access("RESET_LOST 0xFFFF add 1", LOST_ONE, 1'b0, 0, value);
+    expect_value("RESET_LOST read at the edge that sets its flag", RESET_LOST, value, COUNT_TOP);
+    expect_counter("RESET_LOST 0xFFFF add 1", RESET_LOST, OVERFLOWED);
+    clear_idle_counter("RESET_LOST cleared again", RESET_LOST);
+    check_counters("overflow_reset_lost");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // overflow_packets: two run-ups of PACKETS and its wrap
+  // --------------------------------------------------------------------------
+  task automatic test_overflow_packets();
+    bit [31:0] value;
+
+    standard_setup();
+    tready_percent = 100;
+
+    // Wrap with the read at the setting edge. A held packet is lifted two
+    // axil_clk cycles into the access, since its beats leave over 2 or more
+    // edges.
+    step("PACKETS first run up");
+    send_packets(65534);
+    expect_counter("PACKETS run up", PACKETS, 32'h0000_FFFE);
+    hold_packet();
+    event_at_access("PACKETS 0xFFFE add 1", PACKET_EVENT, 1'b0, 0, value, 2);
+    expect_value("PACKETS read at its counting edge", PACKETS, value, 32'h0000_FFFE);
+    expect_counter("PACKETS at 0xFFFF", PACKETS, COUNT_TOP);
+    wait_cycles(20);
+    expect_counter("PACKETS at 0xFFFF, idle", PACKETS, COUNT_TOP);
+    hold_packet();
+    event_at_access("PACKETS wrap", PACKET_EVENT, 1'b0, 0, value, 2);
+    expect_value("PACKETS read at the edge that sets its flag", PACKETS, value, COUNT_TOP);
+    expect_counter("PACKETS wrap", PACKETS, WRAPPED);
+
+    // Counting on from 0 with the flag kept
+    send_packets(2);
+    expect_counter("PACKETS after the wrap", PACKETS, WRAPPED | 32'h2);
+    flag_kept("PACKETS after the wrap", PACKETS, WRAPPED | 32'h2);
+    check_counters("PACKETS wrap");
+    clear_idle_counter("PACKETS cleared", PACKETS);
+
+    // Second wrap after the clear, read one axil_clk cycle later
+    step("PACKETS second run up");
+    send_packets(65535);
+    expect_counter("PACKETS second run up", PACKETS, COUNT_TOP);
+    hold_packet();
+    event_at_access("PACKETS second wrap", PACKET_EVENT, 1'b0, -2, value, 2);
+    expect_value("PACKETS read one cycle after the setting edge", PACKETS, value, WRAPPED);
+    expect_counter("PACKETS second wrap", PACKETS, WRAPPED);
+    register_reset_with_flags(PACKETS);
+    check_counters("overflow_packets");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // overflow_reset_close: two run-ups of RESET_CLOSE
+  // --------------------------------------------------------------------------
+  // Every round also loses its packet, so RESET_LOST overflows on the way.
+  task automatic test_overflow_reset_close();
+    bit [31:0] value;
+
+    standard_setup();
+
+    // First overflow, read at the setting edge
+    step("RESET_CLOSE first run up");
+    close_rounds(65534);
+    expect_counter("RESET_CLOSE run up", RESET_CLOSE, 32'h0000_FFFE);
+    close_rounds(1, 1'b1);
+    event_at_access("RESET_CLOSE 0xFFFE add 1", CLOSE_EVENT, 1'b0, 0, value);
+    expect_value("RESET_CLOSE read at its counting edge", RESET_CLOSE, value, 32'h0000_FFFE);
+    expect_counter("RESET_CLOSE at 0xFFFF", RESET_CLOSE, COUNT_TOP);
+    wait_cycles(20);
+    expect_counter("RESET_CLOSE at 0xFFFF, idle", RESET_CLOSE, COUNT_TOP);
+    close_rounds(1, 1'b1);
+    event_at_access("RESET_CLOSE first overflow", CLOSE_EVENT, 1'b0, 0, value);
+    expect_value("RESET_CLOSE read at the edge that sets its flag", RESET_CLOSE, value, COUNT_TOP);
+    expect_counter("RESET_CLOSE first overflow", RESET_CLOSE, OVERFLOWED);
+
+    // Saturated by more closing beats, each caused by an rst_n, then rst_n
+    // with no packet open and a write with no strobe
+    close_rounds(2);
+    expect_counter("RESET_CLOSE saturated", RESET_CLOSE, OVERFLOWED);
+    flag_kept("RESET_CLOSE overflow", RESET_CLOSE, OVERFLOWED);
+    check_counters("RESET_CLOSE first overflow");
+    clear_idle_counter("RESET_CLOSE cleared", RESET_CLOSE);
+
+    // Second overflow after the clear, read one axil_clk cycle later
+    step("RESET_CLOSE second run up");
+    close_rounds(65535);
+    expect_counter("RESET_CLOSE second run up", RESET_CLOSE, COUNT_TOP);
+    close_rounds(1, 1'b1);
+    event_at_access("RESET_CLOSE second overflow", CLOSE_EVENT, 1'b0, -2, value);
+    expect_value("RESET_CLOSE read one cycle after the setting edge", RESET_CLOSE, value,
+                 OVERFLOWED);
+    expect_counter("RESET_CLOSE second overflow", RESET_CLOSE, OVERFLOWED);
+    register_reset_with_flags(RESET_CLOSE);
+    check_counters("overflow_reset_close");
   endtask

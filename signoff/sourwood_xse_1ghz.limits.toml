@@ -1,0 +1,101 @@
+# Sourwood-XSE sign-off limits of the 1 GHz speed grade, from the specification.
+# The core clock is 1 GHz and the register clock, divided by two from it,
+# 500 MHz. Uncertainty, port budgets, outline, layers, drop and the
+# throughput a 1,000 cycles are those of the 900 MHz grade.
+
+kind = "block"
+kit  = "asap7"
+
+# Planned size is about 50,000 cells; the ceiling is twice that.
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw = { fakeram_256x128 = 3.0, fakeram7_256x32 = 3.0 }
+
+# Clocks, functional mode
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.010, 0.033]
+
+[[timing.clock]]
+name           = "axil_clk"
+modes          = ["func"]
+period_ns      = 2.0
+uncertainty_ns = [0.010, 0.067]
+
+# Clocks, scan shift
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.033]
+
+[[timing.clock]]
+name           = "axil_clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.067]
+
+# Port budgets, functional mode: the same delays outside the block as at
+# 900 MHz
+[[timing.port]]
+name      = "coef_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "m_axis_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.61]
+output_ns = [0.0, 0.61]
+
+[[timing.port]]
+name      = "s_axil_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name      = "irq"
+modes     = ["func"]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.61]
+output_ns = [0.0, 0.61]
+
+# Port budgets, scan shift
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Drivers and loads, every mode
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Sustained throughput a 1,000 cycles, as at 900 MHz
+[[goal]]
+figure = "bench_coef_per_kcycle"
+min    = 13271
+
+# Outline of the 900 MHz grade: 3:2 core at 56% utilization of the frozen
+# cell area (9,079.3 um2) and 20,365 um2 of macros, 191.59 x 285.39 um die
+[[goal]]
+figure = "die_area_um2"
+max    = 54680

@@ -11,6 +11,17 @@ error counters. The block is one flat level, `sourwood_xse`, on ASAP7 at
 
 ![Routed layout](runs/routed_small.png)
 
+## Work toward release 2.0
+
+The sources now hold the function of release 1.5: the counter overflow flags
+of eco/counter_overflow.patch are folded into rtl/, model/, tb/ and the hand
+mutants, so that the testbench and model equal the locked ones of release
+2.0. Release 2.0 is a new layout of that function for a 1 GHz speed grade,
+signed off at 1 GHz and at 900 MHz on one layout; it is being built, and the
+figures below are still those of release 1.5. `make signoff` now builds the
+layout from these sources; releases 1.0 to 1.5 are rebuilt from their own
+commits with `make release-build`. eco/ stays as the record of the 1.5 ECO.
+
 ## Release 1.5
 
 Release 1.5 gives each of the five counters an overflow flag in bit 31, set
@@ -176,13 +187,12 @@ OpenROAD and its timer, Yosys, SymbiYosys, Verilator, KLayout's Python module
 equivalence tools that the flow calls, with their versions and the step that
 each runs, are listed in tools/README.rst. All output goes to `build/`.
 
-The test command is `make test`. It runs `make ci` on the 1.4 sources: the
+The test command is `make test`. It runs `make ci` on the sources: the
 testbench, coverage and mutants through the sign-off command, the four-state
 reset simulation, the fixed-path unit benches and the mutant proof with their
 planted faults, and the flow through placement with its own checks
-(floorplan, scan, spare cells), equivalence and the early sign-off. It then
-runs `make ci-1.5`: the same function checks on the patched copy of release
-1.5, with the four long overflow runs. It takes about twenty minutes.
+(floorplan, scan, spare cells), equivalence and the early sign-off; the own
+checks include the four long overflow runs of `make flags-long`.
 
 The main targets are listed below.
 
@@ -195,11 +205,10 @@ The main targets are listed below.
 | `make gds` | clock trees with scan order, global routing with its overflow gate, detailed routing, the hold ECO and the merged GDS |
 | `make views` | LEF, Liberty and SPEF of each corner, netlist and SDC, and the views' interface timing |
 | `make paths` | worst and interface paths of each corner and mode |
-| `make signoff` | from a clean checkout, the 1.4 layout and its whole sign-off, then the patched copy, the 1.5 ECO, its views and GDS, and its whole sign-off, each with every own check and planted fault |
-| `make eco-layout`, `make eco-equiv`, `make eco-layers` | the 1.5 layout; its equivalence with the patched synthesis; the GDS layers that differ from 1.4's |
+| `make signoff` | from a clean checkout, the layout of the sources and its whole sign-off, with every own check and planted fault |
 | `make drc-seeds` | the DRC check with seeds 1 to 9, each with its own output folder |
-| `make handoff` | the 1.5 hand-off folder and its manifest, from the signed-off layout |
+| `make handoff` | the hand-off folder and its manifest, from the signed-off layout |
 | `make release-build RELEASE=1.0` to `1.5` | a released version rebuilt from its commit and compared with its hand-off sums |
-| `make hand-mutants`, `make hand-mutants-1.5` | the hand mutants of the counter logic against the testbench (fifteen on 1.4; thirty-two on the patched copy, with the long runs), outside CI |
-| `make seeds`, `make seeds-1.5` | every test of the testbench at seeds 1 to 64 with the sign-off bench's simulator, on 1.4 and on the patched copy, and a table of failures by test and seed, outside CI |
+| `make hand-mutants` | the thirty-two hand mutants of the counter logic against the testbench and the long runs, outside CI |
+| `make seeds` | every test of the testbench at seeds 1 to 64 with the sign-off bench's simulator, and a table of failures by test and seed, outside CI |
 | `make seeds-event`, `make seeds-event-listed` | the same table under the event simulator, and the sign-off bench's own runs as listed in design.json, outside CI |
