@@ -15,7 +15,12 @@ include tb/proof.mk
 
 DESIGN_JSON    ?= design.json
 PYTHON_EXE     ?= python3
-SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+# One layout is signed off at two speed grades: 1 GHz, the main one, which
+# the flow runs at, and 900 MHz. Each configuration names its grade for the
+# SDC (XSE_GRADE).
+SIGNOFF_CONFIG     ?= signoff/$(DESIGN_NAME)_1ghz.toml
+SIGNOFF_CONFIG_900 ?= signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIGS     = $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_900)
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS  ?=
 BUILD          := build/$(DESIGN_NAME)
@@ -99,7 +104,7 @@ $(eval $(call hashed,floorplan,$(SYNTH_OUT)/synth.v $(LOAD_TCL) flow/floorplan.t
 $(eval $(call hashed,scan_swap,$(BUILD)/floorplan.odb $(LOAD_TCL) flow/scan_swap.tcl,))
 $(eval $(call hashed,first_place,$(BUILD)/scan.odb $(LOAD_TCL) flow/first_place.tcl $(SDC_FILE),$(PLACE_DENSITY) $(PLACE_SEED)))
 $(eval $(call hashed,scan_stitch,$(BUILD)/first_place.odb $(LOAD_TCL) flow/scan_stitch.tcl,$(SCAN_CHAINS)))
-$(eval $(call hashed,place,$(BUILD)/stitched.odb $(LOAD_TCL) flow/place.tcl flow/spares.tcl $(SDC_FILE),$(PLACE_DENSITY) $(PLACE_SEED) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_DONT_USE) \
+$(eval $(call hashed,place,$(BUILD)/stitched.odb $(LOAD_TCL) flow/place.tcl flow/spares.tcl $(SDC_FILE),$(PLACE_DENSITY) $(PLACE_SEED) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_DONT_USE) $(PLACE_PAD_MASTERS) $(PLACE_PAD_SITES) $(PLACE_ROUTING_RESERVE) $(PLACE_ROUTING_TARGET) \
     $(SPARE_PREFIX) $(SPARE_REACH) $(SPARE_CELLS) $(SPARE_TIE_LOW) $(SPARE_TIE_HIGH)))
 
 CTS_WORDS := $(CTS_LEAF_DELAY_BUFFER) $(CLOCK_LEAF_DISTANCE) $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(CTS_MAX_SINK_SLEW) $(CTS_CLUSTER_SPAN) $(CTS_SETUP_MARGIN) \
@@ -206,6 +211,23 @@ $(REPORTS)/paths_%.txt: $(BUILD)/final.def flow/path_report.tcl $(SDC_FILE) $(fo
 	    $(LAYOUT_RUN) -log $(LOGS)/paths_$*.log flow/path_report.tcl > /dev/null || { tail -30 $(LOGS)/paths_$*.log; exit 1; }
 	tools/check_log.sh $(LOGS)/paths_$*.log
 
+# Every endpoint under a slack bar at a stage, setup at SS and hold at FF in
+# both modes, with its startpoint, and the count of each class
+# (scripts/endpoint_classes.py): make endpoints ENDPOINT_STAGE=placed
+ENDPOINT_STAGE ?= final
+ENDPOINT_SLACK ?= 0
+ENDPOINT_REPORTS = $(foreach corner,SS FF,$(foreach mode,func shift,$(REPORTS)/endpoints_$(ENDPOINT_STAGE)_$(corner)_$(mode).txt))
+.PHONY: endpoints
+endpoints:
+	@mkdir -p $(REPORTS) $(LOGS)
+	for run in $(foreach corner,SS FF,$(foreach mode,func shift,$(corner):$(mode))); do \
+	    corner=$${run%:*}; mode=$${run#*:}; \
+	    ( TIMING_CORNER=$$corner XSE_SDC_MODE=$$mode ENDPOINT_STAGE=$(ENDPOINT_STAGE) ENDPOINT_SLACK=$(ENDPOINT_SLACK) \
+	      $(LAYOUT_RUN) -log $(LOGS)/endpoints_$(ENDPOINT_STAGE)_$${corner}_$$mode.log flow/endpoint_report.tcl > /dev/null \
+	      && tools/check_log.sh $(LOGS)/endpoints_$(ENDPOINT_STAGE)_$${corner}_$$mode.log ) & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; exit $$status
+	python3 scripts/endpoint_classes.py $(ENDPOINT_REPORTS) | tee $(REPORTS)/endpoint_classes_$(ENDPOINT_STAGE).txt
+
 timing: $(REPORTS)/placed_timing.txt
 $(REPORTS)/placed_timing.txt: $(BUILD)/placed.def flow/report_timing.tcl $(SDC_FILE)
 	$(call layout_step,report_timing)
@@ -253,13 +275,24 @@ $(REPORTS)/congestion.txt: $(BUILD)/grt.def scripts/congestion_map.py
 # ----------------------------------------------------------------------------
 SPARE_CHECK = python3 scripts/check_spares.py --json $(REPORTS)/spares.json --lef $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
+# The two grades' design files and configurations differ only by grade.
+GRADE_CHECK = python3 scripts/check_grades.py --design design.json design_1ghz.json
+
 checks: $(BUILD)/placed.def
+	$(GRADE_CHECK) --config $(SIGNOFF_CONFIGS)
 	python3 scripts/check_withdrawn.py $(SYNTH_OUT)/synth.v $(BUILD)/placed.v $(BUILD)/floorplan.def $(BUILD)/placed.def
 	python3 scripts/check_layout.py --def $(BUILD)/placed.def --chains $(REPORTS)/scan_chains.json \
 	    --settings flow/settings.mk --floorplan $(REPORTS)/floorplan.json --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 	$(SPARE_CHECK) --def $(BUILD)/placed.def
 
+# A 900 MHz configuration with one bump moved by 1 nm must fail.
 check-faults: $(BUILD)/placed.def
+	@mkdir -p $(BUILD)/faults/grades
+	sed '0,/\["M9", /s/\(\["M9", [0-9.]*, [0-9.]*\)\]/\11]/' $(SIGNOFF_CONFIG_900) > $(BUILD)/faults/grades/moved_bump.toml
+	! cmp -s $(SIGNOFF_CONFIG_900) $(BUILD)/faults/grades/moved_bump.toml
+	if $(GRADE_CHECK) --config $(SIGNOFF_CONFIG) $(BUILD)/faults/grades/moved_bump.toml > $(BUILD)/faults/grades/moved_bump.log; then \
+	    echo "check-faults: configurations with a moved bump passed check_grades"; exit 1; fi
+	grep "differ in power" $(BUILD)/faults/grades/moved_bump.log
 	LAYOUT_CHECK="$(LAYOUT_RUN)" EQUIV_HOOK=$(EQUIV_HOOK) EQUIV_FILES="$(RTL_FILES)" EQUIV_LIBS="$(KIT_LIBS_SS)" \
 	    scripts/check_faults.sh
 	$(SPARE_CHECK) --def $(BUILD)/placed.def --fault $(BUILD)/faults/spares_placed
@@ -277,7 +310,9 @@ routed-checks: $(BUILD)/final.gds $(VIEW_FILES)
 	    --json $(REPORTS)/routed_figures.json
 	$(SPARE_CHECK) --def $(BUILD)/final.def
 	python3 scripts/check_clocks.py --sinks $(CLOCK_TABLES) $(CLOCK_BARS)
-	python3 scripts/power_sources.py --def $(BUILD)/final.def --config $(SIGNOFF_CONFIG) --pitch $(BUMP_PITCH)
+	for config in $(SIGNOFF_CONFIGS); do \
+	    python3 scripts/power_sources.py --def $(BUILD)/final.def --config $$config --pitch $(BUMP_PITCH) || exit 1; \
+	done
 	$(MAKE) --no-print-directory scan-shift
 
 routed-faults: $(BUILD)/final.gds $(VIEW_FILES)
@@ -285,14 +320,18 @@ routed-faults: $(BUILD)/final.gds $(VIEW_FILES)
 	$(SPARE_CHECK) --def $(BUILD)/final.def --fault $(BUILD)/faults/spares_final
 	$(MAKE) --no-print-directory scan-shift-fault
 
-# The whole sign-off, then every own check, whose faults are shown whatever
-# the verdict. The target fails with the sign-off command or any own check.
+# The whole sign-off at each grade, one run at a time, then every own check,
+# whose faults are shown whatever the verdicts. The target fails with either
+# sign-off run or any own check.
 signoff: $(BUILD)/final.gds $(VIEW_FILES) images
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1 && status=0 || status=$$?; \
-	    tail -40 $(LOGS)/signoff.log; \
-	    $(MAKE) --no-print-directory routed-checks routed-faults lef-pins-check lef-pins-fault || status=1; \
-	    $(MAKE) --no-print-directory own-checks || status=1; \
-	    exit $$status
+	status=0; for config in $(SIGNOFF_CONFIGS); do \
+	    log=$(LOGS)/signoff_$$(basename $$config .toml).log; \
+	    $(SIGNOFF_RUN) $$config $(SIGNOFF_FLAGS) > $$log 2>&1 || status=1; \
+	    echo "== $$config"; tail -40 $$log; \
+	done; \
+	$(MAKE) --no-print-directory routed-checks routed-faults lef-pins-check lef-pins-fault || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # The DRC check covers a sample of the die's 10-um windows drawn by its seed.
 # The release layout is checked with seeds 1 to 9 as well, three at a time.

@@ -16,12 +16,32 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode layout
 }
 
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# One layout serves two grades (specification section 6.1): the core clock at
+# 1 GHz or at 900 MHz, axil_clk at half of it. Each sign-off configuration
+# names its grade in XSE_GRADE; the layout flow, which names none, runs at
+# 1 GHz. Port budgets, uncertainty and derates are the same in both.
+if {[info exists ::XSE_GRADE]} {
+    set grade $::XSE_GRADE
+} elseif {[info exists ::env(XSE_GRADE)]} {
+    set grade $::env(XSE_GRADE)
+} else {
+    set grade 1ghz
+}
+switch -- $grade {
+    1ghz    { set func_core_period 1000; set func_axil_period 2000 }
+    900mhz  { set func_core_period 1111; set func_axil_period 2222 }
+    default { error "sourwood_xse.sdc: XSE_GRADE is $grade, not 1ghz or 900mhz" }
+}
+
 if {$mode eq "shift"} {
     set core_period 10000
     set axil_period 10000
 } else {
-    set core_period 1111
-    set axil_period 2222
+    set core_period $func_core_period
+    set axil_period $func_axil_period
 }
 
 # ----------------------------------------------------------------------------

@@ -13,9 +13,11 @@ read_db $build/final.odb
 set_wire_rates
 read_spef $build/views/${top}_$corner.spef
 read_sdc $::env(SDC_FILE)
+source flow/shift_clocks.tcl
+set sinks [require_clocked_sinks path_report]
 
 set out [open $reports/paths_${corner}_$mode.txt w]
-puts $out "corner $corner, mode $mode, extracted, propagated clocks"
+puts $out "corner $corner, mode $mode, extracted, propagated clocks, $sinks"
 close $out
 
 proc excerpt {title args} {

@@ -24,6 +24,11 @@
 # The runs r11 and r13 signed off with the release bars, which
 # RELEASE_SIGNOFF_FLAGS=--release repeats.
 #
+# A release's own sign-off compares its testbench with the locked one of
+# today, which from release 2.0 on holds the counter flags, so the sign-off
+# of 1.0 to 1.5 fails its lock check in a rebuild. The rebuild goes on to the
+# hand-off, and the hand-off sums decide.
+#
 # Three hand-off files of those releases are not byte-stable. The GDS merge
 # wrote its time of writing into every library and structure record of the
 # GDS, and the timer writes the six pairs of SRAM derates of both plain SDCs
@@ -80,7 +85,9 @@ release-build:
 	git clone --quiet --no-checkout $(CURDIR) $(RELEASE_CLONE)
 	git -C $(RELEASE_CLONE) checkout --quiet --detach $(RELEASE_COMMIT_$(RELEASE))
 
-	$(RELEASE_MAKE) signoff $(if $(RELEASE_SIGNOFF_FLAGS),SIGNOFF_FLAGS="$(RELEASE_SIGNOFF_FLAGS)")
+	$(RELEASE_MAKE) signoff $(if $(RELEASE_SIGNOFF_FLAGS),SIGNOFF_FLAGS="$(RELEASE_SIGNOFF_FLAGS)") \
+	    && echo "release-build: $(RELEASE) make signoff passed" \
+	    || echo "release-build: $(RELEASE) make signoff failed; the sums below decide, see the note above"
 	$(RELEASE_MAKE) handoff HANDOFF_RECORD=$(RELEASE_RECORD_$(RELEASE))
 
 	python3 scripts/compare_release.py --sums $(RELEASE_SUMS) \

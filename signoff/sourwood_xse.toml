@@ -1,5 +1,5 @@
 # ============================================================================
-# sourwood_xse.toml : sign-off configuration of the flat block
+# sourwood_xse.toml : sign-off of the flat block at 900 MHz
 # ============================================================================
 
 include = "signoff/sourwood_xse.limits.toml"
@@ -11,13 +11,17 @@ related_clocks = [["clk", "axil_clk"]]
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
+# The SDC serves both speed grades and takes this configuration's from
+# XSE_GRADE.
 [[mode]]
 name = "func"
 sdc  = ["constraints/sourwood_xse.sdc"]
+vars = { XSE_GRADE = "900mhz" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/sourwood_xse.sdc"]
+vars = { XSE_GRADE = "900mhz" }
 
 # ----------------------------------------------------------------------------
 # Files
@@ -650,12 +654,12 @@ sources.VSS = [
 # power sources end
 
 # ----------------------------------------------------------------------------
-# Targets of releases 1.2 and 1.4
+# Targets of release 2.0 at 900 MHz
 # ----------------------------------------------------------------------------
-# Setup and hold no worse than release 1.0's, cell area 1.1's less three
-# quarters of its hold buffers' area with room for spare cells and the tree,
-# and power no higher than 1.1's. Hold buffers, overflow, spare-cell reach and
-# the 1.0 pins are held by the project's own scripts.
+# The 900 MHz grade keeps release 1.4's bars on the 2.0 layout: setup no
+# worse than release 1.0's, hold 13 ps, cell area with spare cells 11,600
+# um2 and power 113.3 mW. Hold buffers, overflow, spare-cell reach, SLVT
+# share and the 1.0 pins are held by the project's own scripts.
 [[goal]]
 figure = "setup_slack_ns"
 min    = 0.0716

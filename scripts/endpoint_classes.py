@@ -1,0 +1,89 @@
+#!/usr/bin/env python3
+"""Counts the endpoints of endpoint_report.tcl by class of path.
+
+Each argument is one report (stage, corner and mode in its first line).
+A path's class comes from its startpoint and endpoint names, in the order of
+CLASSES below: the first rule that matches wins. A row that does not parse
+stops the script. --worst FILE writes the worst path of each class of each
+report as Tcl list items (report, class, start, end) for endpoint_detail.tcl.
+"""
+import argparse
+import re
+import sys
+
+AXIL = re.compile(r"^(u_regs\.|u_rst_axil\.|s_axil_|irq$|axil_rst_n$|scan_(in|out)\[7\])")
+MACRO = re.compile(r"\.u_macro/")
+
+
+def in_axil(name):
+    return bool(AXIL.match(name))
+
+
+def cls(start, end):
+    """Class of a path from its startpoint and endpoint pin names."""
+    if in_axil(start) != in_axil(end) and not start.startswith(("rst_n", "axil_rst_n")):
+        return "crossings clk/axil_clk"
+    if start.startswith(("rst_n", "axil_rst_n", "u_rst_core.", "u_rst_axil.")):
+        return "resets"
+    if start.startswith(("coef_valid", "coef_data", "coef_side")) or end == "coef_ready" or end.startswith("u_input."):
+        return "input link"
+    if start.startswith("m_axis_tready") or end.startswith("m_axis_"):
+        return "stream ports and m_axis_tready"
+    if in_axil(start) and in_axil(end):
+        return "register bank"
+    if MACRO.search(start) or MACRO.search(end) or start.startswith("u_buffers.") or end.startswith("u_buffers."):
+        return "SRAM read and write"
+    if end.startswith("u_assembler.u_sign_fifo."):
+        return "sign FIFO"
+    if end.startswith(("u_count_packer.", "u_data_packer.", "u_sign_packer.", "u_sig_packer.")):
+        return "packers and fill pointers"
+    if end.startswith(("u_lane", "u_line_above.")):
+        return "lanes"
+    if end.startswith("u_assembler."):
+        return "assembler"
+    return "other"
+
+
+def read(path):
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or not lines[0].startswith("# stage "):
+        sys.exit(f"endpoint_classes: {path} has no header line")
+    if not lines[-1].startswith("# endpoints "):
+        sys.exit(f"endpoint_classes: {path} has no closing count, so the run did not end")
+    rows = []
+    for number, line in enumerate(lines[1:-1], 2):
+        parts = line.split()
+        if len(parts) != 3:
+            sys.exit(f"endpoint_classes: {path}:{number} does not parse: {line}")
+        rows.append((float(parts[0]), parts[1], parts[2]))
+    if len(rows) != int(lines[-1].split()[2]):
+        sys.exit(f"endpoint_classes: {path} lists {len(rows)} rows, its count says {lines[-1].split()[2]}")
+    return lines[0][2:], rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("reports", nargs="+")
+    parser.add_argument("--worst", help="Tcl list of each class's worst path")
+    args = parser.parse_args()
+    worst_items = []
+    for path in args.reports:
+        title, rows = read(path)
+        classes = {}
+        for slack, start, end in rows:
+            entry = classes.setdefault(cls(start, end), [0, None])
+            entry[0] += 1
+            if entry[1] is None or slack < entry[1][0]:
+                entry[1] = (slack, start, end)
+        print(f"{title}: {len(rows)} endpoints")
+        for name, (count, (slack, start, end)) in sorted(classes.items(), key=lambda item: item[1][1][0]):
+            print(f"  {name:32s} {count:6d}  worst {slack:8.1f} ps  {start} -> {end}")
+            worst_items.append(f"{{{path}}} {{{name}}} {{{start}}} {{{end}}}")
+    if args.worst:
+        with open(args.worst, "w") as handle:
+            handle.write("\n".join(worst_items) + "\n")
+
+
+if __name__ == "__main__":
+    main()
