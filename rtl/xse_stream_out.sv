@@ -66,6 +66,15 @@ module xse_stream_out (
   assign pop         = take && !queue_empty;
   assign push        = beat_valid && !(take && queue_empty);
 
+  // m_axis_tready comes late in the cycle, so the next count is formed for
+  // each value of take and take only selects it. With take and an empty
+  // queue the beat goes straight to the output register.
+  logic [2:0] count_held;
+  logic [2:0] count_taken;
+
+  assign count_held  = count + 3'(beat_valid);
+  assign count_taken = queue_empty ? count : count + 3'(beat_valid) - 3'd1;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       if (beat_valid && tail[i]) begin
@@ -89,7 +98,7 @@ module xse_stream_out (
       if (push) begin
         tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
       end
-      count <= count + 3'(push) - 3'(pop);
+      count <= take ? count_taken : count_held;
     end
   end
 
