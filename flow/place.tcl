@@ -13,7 +13,19 @@ require_constrained place
 # The pins are placed with the floorplan. -skip_io would turn the timing and
 # routability aims off, and the read select then crowded the mouths of the
 # south band's pin channels.
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+if {$::env(PLACE_PAD_MASTERS) ne ""} {
+    set_placement_padding -masters [get_lib_cells $::env(PLACE_PAD_MASTERS)] -right $::env(PLACE_PAD_SITES)
+}
+set routability {}
+if {$::env(PLACE_ROUTING_RESERVE)} {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+        -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+    set_layer_adjustments
+}
+if {$::env(PLACE_ROUTING_TARGET) ne ""} {
+    lappend routability -routability_target_rc_metric $::env(PLACE_ROUTING_TARGET)
+}
+global_placement -timing_driven -routability_driven {*}$routability -density $::env(PLACE_DENSITY)
 
 # ----------------------------------------------------------------------------
 # Spare cells

@@ -83,6 +83,15 @@ export PLACE_DENSITY     := 0.70
 export PLACE_SEED        := 1
 export SCAN_CHAINS       := 8
 export SETUP_MARGIN      := 0
+# The 1 GHz placement overflowed global routing by 3 tracks where AO32x1
+# multiplexers packed densely (the line store's collect words, the data
+# packer's merge window). A site of padding beside each spreads their pins,
+# and placement judges routes against the reserve that the overflow gate
+# uses, not against the raw tracks (run record r22).
+export PLACE_PAD_MASTERS     := AO32x1_ASAP7_75t_*
+export PLACE_PAD_SITES       := 1
+export PLACE_ROUTING_RESERVE := 1
+export PLACE_ROUTING_TARGET  :=
 export HOLD_MARGIN       := 0
 
 # Spare-cell groups for metal-only changes, within SPARE_REACH of every site
