@@ -101,6 +101,9 @@ puts "handoff_sdc: read $sdc"
 # that both tools clock.
 # The derates on the SRAM cells come out in an order that moves with the
 # thread count, so they are sorted to give the same file on every run.
+# write_sdc gives values in the library units and does not name them. The
+# units line is added after current_design so that a reader whose libraries
+# are in ns does not take the periods for ns.
 if {[info exists ::env(SDC_WRITE)]} {
     write_sdc -no_timestamp $::env(SDC_WRITE)
     set channel [open $::env(SDC_WRITE)]
@@ -112,6 +115,8 @@ if {[info exists ::env(SDC_WRITE)]} {
         set others [lsearch -all -inline -not -glob $lines "set_timing_derate *"]
         set lines [concat [lrange $others 0 [expr {$first - 1}]] $derates [lrange $others $first end]]
     }
+    set design [lsearch -glob $lines "current_design *"]
+    set lines [linsert $lines [expr {$design + 1}] "set_units -time ps -capacitance fF"]
     set channel [open $::env(SDC_WRITE) w]
     puts $channel [join $lines "\n"]
     close $channel
@@ -129,6 +134,15 @@ proc worst_slack {corner side args} {
 }
 
 set summary [open $::env(SDC_SLACK) w]
+puts $summary [format "%-21s %12s" clock "period (ps)"]
+set clocks {}
+foreach clock [all_clocks] {
+    lappend clocks [list [get_property $clock name] [get_property $clock period]]
+}
+foreach clock [lsort -index 0 $clocks] {
+    puts $summary [format "%-21s %12.3f" {*}$clock]
+}
+puts $summary ""
 puts $summary [format "%-8s %-12s %12s %12s" corner paths "setup (ps)" "hold (ps)"]
 foreach corner $corners {
     foreach {paths filter} [list all {} "from inputs" [list -from [all_inputs -no_clocks]] "to outputs" [list -to [all_outputs]]] {

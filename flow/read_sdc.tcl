@@ -9,5 +9,6 @@ read_db $build/final.odb
 set_wire_rates
 read_spef $build/views/${top}_$corners.spef
 read_sdc $::env(SDC_IN)
+report_clock_properties
 report_worst_slack -max
 report_worst_slack -min

@@ -53,17 +53,19 @@ def tree_state():
 
 
 def signoff_state(path):
-    if not os.path.exists(path):
-        return f"no report at {path}"
+    if not os.path.isfile(path):
+        fail(f"no sign-off report at {path}")
     try:
         with open(path) as stream:
             report = json.load(stream)
     except (OSError, ValueError) as error:
         fail(f"cannot read the sign-off report {path}: {error}")
-    verdict = report.get("verdict") if isinstance(report, dict) else None
-    if not verdict:
-        fail(f"the sign-off report {path} has no verdict")
-    return f"{verdict}, report of {utc(os.path.getmtime(path))} UTC ({path})"
+    if not isinstance(report, dict):
+        fail(f"the sign-off report {path} is not a table")
+    for key in ("name", "verdict"):
+        if not report.get(key):
+            fail(f"the sign-off report {path} has no {key}")
+    return f"{report['name']} {report['verdict']}, report of {utc(os.path.getmtime(path))} UTC ({path})"
 
 
 def main():
@@ -72,7 +74,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--layout", required=True, help="build folder of the layout")
-    parser.add_argument("--signoff", required=True, help="sign-off report.json, which may be absent")
+    parser.add_argument("--signoff", action="append", required=True, metavar="REPORT",
+                        help="report.json of one sign-off run, once for each grade")
     parser.add_argument("--record", default="", help="run record that covers the hand-off")
     parser.add_argument("--file", action="append", required=True, metavar="NAME=SOURCE")
     args = parser.parse_args()
@@ -110,8 +113,8 @@ def main():
                 f"{utc(datetime.datetime.now().timestamp())} UTC"),
         ("run record", args.record or "none named"),
         ("layout", f"{args.layout}, final.odb of {utc(os.path.getmtime(database))} UTC"),
-        ("sign-off", signoff_state(args.signoff)),
     ]
+    header += [("sign-off", signoff_state(path)) for path in args.signoff]
 
     # Files
     rows = []
