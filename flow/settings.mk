@@ -174,9 +174,11 @@ export FILL_CELLS       := $(foreach vt,R L SL,$(addsuffix _ASAP7_75t_$(vt),$(FI
 # ----------------------------------------------------------------------------
 # Hold slack kept at FF on extracted wires: the 13 ps kept at sign-off (10 ps
 # that a chip's flat timing may take from a block and 3 ps for extraction),
-# and 2 ps by which sign-off read less than the flow's own extraction here
-# (run record r14).
-export ECO_HOLD_MARGIN  := 15
+# and 4 ps by which sign-off read less than the flow's own extraction on the
+# 1 GHz layout, on register pairs launched behind a clock gate (4.7 ps on
+# u_input.link_side[21] to frame_err_side[21], run record r22; 2 ps in run
+# record r14). At 18 ps the ECO took the hold buffers over their bar.
+export ECO_HOLD_MARGIN  := 17
 
 # ----------------------------------------------------------------------------
 # Routed checks

@@ -60,6 +60,10 @@ RELEASE_HANDOFF_1.3   := build/handoff
 RELEASE_HANDOFF_1.4   := build/handoff
 RELEASE_HANDOFF_1.5   := build/handoff_1v5
 RELEASE_SIGNOFF_FLAGS ?=
+# The commit's target that builds the layout before its hand-off: its whole
+# sign-off, or only the layout and views (gds views for 1.0 to 1.4,
+# eco-layout for 1.5), which skips the sign-off runs.
+RELEASE_TARGET        ?= signoff
 
 RELEASE_NAME  = $(subst .,v,$(RELEASE))
 RELEASE_CLONE = build/release_$(RELEASE_NAME)
@@ -85,9 +89,9 @@ release-build:
 	git clone --quiet --no-checkout $(CURDIR) $(RELEASE_CLONE)
 	git -C $(RELEASE_CLONE) checkout --quiet --detach $(RELEASE_COMMIT_$(RELEASE))
 
-	$(RELEASE_MAKE) signoff $(if $(RELEASE_SIGNOFF_FLAGS),SIGNOFF_FLAGS="$(RELEASE_SIGNOFF_FLAGS)") \
-	    && echo "release-build: $(RELEASE) make signoff passed" \
-	    || echo "release-build: $(RELEASE) make signoff failed; the sums below decide, see the note above"
+	$(RELEASE_MAKE) $(RELEASE_TARGET) $(if $(RELEASE_SIGNOFF_FLAGS),SIGNOFF_FLAGS="$(RELEASE_SIGNOFF_FLAGS)") \
+	    && echo "release-build: $(RELEASE) make $(RELEASE_TARGET) passed" \
+	    || echo "release-build: $(RELEASE) make $(RELEASE_TARGET) failed; the sums below decide, see the note above"
 	$(RELEASE_MAKE) handoff HANDOFF_RECORD=$(RELEASE_RECORD_$(RELEASE))
 
 	python3 scripts/compare_release.py --sums $(RELEASE_SUMS) \
