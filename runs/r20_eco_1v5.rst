@@ -173,7 +173,7 @@ its new length.
 
 .. code-block:: text
 
-   eqcheck Verdict: EQUIVALENT (exit 0) ...
+   equivalence: proved equivalent (exit 0; verdict line in tools/excerpts/r20_equiv.txt)
    gds_layers: pass, 13 metal and via layers differ
    compare_release: all 563 pins of build/sourwood_xse_1v5/views/sourwood_xse.lef
                     equal those of releases/1v0_pins.txt
