@@ -201,15 +201,18 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(VIEWS)/$(DESIGN_NAME)_%.spef $(VIEW_SDC) flow/v
 # ----------------------------------------------------------------------------
 # Worst paths and interface paths of each mode at SS and FF, in sessions of
 # their own, for the run record.
-PATH_REPORTS := $(foreach corner,SS FF,$(foreach mode,func shift,$(REPORTS)/paths_$(corner)_$(mode).txt))
+# make paths PATH_GRADE=900mhz gives the same reports at the other grade.
+PATH_GRADE   ?= 1ghz
+PATH_REPORTS := $(foreach corner,SS FF,$(foreach mode,func shift,$(REPORTS)/paths_$(PATH_GRADE)_$(corner)_$(mode).txt))
 
 paths: $(PATH_REPORTS)
-	python3 scripts/path_excerpt.py $(PATH_REPORTS) > $(REPORTS)/paths_excerpt.txt
-	cat $(REPORTS)/paths_excerpt.txt
-$(REPORTS)/paths_%.txt: $(BUILD)/final.def flow/path_report.tcl $(SDC_FILE) $(foreach corner,SS FF,$(VIEWS)/$(DESIGN_NAME)_$(corner).spef)
-	TIMING_CORNER=$(word 1,$(subst _, ,$*)) XSE_SDC_MODE=$(word 2,$(subst _, ,$*)) \
-	    $(LAYOUT_RUN) -log $(LOGS)/paths_$*.log flow/path_report.tcl > /dev/null || { tail -30 $(LOGS)/paths_$*.log; exit 1; }
-	tools/check_log.sh $(LOGS)/paths_$*.log
+	python3 scripts/path_excerpt.py $(PATH_REPORTS) > $(REPORTS)/paths_excerpt_$(PATH_GRADE).txt
+	cat $(REPORTS)/paths_excerpt_$(PATH_GRADE).txt
+$(REPORTS)/paths_$(PATH_GRADE)_%.txt: $(BUILD)/final.def flow/path_report.tcl $(SDC_FILE) $(foreach corner,SS FF,$(VIEWS)/$(DESIGN_NAME)_$(corner).spef)
+	TIMING_CORNER=$(word 1,$(subst _, ,$*)) XSE_SDC_MODE=$(word 2,$(subst _, ,$*)) XSE_GRADE=$(PATH_GRADE) \
+	PATH_FILE=$@ $(LAYOUT_RUN) -log $(LOGS)/paths_$(PATH_GRADE)_$*.log flow/path_report.tcl > /dev/null \
+	    || { tail -30 $(LOGS)/paths_$(PATH_GRADE)_$*.log; exit 1; }
+	tools/check_log.sh $(LOGS)/paths_$(PATH_GRADE)_$*.log
 
 # Every endpoint under a slack bar at a stage, setup at SS and hold at FF in
 # both modes, with its startpoint, and the count of each class

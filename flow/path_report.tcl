@@ -16,15 +16,15 @@ read_sdc $::env(SDC_FILE)
 source flow/shift_clocks.tcl
 set sinks [require_clocked_sinks path_report]
 
-set out [open $reports/paths_${corner}_$mode.txt w]
-puts $out "corner $corner, mode $mode, extracted, propagated clocks, $sinks"
+set out [open $::env(PATH_FILE) w]
+puts $out "corner $corner, mode $mode, grade $::env(XSE_GRADE), extracted, propagated clocks, $sinks"
 close $out
 
 proc excerpt {title args} {
-    set out [open $::reports/paths_${::corner}_$::mode.txt a]
+    set out [open $::env(PATH_FILE) a]
     puts $out "\n== $title"
     close $out
-    report_checks {*}$args -fields {fanout} -digits 1 >> $::reports/paths_${::corner}_$::mode.txt
+    report_checks {*}$args -fields {fanout} -digits 1 >> $::env(PATH_FILE)
 }
 
 # ----------------------------------------------------------------------------
