@@ -5,7 +5,7 @@
 # the saved stage: final (extracted wires of final_timing.tcl), or placed,
 # cts or grt (estimated wires). ENDPOINT_SLACK is the bar in ps; the report
 # lists setup at SS and hold at FF, one row an endpoint:
-#   slack_ps  startpoint  endpoint
+#   slack_ps  startpoint  endpoint  launch_clock  capture_clock
 
 if {![info exists ::env(ENDPOINT_STAGE)] || $::env(ENDPOINT_STAGE) ne "placed"} {
     set ::clock_tree_built 1
@@ -40,7 +40,10 @@ foreach path_end [find_timing_paths -path_delay $kind -group_path_count 200000 -
     # The slack is in seconds.
     set start [get_full_name [$path_end startpoint]]
     set end   [get_full_name [$path_end pin]]
-    puts $out [format "%.1f %s %s" [expr {[$path_end slack] * 1e12}] $start $end]
+    set launch  [$path_end source_clk]
+    set capture [$path_end target_clk]
+    puts $out [format "%.1f %s %s %s %s" [expr {[$path_end slack] * 1e12}] $start $end \
+        [expr {$launch eq "NULL" ? "none" : [get_name $launch]}] [expr {$capture eq "NULL" ? "none" : [get_name $capture]}]]
     incr count
 }
 puts $out "# endpoints $count"

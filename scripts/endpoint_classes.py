@@ -11,25 +11,20 @@ import argparse
 import re
 import sys
 
-AXIL = re.compile(r"^(u_regs\.|u_rst_axil\.|s_axil_|irq$|axil_rst_n$|scan_(in|out)\[7\])")
 MACRO = re.compile(r"\.u_macro/")
 
 
-def in_axil(name):
-    return bool(AXIL.match(name))
-
-
-def cls(start, end):
-    """Class of a path from its startpoint and endpoint pin names."""
-    if in_axil(start) != in_axil(end) and not start.startswith(("rst_n", "axil_rst_n")):
-        return "crossings clk/axil_clk"
+def cls(start, end, launch, capture):
+    """Class of a path from its pin names and its launch and capture clocks."""
     if start.startswith(("rst_n", "axil_rst_n", "u_rst_core.", "u_rst_axil.")):
         return "resets"
+    if launch != capture:
+        return "crossings clk/axil_clk"
     if start.startswith(("coef_valid", "coef_data", "coef_side")) or end == "coef_ready" or end.startswith("u_input."):
         return "input link"
     if start.startswith("m_axis_tready") or end.startswith("m_axis_"):
         return "stream ports and m_axis_tready"
-    if in_axil(start) and in_axil(end):
+    if start.startswith(("u_regs.", "s_axil_")) or end.startswith(("u_regs.", "s_axil_", "irq")):
         return "register bank"
     if MACRO.search(start) or MACRO.search(end) or start.startswith("u_buffers.") or end.startswith("u_buffers."):
         return "SRAM read and write"
@@ -54,9 +49,9 @@ def read(path):
     rows = []
     for number, line in enumerate(lines[1:-1], 2):
         parts = line.split()
-        if len(parts) != 3:
+        if len(parts) != 5:
             sys.exit(f"endpoint_classes: {path}:{number} does not parse: {line}")
-        rows.append((float(parts[0]), parts[1], parts[2]))
+        rows.append((float(parts[0]), *parts[1:]))
     if len(rows) != int(lines[-1].split()[2]):
         sys.exit(f"endpoint_classes: {path} lists {len(rows)} rows, its count says {lines[-1].split()[2]}")
     return lines[0][2:], rows
@@ -71,8 +66,8 @@ def main():
     for path in args.reports:
         title, rows = read(path)
         classes = {}
-        for slack, start, end in rows:
-            entry = classes.setdefault(cls(start, end), [0, None])
+        for slack, start, end, launch, capture in rows:
+            entry = classes.setdefault(cls(start, end, launch, capture), [0, None])
             entry[0] += 1
             if entry[1] is None or slack < entry[1][0]:
                 entry[1] = (slack, start, end)
