@@ -31,7 +31,12 @@ layout; R60 to R62 are cases found correct. Findings R63 to R77 came from a
 review of the release 1.5 counter flags (specification section 12.1) before
 the ECO's sign-off runs, by a reviewer who had no part in the change and was
 given the requirements, the specification and the plan of the change with
-the ECO's trial layout; R69 to R77 are cases found correct.
+the ECO's trial layout; R69 to R77 are cases found correct. Findings R78 to
+R88 came from a review of release 2.0, a new layout of the 1.5 function
+signed off at 1 GHz and at 900 MHz (specification sections 6.1 and 12), by a
+reviewer who had no part in the change and was given the requirements, the
+specification and the plan of the change with the candidate layouts. R78 to
+R81 are faults, and R82 to R88 are cases found correct.
 
 The table below gives each finding with its failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Test names are runs
@@ -501,13 +506,16 @@ of the top-level testbench; run names are records in runs/.
          worst eight paths through the new              flag's D and SI, the next
          cells, and four new scan paths                 register's SI and the flag to
          (32.6 to 40.0 ps) were not in it.              read data bit 31.
-   R68   In shift mode the timer's case on    low       None in 1.5; listed open. The      open
-         scan_en turns off the clock gates'             same paths read 20.4 and 23.4 ps
-         arcs, so 16,083 of 18,874 sinks                in functional mode over the same
-         have no clock in a plain timer                 clock paths.
-         session, and the RESET_LOST flag's
-         scan input is untimed there (as in
-         1.4).
+   R68   In shift mode the timer's case on    low       The count came from the open       flow/shift_clocks.tcl,
+         scan_en turns off the clock gates'             timer, which drops a gate's        ``make paths``
+         arcs, so 16,083 of 18,874 sinks                rising arc when its test enable
+         have no clock in a plain timer                 is held at 1; the project's own
+         session, and the RESET_LOST flag's             path and endpoint sessions clock
+         scan input is untimed there (as in             18,874 of 18,874 sinks, as
+         1.4).                                          sign-off does. Each session now
+                                                        counts its clocked sinks and
+                                                        stops on a gap (seen to stop at
+                                                        2,791 with the gates' arcs cut).
    R69   Each counter at 0xFFFE and 0xFFFF    none      Worked and correct.                test ``registers``,
          with each increment (RESET_LOST                                                   ``make flags-long``,
          adding 2 at 0xFFFE, PACKETS                                                       equivalence
@@ -556,4 +564,114 @@ of the top-level testbench; run names are records in runs/.
          227 +6.7 ps); base layers equal;
          port reference pin moved, 4 ps on
          port paths within their bars.
+   R78   Hold at FF of the first 1 GHz        medium    The ECO margin is now 17 ps, and   sign-off hold_slack_ns at
+         layout, with an ECO margin of 15               sign-off reads +13.8 ps. The       both grades
+         ps: sign-off read +11.0 ps on                  margin covers 4 of the 4.7 ps, so
+         u_input.link_side[21] to                       each layout rests on the goal.
+         frame_err_side[21] (the flow +15.7             Section 6.4 must give the
+         ps) against the 13 ps goal of both             measured gap.
+         grades. The gap of 4.7 ps is more
+         than the 3 ps that section 6.4
+         keeps for extraction.
+   R79   Section 6.4 charges the input        low       Section 6.4 says that the lead     sign-off hold at FF
+         registers' 20 ps lead to setup on              shortens hold on the led
+         paths into them only. A path that a            register's fan-out, which the
+         led register launches loses the                hold ECO pads.
+         lead in hold: R78's pair starts 29
+         ps ahead of the mean at SS behind
+         an inferred gate, and link_data[55]
+         to head_coef[55] read +12.2 ps.
+   R80   With no Tcl variable set, the SDC    low       The flow's settings export         by construction; the
+         takes XSE_GRADE from the                       XSE_GRADE as 1ghz, which           900 MHz sign-off run
+         environment. A shell that exports              overrides the shell's; the         reads period_ns 1.111
+         XSE_GRADE=900mhz builds the layout,            hand-off and path reports set
+         synthesis included, at 1.111 ns                it for each of their sessions.
+         without a message, and the step
+         hashes do not see it.
+   R81   At the reviewed commit the           low       Both documents give both grades.   none needed
+         interface's ports table gave clk at
+         900 MHz and axil_clk at 450 MHz,
+         and the measurements document
+         judged the SRAM read against the
+         1.111 ns cycle only.
+   R82   Skid queue count, the old sum of     none      Worked and correct.                tests backpressure and
+         push and pop against the new select                                               core_reset, make unit
+         on take, with a stall on
+         m_axis_tready mid-packet: for every
+         count (0 to 7), head, tail,
+         beat_valid, m_axis_tvalid,
+         m_axis_tready and rst_n the next
+         count, head, tail and output
+         register agree (1,064 points
+         proved). The old RTL equals the new
+         netlist from reset, and 1,002,626
+         random cycles with 0 to 5 entries
+         and 1,557 closing beats after rst_n
+         differ nowhere. Entries occur only
+         with m_axis_tvalid high, and five
+         never meet a beat.
+   R83   The flags in rtl/, model/ and tb/    none      Worked and correct.                test worst_case
+         equal eco/counter_overflow.patch
+         applied to 1.5, and no other RTL
+         file but xse_stream_out.sv changed.
+         The sign FIFO (full at 184 words
+         reserved, empty below a chunk's
+         need) and the packers' word-full
+         compare are those of 1.4, and the
+         worst-case packet's 240 sign words
+         pass at 1.000 ns.
+   R84   Section 8.1: each packer updates     none      Worked and correct.                make unit, sign-off bench
+         its pointer in one cycle (928 to                                                  at 1 GHz
+         1,594 updates, 289 to 595 filling a
+         word). Header, significance, count,
+         data and sign FIFO reads reach the
+         port in four cycles, a sign word
+         the FIFO in two. At 1.000 ns the
+         bench reads a fill latency of 20
+         and 15,848 coefficients a 1,000
+         cycles in 16 of 16 runs.
+   R85   XSE_GRADE from each configuration's  none      Worked and correct.                scripts/check_grades.py,
+         modes: 1ghz gives clk 1,000 ps and                                                sign-off sdc and slack
+         axil_clk 2,000 ps in func, 900mhz
+         1,111 and 2,222 ps, and shift
+         10,000 ps in both. The layout flow,
+         which sets none, gets 1,000 and
+         2,000 ps. Budgets are 450, 610,
+         1,100 and 610 ps in func and 5,000
+         ps in shift at both grades. The
+         reset bound is one core period
+         (+822.9 ps at SS at 1 GHz), and
+         design_1ghz.json gives 1.0 and 2.0
+         ns.
+   R86   Planned offsets at 1 GHz: SRAM lead  none      Worked and correct.                own clock check, sign-off
+         42.7 to 54.5 ps at SS and 27.8 to                                                 clocks and slack
+         37.0 ps at FF, axil_clk mean +21.0
+         ps, neighbouring leaves 40.5 ps at
+         most. The 150 ps rule leads 321
+         input registers at 1.000 ns,
+         against 473 on 1.5. Hold at FF in
+         the flow: SRAM write data +17.8 ps,
+         coefficient inputs +17.3 ps, paths
+         between the clocks +19.5 ps. Hold
+         is the same at both grades.
+   R87   Power bars: 48 + 63.8 x 1000/900 +   none      Worked and correct.                sign-off power at both
+         2.1 = 121.0 mW is right, though it                                                grades
+         also scales the 2.14 mW of leakage
+         (0.24 mW). Sign-off reads 120.08 mW
+         at 1 GHz (ECO margin 15 ps) and
+         113.10 mW at 900 MHz (margin 18
+         ps). The two scale into each other
+         within 0.1 mW, so the 900 MHz bar
+         of 113.3 mW binds, with 0.2 mW to
+         spare.
+   R88   Other targets at 1 GHz: the worst    none      Worked and correct.                sign-off slack and ir,
+         setup, m_axis_tready to                                                           routed checks
+         u_assembler.packets_held[0] through
+         a full adder, reads +31.4 ps at
+         sign-off (goal 10 ps). Static IR
+         drop is 2.74% against 3%, SLVT 6.7%
+         against 28% and cell area 11,535
+         um2 against 11,600 in the core of
+         1.4. Shift is timed at 10 ns in
+         both grades.
    ====  ===================================  ========  =================================  =========================

@@ -19,9 +19,9 @@ ports are listed below.
    =====================  =====  ======  ========  =====  ==========================
    Port                   Dir    Width   Clock     Edge   Function
    =====================  =====  ======  ========  =====  ==========================
-   ``clk``                in     1       none      west   core clock, 900 MHz
+   ``clk``                in     1       none      west   core clock, 1 GHz or 900 MHz
    ``rst_n``              in     1       async     west   core reset, active low
-   ``axil_clk``           in     1       none      north  register clock, 450 MHz
+   ``axil_clk``           in     1       none      north  register clock, 500 or 450 MHz
    ``axil_rst_n``         in     1       async     north  register reset, active low
    ``coef_valid``         in     1       clk       west   coefficient beat valid
    ``coef_ready``         out    1       clk       west   coefficient beat accepted
@@ -347,5 +347,8 @@ Each release of the block is listed below with its change to the interface.
    1.5      6f4e12d  bit 31 of each counter is an overflow flag (section
                      4.2), made in the metal layers of the 1.4 layout; bits
                      30:16 still read 0
+   2.0      v2.0     no change to the registers; a new layout signed off with
+                     ``clk`` at 1 GHz and ``axil_clk`` at 500 MHz, and at
+                     900 MHz and 450 MHz
    =======  =======  ==========================================================
 

@@ -6,9 +6,9 @@ Sourwood-XSE measurements
 ========
 
 Sourwood-XSE is the JPEG XS entropy encoder slice delivered as the hard block
-``sourwood_xse`` for ASAP7 at 900 MHz. Its latency is set by two fixed paths
-inside the block, the fill-pointer update of the four packers and the read
-path from the buffers to the output stream. At the ports these paths show as
+``sourwood_xse`` for ASAP7 at 1 GHz and at 900 MHz. Its latency is set by two
+fixed paths inside the block, the fill-pointer update of the four packers and
+the read path from the buffers to the output stream. At the ports these paths show as
 the fill latency and the drain rate (Sourwood-XSE specification, sections 8.1
 and 8.2).
 
@@ -124,8 +124,9 @@ The measured figures are listed below.
    ================================  ========  =================  ================================================
 
 [1] Estimate. The figure counts a macro read as one cycle, as the simulation
-model does. Whether the macro's access fits the 1.111 ns cycle at the slow
-corner rests on the typical-only timing model of the SRAM macros.
+model does. Whether the macro's access fits the cycle at the slow corner,
+1.000 ns at 1 GHz and 1.111 ns at 900 MHz, rests on the typical-only timing
+model of the SRAM macros.
 
 Every packer took its pointer update in exactly one cycle, on 928 to 1,594
 updates each, and the three buffer packers filled a word on 289 to 595 of them.

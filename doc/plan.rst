@@ -10,7 +10,7 @@ gateway. It takes quantized wavelet coefficients from the quantizer, codes
 bit-plane counts, magnitudes and signs, and sends byte-aligned packets to the
 RTP packetizer. One slice carries two 8Kp60 4:4:4 streams or eight 4Kp60
 streams, interleaved by precinct. The block is signed off flat, as one level
-named ``sourwood_xse``, on ASAP7 at 900 MHz.
+named ``sourwood_xse``, on ASAP7 at 1 GHz and at 900 MHz.
 
 A packet holds one line of one component of one precinct, with every band of
 that line. The largest packet is an 8K line of 7,680 coefficients, which is
@@ -362,9 +362,15 @@ never show, and the RTL may clear them in its first cycle.
 6.1 Clocks
 ----------
 
-The core clock ``clk`` runs at 900 MHz (1.111 ns). The register clock
-``axil_clk`` runs at 450 MHz (2.222 ns). The gateway's clock unit makes it by
-dividing ``clk`` by two, and both arrive with their rising edges aligned. Paths
+The block has two speed grades on one layout, and one GDS serves both. In the
+1 GHz grade the core clock ``clk`` runs at 1 GHz (1.000 ns) and the register
+clock ``axil_clk`` at 500 MHz (2.000 ns). In the 900 MHz grade they run at
+900 MHz (1.111 ns) and 450 MHz (2.222 ns). Both grades are timed at SS, 0.63 V
+and 100 C with 5% on-chip variation, with the same port budgets, uncertainty
+and derates. The constraints take the grade from ``XSE_GRADE`` (``1ghz`` or
+``900mhz``), which each sign-off configuration sets, and the layout flow runs
+at 1 GHz. The gateway's clock unit makes ``axil_clk`` by dividing ``clk`` by
+two, and both arrive with their rising edges aligned. Paths
 between the two clocks are ordinary synchronous paths, timed together, and need
 no synchronizer. Only the register bank and the AXI4-Lite port run on
 ``axil_clk``. The error counters count on ``clk`` and are read over the
@@ -492,10 +498,13 @@ register arrival, as listed below.
    ``axil_clk`` registers    0 (+-10)    hold of the paths between the clocks
    ========================  ==========  ==================================================
 
-Hold is met at its cause where the tree allows it. The slack kept at the end of
-layout is 13 ps at FF, which is the 10 ps that the chip's flat timing may take
-from the block and 3 ps for what sign-off extraction reads beyond the flow's
-own. The hold arithmetic at FF for a path from one scan flip-flop to the next,
+Hold is met at its cause where the tree allows it. The slack kept at
+sign-off is 13 ps at FF, which is the 10 ps that the chip's flat timing may
+take from the block and 3 ps for what sign-off extraction reads beyond the
+flow's own. The hold ECO at the end of layout keeps 17 ps by the flow's own
+extraction, because on the 1 GHz layout sign-off read up to 4.7 ps less than
+the flow on register pairs launched behind a clock gate (run record r22,
+design review R78). The hold arithmetic at FF for a path from one scan flip-flop to the next,
 with no cell between them, is given below.
 
 .. table:: Hold budget of a register pair at FF
@@ -557,7 +566,11 @@ derate, about 50 ps, against about 25 ps for an input buffer and one gate. The
 registers that capture from data ports are built 20 ps ahead of the mean where
 their setup slack at placement is at least 150 ps, and hold repair pads the
 rest. A register that also captures from other registers loses that much setup
-on those paths, which is why the condition on slack stands.
+on those paths, which is why the condition on slack stands. The lead also
+costs hold on the paths that such a register launches, since its data leave
+up to 20 ps early; the worst hold path of the 1 GHz layout starts at a link
+register (``u_input.link_side[21]``), and hold repair pads these paths
+(design review R79).
 
 Paths between ``clk`` and ``axil_clk`` carry 30 ps of hold uncertainty
 (section 6.1), and the two trees share no buffer, so the derate of both whole
@@ -682,6 +695,11 @@ header and the significance flags take the same four stages. The first byte of
 every read therefore leaves four cycles after the read is issued. The second
 16 bytes of a 256-bit word follow a cycle later, and a chunk that ends short
 of a 16-byte beat waits one cycle in the alignment register for the next chunk.
+
+The output register's skid queue counts its entries with one add. Because
+``m_axis_tready`` arrives late in the cycle, the next count is formed both
+for a taken beat and for a held one, and the handshake only selects between
+them. The queue and the output register change in the same cycles as before.
 
 The sign buffer is read ahead into the sign FIFO (section 5.1), so its macro
 read is not on the output path. A sign word read from the macro is registered
@@ -821,6 +839,15 @@ Legal placement keeps every other cell out of a region, so each spare cell
 whose centre falls in a capture region joins that region, to keep every site
 within reach of a group.
 
+At 1 GHz the placement packs the multiplexer logic tighter, and global routing
+went over the reserve by a few tracks at gcells of AO32x1 multiplexers (the
+line store's collect words, the data packer's merge window) and at the lower
+ends of the pair channels. Each AO32x1 therefore keeps one free site on its
+right, and global placement judges its routes against the same reserve that
+the overflow gate uses (25% of M2 and M3, 15% of M4 to M7), not against the
+raw tracks. A residue of one to twelve tracks, which moves from one layout
+to the next, was not removed (run record r22).
+
 The coefficient pins sit on the west edge of the logic band and the stream
 pins on its east edge; AXI4-Lite and ``irq`` sit on the north edge in the
 corridor.
@@ -928,6 +955,15 @@ review R43 to R62).
 Release 1.5 adds the counters' overflow flags (section 7) as a metal-only
 change of the 1.4 layout, made from its spare cells. Section 12.1 gives the
 change.
+
+Release 2.0 is a new layout of the release 1.5 function, whose overflow
+flags now stand in the sources, for a 1 GHz speed grade. The ports, the 563
+pins, the outline, the macros, the modes and the port budgets are those of
+release 1.0, and the one layout and GDS are signed off at 1 GHz and at
+900 MHz (section 6.1). The release changes one path in the RTL (section 8.1),
+pads the multiplexer cells in placement (section 9), and keeps the clock plan
+of section 6.4. Run record r22 gives the failing endpoints of the 1.5 layout
+at 1 GHz by class, the causes, the attempts and the figures at both grades.
 
 12.1 Overflow flags in the metal layers
 ---------------------------------------

@@ -9,6 +9,8 @@ export DESIGN_NAME      := sourwood_xse
 export SDC_FILE         := constraints/sourwood_xse.sdc
 export PLATFORM_DIR     := $(FLOW_HOME)/platforms/asap7
 export THREADS          := 8
+# The layout flow times the 1 GHz grade, whatever the shell exports.
+export XSE_GRADE        := 1ghz
 
 # ----------------------------------------------------------------------------
 # Kit
