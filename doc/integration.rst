@@ -26,10 +26,11 @@ holds the files listed below, with a manifest of their sizes and checksums.
                                 driving cells
    netlist                      the final Verilog netlist with scan stitched
    SPEF (SS, TT, FF)            extracted parasitics per corner
-   SDC (func, shift)            the block's constraints, one file for each
-                                mode, with every value written out and the
-                                port budgets counted from a named register
-                                clock pin
+   SDC (func, shift at 1ghz     the block's constraints, one file for each
+   and 900mhz)                  mode and speed grade, with every value and
+                                the clock periods written out and the port
+                                budgets counted from a named register clock
+                                pin
    memory map                   the Sourwood-XSE interface document
    measurements                 the Sourwood-XSE measurements document
    manifest                     every file's size, SHA-256, commit and run
@@ -46,8 +47,18 @@ documents changed, and the interface document now states the count of
 the same RTL with the same pins and outline, with clock gates that synthesis
 infers for registers of shared enables (Sourwood-XSE specification, section
 6.4). Release 1.5 is a change of the 1.4 layout in the metal layers alone,
-which adds an overflow flag to each counter (section 6), and its views,
-timing and spare cells are those given below.
+which adds an overflow flag to each counter (section 6).
+
+Release 2.0 is a new layout of the 1.5 function, with the same pins,
+outline, macros, modes and port budgets, and the registers of release 1.5.
+The one layout and GDS are signed off in two speed grades: ``clk`` at 1 GHz
+with ``axil_clk`` at 500 MHz, and ``clk`` at 900 MHz with ``axil_clk`` at
+450 MHz. The LEF, the Liberty views, the netlist and the SPEF serve both
+grades, and the hand-off has one SDC for each mode and grade. The views,
+timing and spare cells given below are those of release 2.0 (run record
+r22). Against release 1.5 the spare cells are new and all unused, the counter
+flags are ordinary flip-flops in the scan chains, and the clock trees are
+longer (section 3).
 
 The withdrawn ``fakeram7_256x256`` appears in none of these files. The flow
 removes it from the macro set before synthesis, an own check fails any
@@ -79,7 +90,7 @@ M5 on the north edge. The supply reaches the block only through the M9 straps.
 ===================
 
 ``axil_clk`` must be ``clk`` divided by two, with rising edges aligned at the
-block's pins. The two clocks are timed together, so the chip's clock unit must
+block's pins, in either grade (1 GHz and 500 MHz, or 900 MHz and 450 MHz). The two clocks are timed together, so the chip's clock unit must
 balance them: the skew between ``clk`` and ``axil_clk`` at the block's pins
 must stay within 20 ps, either way, at every corner. The block's timing allows
 for exactly that skew on the paths between the register bank and the core
@@ -90,10 +101,21 @@ The block's own trees are built for hold (specification, section 6.4). The
 SRAM clock pins are reached 40 ps ahead of the registers at SS, and the
 ``axil_clk`` tree is delayed at its root until its mean arrival matches that of
 ``clk``. Both offsets lie inside the block, so the chip balances the two clocks
-at the block's pins only, as above. The insertion delays of release 1.4, from
-each clock pin to the register and SRAM clock pins, are given in run record
-r18. The chip's tree must allow for them when it balances the block against
-its neighbours.
+at the block's pins only, as above. The insertion delays of release 2.0, from
+each clock pin to the register and SRAM clock pins, are given below. The
+chip's tree must allow for them when it balances the block against its
+neighbours. They do not depend on the grade.
+
+.. table:: Clock insertion of release 2.0 (ps)
+
+   ======  =====================  =================  ===============  =======================
+   Corner  ``clk``, most (sinks)  ``clk`` registers  SRAM lead        ``axil_clk`` against
+                                  mean                                ``clk``
+   ======  =====================  =================  ===============  =======================
+   SS      356.5                  343.1              42.7 to 54.5     +20.9
+   TT      278.5                  266.1              32.7 to 43.0     +13.5
+   FF      237.9                  224.6              27.8 to 37.0     +8.4
+   ======  =====================  =================  ===============  =======================
 
 Both resets are asynchronous and active low. Each passes through its own
 two-stage synchronizer that samples the pin on its clock, for assertion as well
@@ -117,55 +139,75 @@ clock-to-output delay. The figures include the block's own insertion delay,
 so the hold requirement at the inputs is large. Data at an input must stay
 stable for that long after the edge reaches the block's clock pin, and a chip
 whose tree reaches the block early must pad its inputs. The figures are those
-of the release 1.4 views (run record r18).
+of the release 2.0 views (run record r22), which serve both grades.
 
 .. table:: Interface timing of the views (ps)
 
    ==================  ======  ========  ========  ==========  ==========
    Interface           Corner  Setup     Hold      Output min  Output max
    ==================  ======  ========  ========  ==========  ==========
-   link inputs         SS      233.0     181.2     -           -
-   link inputs         FF      81.9      124.0     -           -
-   coef_ready          SS      -         -         460.2       640.4
-   coef_ready          FF      -         -         261.3       383.7
-   stream outputs      SS      -         -         379.5       490.8
-   stream outputs      FF      -         -         221.3       290.7
-   m_axis_tready       SS      114.9     188.1     -           -
-   m_axis_tready       FF      34.4      132.7     -           -
-   register inputs     SS      -55.3     215.1     -           -
-   register inputs     FF      -66.3     148.2     -           -
-   register outputs    SS      -         -         438.1       590.0
-   register outputs    FF      -         -         258.3       337.5
-   irq                 SS      -         -         437.5       459.0
-   irq                 FF      -         -         258.4       265.1
+   link inputs         SS      86.3      227.5     -           -
+   link inputs         FF      2.1       160.2     -           -
+   coef_ready          SS      -         -         569.3       663.3
+   coef_ready          FF      -         -         335.1       406.2
+   stream outputs      SS      -         -         424.2       553.7
+   stream outputs      FF      -         -         265.9       344.6
+   m_axis_tready       SS      -10.6     224.6     -           -
+   m_axis_tready       FF      -34.0     163.6     -           -
+   register inputs     SS      -105.3    268.2     -           -
+   register inputs     FF      -91.7     178.2     -           -
+   register outputs    SS      -         -         468.1       633.2
+   register outputs    FF      -         -         282.6       373.8
+   irq                 SS      -         -         452.2       472.8
+   irq                 FF      -         -         278.4       287.6
    ==================  ======  ========  ========  ==========  ==========
 
-The requirements and delays of release 1.2 and later are larger than those
-of 1.0 because the trees are longer (specification, section 6.4). At SS the
-mean arrival at the ``clk`` registers rose from about 231 to 282 ps in 1.2,
-and that at the ``axil_clk`` registers from about 117 to 304 ps, since that
-tree is delayed to match ``clk``. Against the 1.2 views, those of 1.4 ask
-for up to 41 ps more setup at the link inputs at SS and deliver the stream
-outputs up to 95 ps sooner at SS; the two layouts' trees differ. A chip that balances its tree
-to the block's clock pins must pad the AXI4-Lite inputs accordingly.
+The views are the same at both grades, and the grade sets only the period
+against which the chip times its side of each interface. The table below
+gives the time that the block leaves to the chip at SS in each grade: the
+period less the setup that an input asks at the pin, or less the latest
+clock-to-output of an output.
+
+.. table:: Time left to the chip at SS (ps)
+
+   ==================  ==========  ==========
+   Interface           1 GHz       900 MHz
+   ==================  ==========  ==========
+   link inputs         913.7       1,024.7
+   ``coef_ready``      336.7       447.7
+   stream outputs      446.3       557.3
+   ``m_axis_tready``   1,010.6     1,121.6
+   register inputs     2,105.3     2,327.3
+   register outputs    1,366.8     1,588.8
+   ``irq``             1,527.2     1,749.2
+   ==================  ==========  ==========
+
+Against the 1.5 views (those of 1.4), the 2.0 views ask for 147 ps less
+setup at the link inputs and deliver the stream outputs up to 63 ps later at
+SS, because the 2.0 trees are longer (mean ``clk`` register arrival at SS 343 ps
+against 277 ps, 1,539 leaves against 1,009) and the capture registers of the inputs stand closer
+to their pins. A chip that balances its tree to the block's clock pins must
+pad the AXI4-Lite and link inputs for the hold figures above.
 
 The Liberty views model the functional mode, in which ``scan_en`` and
 ``test_mode`` are held at 0 and have no arcs. Scan shift at the chip is timed
 on the netlist and SPEF with the shift SDC.
 
-The block's own timing against its budgets is met in both modes at every corner
-(run record r18, release 1.4), with a worst setup slack of +80.8 ps at SS and
-a worst hold slack of +13.7 ps at FF in both modes.
+The block's own timing against its budgets is met in both modes at every
+corner and at both grades (run record r22), with a worst setup slack at SS of
++31.4 ps at 1 GHz and +142.4 ps at 900 MHz, and a worst hold slack of +13.8 ps
+at FF in both modes.
 
 5 Hold margin for flat timing
 =============================
 
 A chip's flat timing reads hold inside an ASAP7 block 4 to 6 ps worse than the
-block alone. The flow therefore repairs hold on the routed block to 13 ps at FF
-on the extracted wires and 2 ps more for what sign-off reads beyond the flow's
-extraction, and the block signs off with +13.7 ps at FF (run record r18). At
-least 10 ps of that is left for the chip's flat timing and its own clock
-uncertainty.
+block alone. The flow therefore repairs hold on the routed block to 17 ps at
+FF on its own extraction: 13 ps for sign-off and 4 ps for what sign-off
+reads below the flow on pairs launched behind a clock gate. The block signs
+off with +13.8 ps at FF in both modes (run record r22), which does not
+depend on the grade. At least 10 ps of that is left for the chip's flat
+timing and its own clock uncertainty.
 
 6 Programming
 =============
@@ -213,11 +255,11 @@ paths are listed in the Sourwood-XSE measurements document.
 8 Power and IR drop
 ===================
 
-The block's power at the sustained workload is 111.8 mW at TT (run record
-r18, release 1.4), within the release's goal of 113.3 mW. The 16 SRAM macros
-take 89.0 mW of it: what their typical
-views give, plus 3 mW added for each macro, the figure of the specification
-(section 10). The macros have a typical timing and power view only, so these
+The block's power at the sustained workload at TT is 120.1 mW at 1 GHz and
+113.1 mW at 900 MHz (run record r22), within the release's goals of 121.0
+and 113.3 mW. The 16 SRAM macros take 93.3 mW of it at 1 GHz: what their
+typical views give, plus 3 mW added for each macro, the figure of the
+specification (section 10). The macros have a typical timing and power view only, so these
 figures are estimates.
 
 The block's grid ends in VDD and VSS straps on M9 (vertical) over M8
@@ -226,9 +268,8 @@ analysis assumes VDD and VSS bumps each at a 50 um pitch, VSS offset by half a
 pitch in both directions, on 16 um pads centred on the die, each bump feeding
 the M9 straps of its net across its pad (specification, section 10). The
 requirements give no bump plan, so chip integration must confirm it; a coarser
-plan needs the drop checked again. With it, the worst static drop is
-2.61% on VDD and 1.90% on VSS, against 3% per rail (run record r18,
-estimates on the typical-only SRAM model). The 3% limit of the specification is
+plan needs the drop checked again. With it, the worst static drop at 1 GHz is 2.74%, against 3% per rail
+(run record r22, estimates on the typical-only SRAM model). The 3% limit of the specification is
 the block's whole budget; where the chip adds its own drop above the block, the
 two must be shared out so that their sum stays within the chip's limit.
 
@@ -250,15 +291,14 @@ synchronizers, so the resets act straight from their pins in test; it must be
    =====  ==============  ===============  =========  ========  ==========
    Chain  Scan in         Scan out         Clock      Length    Output
    =====  ==============  ===============  =========  ========  ==========
-   0-5    ``scan_in[i]``  ``scan_out[i]``  clk        2,639     inverted
-   6      ``scan_in[6]``  ``scan_out[6]``  clk        2,643     inverted
+   0-5    ``scan_in[i]``  ``scan_out[i]``  clk        2,640     as shifted
+   6      ``scan_in[6]``  ``scan_out[6]``  clk        2,637     inverted
    7      ``scan_in[7]``  ``scan_out[7]``  axil_clk   377       inverted
    =====  ==============  ===============  =========  ========  ==========
 
-Scan reaches every flip-flop of the design and no more. In release 1.5 the
-five counter flags, which are spare flip-flops, joined chain 6, which was
-2,638 long in release 1.4 and delivered its pattern as shifted. The unused
-spare flip-flops of section 10 are outside the chains. The SRAM arrays are not tested
+Scan reaches every flip-flop of the design and no more, the five counter
+flags among them (18,854 scan flip-flops in release 2.0). The spare
+flip-flops of section 10 are outside the chains. The SRAM arrays are not tested
 by scan, and the block has no memory self-test; the SRAMs' address, data and
 control inputs are observed only through functional patterns. The reset
 synchronizers' first stages are outside the chains.
@@ -309,21 +349,11 @@ A change in the metal layers uses the spares as follows:
 4. The changed nets are routed again with the placement and the base layers
    fixed, and the block is signed off again.
 
-Release 1.3 changed no logic. Release 1.4 is a new layout with 79 groups at
-new places, spare cells that fall in a capture region kept in it, every
-site within 23.0 um of a group, and every group unused.
-
-Release 1.5 took 32 cells from seven groups for the counter flags, by the
-steps above (Sourwood-XSE specification, section 12.1, lists them). The
-changed masks are M1 to M7 and V1 to V6, which carry the new wires. Every
-other layer, V0 and the cells' own layers among them, is equal to that of
-release 1.4 (``make signoff`` compares the two GDS files layer by layer).
-Groups ``spare_g054``, ``spare_g057``, ``spare_g060``, ``spare_g061`` and
-``spare_g073`` gave the logic, ``spare_g055`` and ``spare_g078`` one buffer
-each, and ``spare_g057`` has no free logic cell left. The other 72 groups are
-whole, and 758 logic spare cells are free. The whole groups reach every site
-within 51.5 um; the partly used groups still hold free cells near the
-register bank.
+Release 1.5 took 32 cells from seven groups of the 1.4 layout for the
+counter flags, by the steps above (Sourwood-XSE specification, section
+12.1), and changed the masks M1 to M7 and V1 to V6 only. Release 2.0 is a
+new layout, so its 79 groups stand at new places, every group is whole, and
+every site lies within 22.8 um of a group.
 
 11 Not checked
 ==============
@@ -339,5 +369,5 @@ estimates.
 - The static drop rests on the assumed bump plan of section 8.
 - The block's timing views are not checked against flat timing of the chip,
   which does not exist here. Section 5 gives the margin left for it.
-- The steps of section 10 were tried once, by release 1.5, near the
-  register bank; other regions of the layout have not had a change.
+- The steps of section 10 were tried once, by release 1.5 on the 1.4 layout,
+  near the register bank. The groups of release 2.0 have not been used.

@@ -86,6 +86,10 @@ standard-cell area without macros (20,365 um2 of macros in every run).
                   release bars,
                   hand-off, from a
                   clean clone
+   r22   f1a11a5  release 2.0 layout  +31.4 [11]  0       +13.8        1 track [12]    0      11,535
+                  at 1 GHz, sign-off
+                  at both grades
+                  with record
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout
@@ -118,3 +122,8 @@ listed as open, and detailed routing ended with 0 violations.
 
 [10] The router's closing report of the ECO's last incremental global route,
 over the touched nets; the 1.4 layout under it has 0 tracks (r18).
+
+[11] At 1 GHz (1.000 ns); the same layout has +142.4 ps at 900 MHz.
+
+[12] Over the adjusted capacity at one gcell edge, with free tracks;
+listed as open, and detailed routing ended with 0 violations.
