@@ -347,7 +347,7 @@ Each release of the block is listed below with its change to the interface.
    1.5      6f4e12d  bit 31 of each counter is an overflow flag (section
                      4.2), made in the metal layers of the 1.4 layout; bits
                      30:16 still read 0
-   2.0      v2.0     no change to the registers; a new layout signed off with
+   2.0      384d1da  no change to the registers; a new layout signed off with
                      ``clk`` at 1 GHz and ``axil_clk`` at 500 MHz, and at
                      900 MHz and 450 MHz
    =======  =======  ==========================================================

@@ -146,8 +146,12 @@ the target ended with status 0.
    figures: power_mw=113.08 period_ns=1.111 setup_slack_ns=0.14241
             hold_slack_ns=0.013778 cell_area_um2=11535
 
-Every own check passed and each of the 15 planted faults of the routed
-checks failed as it must. The lines below are from the run's log.
+Every own check passed, and each planted fault failed as it must: the 14
+of the routed checks (withdrawn macro, scan chains, macro orientation,
+utilization, SLVT share, hold buffers, the clock bars, congestion, overflow
+and the power sources), the spare check's, the moved and removed LEF pin,
+the scan shift's, and those of the reset simulation, unit benches and the
+aligner proof. The lines below are from the run's log.
 
 .. code-block:: text
 

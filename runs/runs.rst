@@ -90,6 +90,12 @@ standard-cell area without macros (20,365 um2 of macros in every run).
                   at 1 GHz, sign-off
                   at both grades
                   with record
+   r23   384d1da  release 2.0: sign-  +31.4 [11]  0       +13.8        1 track [12]    0      11,535
+                  off at both grades
+                  with the release
+                  bars, hand-off,
+                  DRC seeds 1 to 9,
+                  from a clean clone
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout

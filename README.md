@@ -35,7 +35,16 @@ concrete cases gave design review R78 to R88.
 The run r22 (`make signoff SIGNOFF_FLAGS=--record`, commit f1a11a5)
 built the layout from the sources and signed it off at both grades with
 every own check and planted fault: SIGNOFF PASS for `sourwood_xse_1ghz`
-and for `sourwood_xse`. Release 2.0 is tag `v2.0`.
+and for `sourwood_xse`. Release 2.0 is tag `v2.0`, commit 384d1da. Its
+release run r23 rebuilt it from a clean checkout of that commit with `make
+signoff SIGNOFF_FLAGS=--release`, `make handoff` and `make drc-seeds`:
+SIGNOFF PASS at both grades under the release bars, with the lock and the
+record check passing, every own check and planted fault passing, the GDS
+equal to r22's byte for byte, and the DRC check at seeds 1 to 9 on that
+GDS (run record r23, section 3). Its hand-off sums are
+releases/2v0.sha256. The run records are runs/r22_layout_2v0.rst (the
+measurement, causes, fixes and figures) and runs/r23_release_2v0.rst (the
+release run).
 
 ### Targets
 
@@ -68,15 +77,18 @@ Release 1.0 is tag `v1.0`, commit 0b799f8 (release run r11), release 1.1 is
 tag `v1.1`, commit 96eee2a (r13), release 1.2 is tag `v1.2`, commit 0554e8c
 (r15), release 1.3 is tag `v1.3`, commit 98d94af (r17), release 1.4 is tag
 `v1.4`, commit b6fbf9b (r19), and release 1.5 is tag `v1.5`, commit 6f4e12d
-(r21). Each is built from its own commit: `make release-build RELEASE=1.0`
-(or `1.1` to `1.5`) clones this repository into build/release_1v0 and so
+(r21). Release 2.0 is tag `v2.0`, commit 384d1da (r23). Each is built
+from its own commit: `make release-build RELEASE=1.0`
+(or `1.1` to `1.5`, `2.0`) clones this repository into build/release_1v0 and so
 on, checks out the release commit, runs that commit's `make signoff` and
 `make handoff`, and compares the hand-off files with the release's sums
 (releases/). `RELEASE_TARGET="gds views"` (1.0 to 1.4) or
 `RELEASE_TARGET=eco-layout` (1.5) builds only the layout and views before
 the hand-off. The old commits' own sign-off fails its lock check against
-today's locked testbench, so a rebuild is judged by its sums.
-Release 1.5 added the counter flags as a metal-only ECO of the 1.4 layout;
+today's locked testbench, so a rebuild is judged by its sums. With the
+release run of 2.0 (run record r23), `make release-build RELEASE=1.4` and
+`RELEASE=1.5`, each with its layout-only target, rebuilt those layouts and
+hand-offs equal to their sums in all 13 files each. Release 1.5 added the counter flags as a metal-only ECO of the 1.4 layout;
 eco/ keeps its patch, net search and ECO stage as the record of that
 release.
 
@@ -166,7 +178,8 @@ reset simulation, the fixed-path unit benches and the mutant proof with their
 planted faults, and the flow through placement with its own checks
 (floorplan, scan, spare cells, the two grades' files), equivalence and the
 early sign-off; the own checks include the four long overflow runs of `make
-flags-long`. It takes about 20 minutes.
+flags-long`. It took 17.4 minutes on a clean clone of the release commit
+with an empty home folder, beside the release run.
 
 The main targets are listed below.
 
@@ -183,7 +196,7 @@ The main targets are listed below.
 | `make signoff` | from a clean checkout, the layout of the sources and its whole sign-off at 1 GHz and at 900 MHz, one after the other, with every own check and planted fault |
 | `make drc-seeds` | the DRC check with seeds 1 to 9, each with its own output folder |
 | `make handoff` | the hand-off folder and its manifest, from the signed-off layout |
-| `make release-build RELEASE=1.0` to `1.5` | a released version rebuilt from its commit and compared with its hand-off sums |
+| `make release-build RELEASE=1.0` to `2.0` | a released version rebuilt from its commit and compared with its hand-off sums |
 | `make hand-mutants` | the thirty-two hand mutants of the counter logic against the testbench and the long runs, outside CI |
 | `make seeds` | every test of the testbench at seeds 1 to 64 with the sign-off bench's simulator, and a table of failures by test and seed, outside CI |
 | `make seeds-event`, `make seeds-event-listed` | the same table under the event simulator, and the sign-off bench's own runs as listed in design.json, outside CI |
