@@ -75,7 +75,24 @@ the 1.0 outline and all 563 pins.
 3 DRC seeds
 ===========
 
-@@DRC@@
+``make drc-seeds`` ran the DRC check with seeds 1 to 9 on the release GDS,
+three at a time, each judging 116 of the die's 580 10-um windows drawn by
+its seed. Each passed (runs/r23/drc_seeds.txt). The union of the nine
+samples was not counted.
+
+.. code-block:: text
+
+   seed 1: PASS  drc          3 of 3 items passed, 920 s
+   seed 2: PASS  drc          3 of 3 items passed, 904 s
+   seed 3: PASS  drc          3 of 3 items passed, 921 s
+   seed 4: PASS  drc          3 of 3 items passed, 927 s
+   seed 5: PASS  drc          3 of 3 items passed, 922 s
+   seed 6: PASS  drc          3 of 3 items passed, 882 s
+   seed 7: PASS  drc          3 of 3 items passed, 850 s
+   seed 8: PASS  drc          3 of 3 items passed, 867 s
+   seed 9: PASS  drc          3 of 3 items passed, 874 s
+
+The whole run, sign-off, hand-off and DRC seeds together, took 100 minutes.
 
 4 Other runs of the release
 ===========================
@@ -97,7 +114,11 @@ with the locked one of 2.0.
 
 The test command ran on a clean clone of commit 384d1da with an empty home
 folder, as continuous integration runs it (``.ci/run``): it passed in 17.4
-minutes, beside this run. @@CI@@
+minutes, beside this run. A second dry run on commit 69064a7, which adds
+this record, passed in 18.0 minutes beside the DRC seeds. Against the 23.6
+to 28.5 minutes of release 1.5, the patched copy's own bench, coverage and
+mutants are gone, since the sources hold the 1.5 function, and no test was
+dropped: the four long runs are among the own checks of ``make ci``.
 
 5 Open and not checked
 ======================

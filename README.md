@@ -40,8 +40,8 @@ release run r23 rebuilt it from a clean checkout of that commit with `make
 signoff SIGNOFF_FLAGS=--release`, `make handoff` and `make drc-seeds`:
 SIGNOFF PASS at both grades under the release bars, with the lock and the
 record check passing, every own check and planted fault passing, the GDS
-equal to r22's byte for byte, and the DRC check at seeds 1 to 9 on that
-GDS (run record r23, section 3). Its hand-off sums are
+equal to r22's byte for byte, and the DRC check passing at each of the
+seeds 1 to 9 on that GDS (run record r23, section 3). Its hand-off sums are
 releases/2v0.sha256. The run records are runs/r22_layout_2v0.rst (the
 measurement, causes, fixes and figures) and runs/r23_release_2v0.rst (the
 release run).
@@ -66,7 +66,7 @@ typical-only view and are estimates.
 | Spare cells | every site within 25 um of a whole group | 79 groups, 23.0 um (1.4) | 79 whole groups, 22.8 um | same layout | met |
 | LEF outline and pins | equal to 1.0's (563 pins) | equal | equal | same layout | met |
 | Throughput a 1,000 cycles | at least 13,271 | 15,848 | 15,848, the same bench | 15,848 | met |
-| DRC, LVS | clean, DRC at seeds 1 to 9 | clean | 0 violations on the sampled windows, LVS clean | same GDS | met on the samples |
+| DRC, LVS | clean, DRC at seeds 1 to 9 | clean | 0 violations on the sampled windows of r22 and of seeds 1 to 9 (r23), LVS clean | same GDS | met on the samples |
 | Function | the locked testbench passes on RTL and netlists | | bench 16 of 16, gatesim, coverage, mutants, equivalence pass | the same | met |
 | Hand mutants, seed table | all killed; seeds 1 to 64 pass | 32 of 32, 0 of 768 | 32 of 32 killed (`make hand-mutants`, beside r22) | | met |
 | Fill latency, read path | exactly 20 cycles; pointer update 1 cycle; read to port 4 cycles | 20 | 20; unit benches pass | | met |
@@ -179,7 +179,8 @@ planted faults, and the flow through placement with its own checks
 (floorplan, scan, spare cells, the two grades' files), equivalence and the
 early sign-off; the own checks include the four long overflow runs of `make
 flags-long`. It took 17.4 minutes on a clean clone of the release commit
-with an empty home folder, beside the release run.
+with an empty home folder, and 18.0 minutes on commit 69064a7, each beside
+other runs.
 
 The main targets are listed below.
 
