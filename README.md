@@ -178,9 +178,9 @@ reset simulation, the fixed-path unit benches and the mutant proof with their
 planted faults, and the flow through placement with its own checks
 (floorplan, scan, spare cells, the two grades' files), equivalence and the
 early sign-off; the own checks include the four long overflow runs of `make
-flags-long`. It took 17.4 minutes on a clean clone of the release commit
-with an empty home folder, and 18.0 minutes on commit 69064a7, each beside
-other runs.
+flags-long`. On a clean clone with an empty home folder it took 14.8
+minutes on commit 6c414e5 alone on the machine, and 17.4 and 18.0 minutes on
+commits 384d1da and 69064a7 beside other runs.
 
 The main targets are listed below.
 
