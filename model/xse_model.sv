@@ -193,6 +193,7 @@ package xse_model_pkg;
     bit           sampled_valid;
     bit [4:0]     sampled_first_slot;
     bit           sampled_primed;
+    bit           table_written;
     int           packet_entry;
 
     // Recent packets, for the store positions that a reset leaves open
@@ -269,9 +270,11 @@ package xse_model_pkg;
       pred_enable = value[1];
     endfunction
 
+    // The write also keeps the packet in progress from priming its entry
     function void write_slot(int index, bit [31:0] value);
       slot_table[index] = {value[8], 3'b000, value[4:0]};
       foreach (primed[i]) primed[i] = 0;
+      table_written = 1;
     endfunction
 
     // A packet whose only accepted beat is still held in the input stage
@@ -411,6 +414,7 @@ package xse_model_pkg;
       sampled_valid = 0;
       sampled_first_slot = '0;
       sampled_primed = 0;
+      table_written = 0;
       packet_entry = 0;
     endfunction
 
@@ -419,6 +423,7 @@ package xse_model_pkg;
       sampled_valid = slot_table[packet_entry][8];
       sampled_first_slot = slot_table[packet_entry][4:0];
       sampled_primed = primed[packet_entry];
+      table_written = 0;
     endfunction
 
     function void start_packet(bit [255:0] data, bit [23:0] side);
@@ -595,7 +600,8 @@ package xse_model_pkg;
           store[store_index(n)] = new_counts[n];
           store_known[store_index(n)] = 1;
         end
-        primed[packet_entry] = 1;
+        if (!table_written)
+          primed[packet_entry] = 1;
         history_first.push_back(int'(sampled_first_slot));
         history_groups.push_back(packet_groups);
         if (history_first.size() > HISTORY) begin

@@ -89,7 +89,7 @@ module sourwood_xse
   logic       frame_err_inc;
   logic [23:0] frame_err_side;
   logic       noslot_inc;
-  logic [1:0] reset_lost_add;
+  logic [2:0] reset_lost_add;
   logic       close_inc;
   logic       packet_inc;
   logic       core_busy;

@@ -67,7 +67,7 @@ module xse_assembler (
   // Counters and status
   output logic         close_inc,
   output logic         packet_inc,
-  output logic [1:0]   reset_lost_add,
+  output logic [2:0]   reset_lost_add,
   output logic         busy,
   output logic         stream_open
 );
@@ -613,7 +613,8 @@ module xse_assembler (
   // aborted. At rst_n the packets held, those starting in this cycle and a
   // good first beat in the link register, less those being aborted, go to
   // RESET_LOST: every packet accepted at the port and neither sent whole nor
-  // aborted. A last byte taken inside the stream in this cycle is not sent,
+  // aborted. A released packet waiting in the output path, one in each half
+  // and a first beat in the link register make at most four. A last byte taken inside the stream in this cycle is not sent,
   // since m_axis_tvalid is already low at the port.
   logic [1:0] packets_held;
   logic [3:0] packets_lost;
@@ -630,7 +631,7 @@ module xse_assembler (
 
   assign packets_lost   = 4'(packets_held) + 4'(packet_start) + 4'(lost_link_first)
                         - 4'(packet_abort) - 4'(lost_aborted);
-  assign reset_lost_add = rst_n ? 2'd0 : (packets_lost > 4'd3 ? 2'd3 : packets_lost[1:0]);
+  assign reset_lost_add = rst_n ? 3'd0 : packets_lost[2:0];
   assign busy           = (packets_held != 2'd0);
 
 endmodule

@@ -131,6 +131,7 @@ module xse_input
   logic [4:0]        packet_first_slot;
   logic              packet_pred_allowed;
   logic              packet_noslot;
+  logic              packet_stale;
   logic              band_open;
   logic [4:0]        band_number;
   logic [3:0]        band_trunc;
@@ -300,6 +301,7 @@ module xse_input
   logic [5:0]  end_slot;
   logic        end_entry_valid;
   logic        packet_end;
+  logic        end_primes;
 
   assign band_first         = link_start || !band_open;
   // The slot index of a beat with component 3 lies past the flags
@@ -319,6 +321,12 @@ module xse_input
   assign packet_end      = link_moves && link_packet_last;
   assign end_slot        = link_start ? slot_index : packet_slot;
   assign end_entry_valid = link_start ? slot_entry_valid : packet_entry_valid;
+
+  // A packet primes its entry only if no slot-table write took effect after it
+  // sampled the entry. slot_table_written is high in the clk cycle after the
+  // write took effect, so a start in that cycle has seen the new table.
+  assign end_primes = packet_end && end_entry_valid
+                   && (link_start || !(packet_stale || slot_table_written));
 
   // --------------------------------------------------------------------------
   // Packet state update
@@ -410,12 +418,31 @@ module xse_input
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!rst_n || slot_table_written) begin
-      primed <= '0;
-    end else if (packet_end && end_entry_valid) begin
-      primed[end_slot] <= 1'b1;
+    if (!rst_n || link_start) begin
+      packet_stale <= 1'b0;
+    end else if (slot_table_written) begin
+      packet_stale <= 1'b1;
+    end
+  end
+
+  // A write clears every flag, and a packet that saw the new table may still
+  // set its own in the same cycle.
+  logic [47:0] primed_next;
+
+  always_comb begin
+    primed_next = slot_table_written ? '0 : primed;
+    if (end_primes) begin
+      primed_next[end_slot] = 1'b1;
     end else if (link_abort) begin
-      primed[packet_slot] <= 1'b0;
+      primed_next[packet_slot] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      primed <= '0;
+    end else begin
+      primed <= primed_next;
     end
   end
 

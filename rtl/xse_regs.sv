@@ -40,7 +40,7 @@ module xse_regs (
   input  logic        frame_err_inc,
   input  logic [23:0] frame_err_side,
   input  logic        noslot_inc,
-  input  logic [1:0]  reset_lost_add,
+  input  logic [2:0]  reset_lost_add,
   input  logic        close_inc,
   input  logic        packet_inc,
   input  logic        core_reset,
@@ -262,15 +262,15 @@ module xse_regs (
   // is cleared; a clearing cycle's sum starts from 0, so it always fits.
   logic [15:0] counter      [COUNTERS];
   logic [15:0] counter_next [COUNTERS];
-  logic [1:0]  increment    [COUNTERS];
+  logic [2:0]  increment    [COUNTERS];
   logic [16:0] sum          [COUNTERS];
   logic [COUNTERS-1:0] overflow;
 
-  assign increment[0] = {1'b0, frame_err_inc};
-  assign increment[1] = {1'b0, noslot_inc};
+  assign increment[0] = {2'b00, frame_err_inc};
+  assign increment[1] = {2'b00, noslot_inc};
   assign increment[2] = reset_lost_add;
-  assign increment[3] = {1'b0, close_inc};
-  assign increment[4] = {1'b0, packet_inc};
+  assign increment[3] = {2'b00, close_inc};
+  assign increment[4] = {2'b00, packet_inc};
 
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin

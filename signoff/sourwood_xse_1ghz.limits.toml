@@ -6,8 +6,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size is about 50,000 cells; the ceiling is twice that.
-cells = 100000
+# Planned size, about 50,000 cells; sign-off allows 1.5 times it
+cells = 50000
 
 [limits]
 ir_drop_pct = 3

@@ -453,7 +453,6 @@ module sourwood_xse_tb;
     core_reset_edge = cycle;
     lost = model.sent.size() + (model.packet_open() ? 1 : 0);
     lost_at_reset = lost;
-    if (lost > 3) lost = 3;
     model.bump(RESET_LOST, lost, lost);
 
     // Band lines of the lost packets are counted, but for one begun by a

@@ -1062,9 +1062,10 @@
     // First beat held with no half free
     // Nothing leaves with tready low. The first packet's two stream beats
     // fit in the output queue, which frees its half, so the second and third
-    // packets take the halves and the fourth packet's beat is held. With
-    // vpred set and no valid entry, the three packets that started count in
-    // NOSLOT_ERR and the held one may or may not.
+    // packets take the halves and the fourth packet's beat is held. All four
+    // are lost and counted. With vpred set and no valid entry, the three
+    // packets that started count in NOSLOT_ERR and the held one may or may
+    // not.
     for (int vpred = 0; vpred < 2; vpred++) begin
       string name;
       int    noslot_before;
@@ -1088,7 +1089,7 @@
       rst_n = 1'b0;
       wait_core_reset(resets);
       tready_percent = 100;
-      lost_case_end(name, 3);
+      lost_case_end(name, 4);
       axil_read(ADDR_COUNTERS + 12'(4 * NOSLOT_ERR), value);
       check_counter_read(name, NOSLOT_ERR, value);
       $display("NOSLOT case=%s rose=%0d", name, int'(value) - noslot_before);
@@ -2359,9 +2360,9 @@
   // entry, violate_beat puts a reserved bit on that beat and ends the packet
   // there; the line is then 512 groups long.
   task automatic queue_count_line(input int entry, input int first_planes,
-                                  input int violate_beat = -1);
+                                  input int violate_beat = -1, input int line_groups = 64);
     int groups;
-    groups = violate_beat < 0 ? 64 : 512;
+    groups = violate_beat < 0 ? line_groups : 512;
     for (int first = 0; first < groups; first += 4) begin
       beat_t beat;
       for (int g = 0; g < 4; g++) begin
@@ -2418,8 +2419,8 @@
   endtask
 
   task automatic send_count_line(input string what, input int entry, input int first_planes,
-                                 input int code, input bit predicted);
-    queue_count_line(entry, first_planes);
+                                 input int code, input bit predicted, input int line_groups = 64);
+    queue_count_line(entry, first_planes, -1, line_groups);
     drain(what);
     expect_first_code(what, code, predicted);
   endtask
@@ -2429,6 +2430,8 @@
     int aborted;
     int moved;
     int other;
+    int moving;
+    int source;
 
     standard_setup();
     capture_on = 1'b1;
@@ -2474,6 +2477,27 @@
     send_count_line("moved: other line", other, 5, 5, 1'b0);
     send_count_line("moved: line N+1", moved, 5, 5, 1'b0);
     send_count_line("moved: line N+2", moved, 5, 0, 1'b1);
+    check_counters("moved");
+
+    // The entry's slot moved while one of its packets is taken
+    // Line N+1 keeps the slot that it sampled and is predicted from line N,
+    // u = 4. It must not prime the entry, so line N+2 is coded from nothing,
+    // u = 4, and not against the other line's 5 at the new slot.
+    moving = entry_of(3'd1, 2'd2, 1'b0);
+    source = entry_of(3'd6, 2'd1, 1'b1);
+    write_slot(moving, 1'b1, 24);
+    write_slot(source, 1'b1, 28);
+    send_count_line("moving: line N", moving, 2, 2, 1'b0, 512);
+    send_count_line("moving: other line", source, 5, 5, 1'b0, 512);
+    queue_count_line(moving, 4, -1, 512);
+    wait_open_beats(2);
+    write_slot(moving, 1'b1, 28);
+    if (!model.packet_open())
+      fail("moving: line N+1 was taken whole before the slot-table write");
+    drain("moving: line N+1");
+    expect_first_code("moving: line N+1", 4, 1'b1);
+    send_count_line("moving: line N+2", moving, 4, 4, 1'b0, 512);
+    send_count_line("moving: line N+3", moving, 6, 4, 1'b1, 512);
     check_counters("stale_prediction");
   endtask
 
