@@ -246,10 +246,13 @@ document (section 4.2) gives the exact rules.
 Four lanes take 16 coefficients a cycle. Two 8Kp60 4:4:4 streams need 13.27 a
 cycle. The testbench's sustained workload measures 15,848 coefficients a
 thousand cycles at 7.8 coded bits a coefficient with dense signs, and an
-uneven mix of 11.9, 5.9 and 5.9 bits a coefficient 13,593. The rate condition
+uneven mix of 11.9, 5.9 and 5.9 bits a coefficient 13,609. The rate condition
 holds packet by packet: a packet whose coded size exceeds about 9.5 bits a
 coefficient stalls the link while it drains, even when the stream's average is
-lower (Sourwood-XSE specification, section 8.2). The figures and the fixed
+lower (Sourwood-XSE specification, section 8.2). A luma-heavy load of about
+13.5 bits a coefficient for luma and 4.5 for chroma measures 12,929, which
+misses the 13,271 that two 8Kp60 streams need, although its average is under
+8 bits. The figures and the fixed
 paths are listed in the Sourwood-XSE measurements document.
 
 8 Power and IR drop

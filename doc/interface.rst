@@ -89,7 +89,11 @@ that. A beat offered in that cycle is accepted.
 
 ``NOSLOT_ERR`` counts a band line when its first beat leaves the link
 register, which is also where a packet's first beat samples the modes and the
-slot table. A beat accepted at edge A leaves at edge A + 1, except the first
+slot table. A first beat that leaves the link register at edge L takes
+``CTRL.pred_enable`` and its slot entry as they were before L, so that a write
+taking effect at L is seen by the next packet. It takes ``CTRL.enable`` as it
+was before the edge that accepted it, or before L if it waited there. A beat
+accepted at edge A leaves at edge A + 1, except the first
 beat of a packet that cannot start yet. That beat waits in the link register
 with ``coef_ready`` low and leaves at the edge after which ``coef_ready`` rises
 again. Neither the count nor its pulse is cleared by ``rst_n``. When the
@@ -167,6 +171,11 @@ one address or resource have the outcomes listed in section 4.3.
 - A violating beat that the link register takes at ``clk`` edge a is counted
   by ``FRAME_ERR`` at edge a + 2, and ``FRAME_ERR_SIDE`` is loaded at the same
   edge.
+- ``NOSLOT_ERR`` counts a band line at the ``clk`` edge after its first beat
+  leaves the link register. ``PACKETS`` counts a packet at the ``clk`` edge
+  after the handshake of its last beat, and ``RESET_CLOSE`` a closing beat at
+  the ``clk`` edge after its handshake. ``RESET_LOST`` counts at the ``clk``
+  edge after the one at which the synchronized ``rst_n`` is asserted.
 - ``s_axil_wstrb`` selects the bytes written to a read-write register. A write
   to a counter with any strobe bit set clears it; a write with no strobe bit set
   changes nothing.
@@ -219,14 +228,14 @@ counter that has lost counts from one that has exactly its value. The rules
 are these:
 
 - At each ``clk`` edge a counter adds the increment of the cycle that ends at
-  that edge: 0 or 1, or 0 to 3 for ``RESET_LOST``, which counts up to three
+  that edge: 0 or 1, or 0 to 4 for ``RESET_LOST``, which counts up to four
   packets lost to one ``rst_n``. The sum is taken from 0
   in the cycle in which the counter is cleared, and from the counter's value in
   every other cycle.
 - The flag is set at the edge at which that sum is more than 0xFFFF: an error
   counter at 0xFFFF that counts again, ``RESET_LOST`` whose count and
-  increment together pass 0xFFFF (0xFFFD adding 3, 0xFFFE adding 2 or 3,
-  0xFFFF adding 1 to 3), and ``PACKETS`` at 0xFFFF that wraps to 0.
+  increment together pass 0xFFFF (0xFFFC adding 4, 0xFFFD adding 3 or 4,
+  0xFFFE adding 2 to 4, 0xFFFF adding 1 to 4), and ``PACKETS`` at 0xFFFF that wraps to 0.
   A counter that reaches exactly 0xFFFF does not set it. The error counters
   then stay at 0xFFFF, and ``PACKETS`` counts on from 0.
 - The flag stays 1 until the counter is cleared. The clear of a counter (a
@@ -252,6 +261,9 @@ A write to it is ignored and answers OKAY.
 ``NOSLOT_ERR``, ``RESET_LOST`` and ``RESET_CLOSE``. ``irq`` is a flip-flop on
 ``axil_clk`` that is 1 while ``IRQ_ENABLE & IRQ_STATUS`` is not zero; it follows a
 counter within two ``axil_clk`` cycles.
+
+The ``STATUS`` bits are given below. Each bit follows its event within two
+``clk`` edges, and a read returns the bits at its performing edge.
 
 .. table:: STATUS bits
 
@@ -284,7 +296,11 @@ given below.
    in one cycle                      performed in the same cycle, whatever their
                                      addresses, the write is performed first and
                                      the read one cycle later, so the read
-                                     returns the new value.
+                                     returns the new value. This holds also for
+                                     a write that was held back by an untaken
+                                     response: a read whose performing edge
+                                     would be that write's is performed one
+                                     cycle later.
    Counter clear and increment in    The counter takes the cycle's increment, so
    one ``clk`` cycle                 an event in the clearing cycle is counted.
                                      With one event a cycle, a read performed
@@ -298,7 +314,7 @@ given below.
    Counter read at the edge that     The read returns the value before that
    sets its flag                     edge: the flag is 0 and the count is the
                                      one before the edge (0xFFFF, or down to
-                                     0xFFFD for ``RESET_LOST``). A read one
+                                     0xFFFC for ``RESET_LOST``). A read one
                                      ``axil_clk`` cycle later returns the flag
                                      set.
    Clear of a saturated counter      The counter holds the clearing cycle's
@@ -319,8 +335,12 @@ given below.
                                      sideband.
    Write to ``CTRL`` or a slot       The packet in progress keeps the values it
    entry during a packet             sampled; the next packet's first beat takes
-                                     the new ones. A slot-table write clears
-                                     every primed flag.
+                                     the new ones. A slot-table write with any
+                                     strobe bit set clears every primed flag;
+                                     one with no strobe bit set changes
+                                     nothing. A packet after whose sampling
+                                     such a write takes effect does not prime
+                                     its entry (specification section 5.2).
    Response not yet taken            While ``bvalid`` or ``rvalid`` waits for its
                                      ready, no further write or read of that
                                      kind is performed.

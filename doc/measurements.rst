@@ -171,10 +171,11 @@ command, and each run is named by its plus-arguments.
                                            (section 8.2)               ``FIGURE beat_interval_cycles 1``
    coef_per_kcycle [1]           15,848    at least 13,271             ``test=workload,seed=1``,
                                            (section 8.2)               ``FIGURE coef_per_kcycle 15848``
-   uneven_coef_per_kcycle [1]    13,593    at least 13,271             ``test=workload,seed=1``,
-                                           (section 8.2)               ``FIGURE uneven_coef_per_kcycle 13593``
-   luma_heavy_coef_per_kcycle    12,929    no bound, below 13,271      ``test=luma_heavy,seed=1``,
-   [1]                                     accepted (section 8.2)      ``FIGURE luma_heavy_coef_per_kcycle 12929``
+   uneven_coef_per_kcycle [1]    13,609    at least 13,271             ``test=workload,seed=1``,
+                                           (section 8.2)               ``FIGURE uneven_coef_per_kcycle 13609``
+   luma_heavy_coef_per_kcycle    12,929    below 13,271, a miss of     ``test=luma_heavy,seed=1``,
+   [1]                                     the requirement             ``FIGURE luma_heavy_coef_per_kcycle 12929``
+                                           (section 8.2)
    ============================  ========  ==========================  ==========================================
 
 [1] Estimate, for the reason given under section 3. The fill latency contains
@@ -184,7 +185,8 @@ through macro reads.
 The workload run codes 7.84 bits a coefficient over its measured packets, and
 the uneven load 11.9 bits for luma and 5.8 for chroma. The luma-heavy run
 alternates luma packets of 12.8 and 14.0 bits a coefficient with chroma of 3.9
-to 5.3. Such a run stalls the input, which the specification accepts.
+to 5.3. Such a run stalls the input and misses the rate that the requirements
+ask for.
 
 5 Worst-case packets
 ====================

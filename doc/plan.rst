@@ -340,18 +340,20 @@ the lanes, so a lane never waits for the store. When a packet starts while the
 previous packet of the same entry is still writing back, the new packet waits
 for the write-back to end.
 
-Each entry has a primed flag in the core. The flag is set when a packet with
-that entry has been accepted whole, and it is cleared by ``rst_n``, by a write
-to any slot-table entry (every flag), and by the abort of a packet that uses the
-entry. A band line of a packet whose entry is valid but not primed is coded
+Each entry has a primed flag in the core. The flag is set when the last beat of
+a packet that sampled its entry valid leaves the link register, unless a
+slot-table write took effect after that packet sampled its entry. It is cleared
+by ``rst_n``, by a write to any slot-table entry (every flag), and by the abort
+of a packet that uses the entry. A band line of a packet whose entry is valid but not primed is coded
 without prediction and is not counted as an error. A band line with ``vpred``
 set whose packet has no valid entry is coded without prediction, and
 ``NOSLOT_ERR`` counts it when ``CTRL.pred_enable`` is 1. The count is taken
 when the band line's first beat leaves the link register, so it stands even if
 the packet is later aborted or lost (Sourwood-XSE interface, section 2, gives
-the band lines of a packet lost to ``rst_n``). After an abort or ``rst_n`` the store positions that the packet reached
-hold unspecified counts; its entry is then not primed, so no packet predicts
-from them. ``axil_rst_n`` returns every slot-table entry to invalid, so no
+the band lines of a packet lost to ``rst_n``). After an abort or ``rst_n`` the
+store positions of the groups that the link took for the packet hold
+unspecified counts; its entry is then not primed, so no packet predicts from
+them. ``axil_rst_n`` returns every slot-table entry to invalid, so no
 packet predicts after it until the table is written again, and that write
 clears every primed flag. The flags' values across ``axil_rst_n`` therefore
 never show, and the RTL may clear them in its first cycle.
@@ -428,8 +430,10 @@ outcome given in the table below.
                        up to the last edge before ``coef_ready`` fell, and
                        that by that edge was neither sent whole (its
                        ``m_axis_tlast`` beat taken) nor aborted by a framing
-                       violation, is lost, and ``RESET_LOST`` counts it, at
-                       most three. The count is exact: a first beat still in
+                       violation (a packet whose violating beat was
+                       accepted by that edge counts as aborted), is lost,
+                       and ``RESET_LOST`` counts it, at most four. The
+                       count is exact: a first beat still in
                        the link register or the skid head counts, a
                        last beat taken inside the stream when
                        ``m_axis_tvalid`` is already low does not end its
@@ -439,8 +443,10 @@ outcome given in the table below.
                        ``m_axis_tkeep`` zero, ``m_axis_tdata`` zero, on the open
                        packet's ``m_axis_tdest``, and ``RESET_CLOSE`` counts it.
                        Modes, the slot table and the counters are kept.
-   ``axil_rst_n``      Registers and counters return to their defaults, so
-   alone               ``CTRL.enable`` is 0. Every AXI4-Lite ready and valid
+   ``axil_rst_n``      Registers return to their defaults at the first
+   alone               ``axil_clk`` edge after the synchronized reset is
+                       asserted, and the counters at the first ``clk`` edge,
+                       so ``CTRL.enable`` is 0. Every AXI4-Lite ready and valid
                        output falls when the synchronized reset is asserted.
                        The core finishes the packet
                        in progress and then holds ``coef_ready`` low.
@@ -460,7 +466,7 @@ defined value after power-up.
 ----------------
 
 ``CTRL`` and the packet's slot-table entry are sampled when the packet's first
-beat leaves the input skid buffer. Clearing ``CTRL.enable`` stops acceptance
+beat leaves the link register. Clearing ``CTRL.enable`` stops acceptance
 after at most one beat of the next packet, which is held until ``enable`` is set
 again. A packet that has started always finishes with the modes it sampled.
 
@@ -736,18 +742,20 @@ half is free and ``coef_valid`` is high.
 
 Two 8Kp60 4:4:4 streams need 11.94 G coefficients/s, 13.27 a cycle at 900 MHz,
 or 83% of the four lanes. A packet fills a half in one cycle a beat, 480 cycles
-for an 8K line. It drains in one cycle for each 16 bytes of the packet, plus a
-cycle for the header and four for the changeover, and the two overlap because
-the halves form a ping-pong. Each packet therefore takes the longer of its own
+for an 8K line. It drains in at most one cycle for each 16 bytes of the
+packet, plus a cycle for the header, up to three for subpackets that end short
+of a 16-byte beat (section 8.1) and four for the changeover, or in the time
+that section 5.1 gives for its sign words where that is longer. Fill and drain
+overlap because the halves form a ping-pong. Each packet therefore takes the longer of its own
 fill and the previous packet's drain. The load is kept over a run of packets
 while those times add up to no more than 579 cycles a packet, the time that
 7,680 coefficients take at 13.27 a cycle. A packet alone keeps the load up to
 about 9.5 coded bits a coefficient, and a heavier packet can be balanced by
 lighter ones, whose time is their 480-cycle fill.
 
-The cases below are measured by the testbench's workload runs. Every sign
-subpacket leaves at the full stream rate (section 5.1), so dense signs add only
-their own bits.
+The cases below are measured by the testbench's workload runs. A sign
+subpacket leaves at the full stream rate once the drain has run a cycle for
+each of its words (section 5.1), as it does in every case of the table below.
 
 .. table:: Throughput of three-component runs of 8K packets
 
@@ -765,7 +773,7 @@ their own bits.
 The limit is 1,736 cycles for three packets, the 13,271 coefficients a
 thousand cycles of two 8Kp60 streams. The last case stalls the input although
 the stream averages 7.5 bits a coefficient, because the ping-pong halves bind
-the rate packet by packet, and the specification accepts that.
+the rate packet by packet, which misses the requirement.
 
 8.3 Size
 --------

@@ -65,7 +65,7 @@ typical-only view and are estimates.
 | Clock plan bars (specification section 6.4) | met at both grades | met | insertion 356.5 ps, spread 67.9 ps, leaf skew 40.5 ps, SRAM lead 42.7 to 54.5 ps at SS and 27.8 to 37.0 ps at FF, `axil_clk` +20.9 ps | the same trees | met |
 | Spare cells | every site within 25 um of a whole group | 79 groups, 23.0 um (1.4) | 79 whole groups, 22.8 um | same layout | met |
 | LEF outline and pins | equal to 1.0's (563 pins) | equal | equal | same layout | met |
-| Throughput a 1,000 cycles | at least 13,271 | 15,848 | 15,848, the same bench | 15,848 | met |
+| Throughput a 1,000 cycles | at least 13,271 | 15,848 uniform, 13,609 uneven, 12,929 luma-heavy | the same, the same bench | the same | missed when one component's packets exceed about 9.5 bits a coefficient (luma-heavy load) |
 | DRC, LVS | clean, DRC at seeds 1 to 9 | clean | 0 violations on the sampled windows of r22 and of seeds 1 to 9 (r23), LVS clean | same GDS | met on the samples |
 | Function | the locked testbench passes on RTL and netlists | | bench 16 of 16, gatesim, coverage, mutants, equivalence pass | the same | met |
 | Hand mutants, seed table | all killed; seeds 1 to 64 pass | 32 of 32, 0 of 768 | 32 of 32 killed (`make hand-mutants`, beside r22) | | met |
@@ -113,8 +113,16 @@ least 13 ps at FF, power under both bars, clock plan bars at both grades;
 DRC, LVS, crossings and equivalence; the shift sessions' clock sinks
 (design review R68).
 
-Open items follow. Only the first misses a target of release 2.0; the rest
+Open items follow. The first two miss a target of release 2.0; the rest
 are margins, assumptions and known weaknesses.
+
+- Rate for luma-heavy loads: the requirements ask for two 8Kp60 streams
+  while the coded stream stays under 8 bits a coefficient, but the ping-pong
+  halves bind the rate packet by packet. A load of 13.5 bits a coefficient
+  for luma and 4.5 for chroma (7.5 on average) measures 12,929 coefficients
+  a thousand cycles against 13,271 (specification section 8.2). The target
+  is missed whenever one component's packets exceed about 9.5 bits a
+  coefficient.
 
 - Global-route overflow: 1 track over the reserve at the end of global
   routing, against a goal of 0, listed in signoff/pending. Each fix removed
@@ -151,9 +159,6 @@ are margins, assumptions and known weaknesses.
   bytes a chunk, which is read from the assembler's RTL and not proved on it.
 - One band line of a packet lost to `rst_n` may or may not count in
   `NOSLOT_ERR` (interface section 2), and the testbench accepts both.
-- The limits' planned size (`cells = 100000`) is about twice the
-  specification's 53,200, so the size check is looser than the
-  specification intends. The synthesized count (51,018) meets either.
 - The Liberty views model the functional mode only; scan shift at the chip is
   timed flat, with the shift SDC.
 
