@@ -973,6 +973,18 @@ pads the multiplexer cells in placement (section 9), and keeps the clock plan
 of section 6.4. Run record r22 gives the failing endpoints of the 1.5 layout
 at 1 GHz by class, the causes, the attempts and the figures at both grades.
 
+Release 2.1 is a new layout of release 2.0 with two faults of its RTL
+mended, and the same ports, pins, outline, macros, modes, port budgets,
+flow and clock plan. A packet during which a slot-table write takes effect
+no longer primes its entry (section 5.2), so the next packet of a moved
+entry is coded without prediction instead of against another line's counts.
+``RESET_LOST`` counts up to four packets lost to one ``rst_n`` (section
+6.2) instead of saturating at three. Neither change lies on a path that
+limits either grade. The block is laid out again from the sources rather
+than changed in the metal layers, which keeps every spare group whole for a
+later change. Run record r24 gives the layout and its figures at both
+grades.
+
 12.1 Overflow flags in the metal layers
 ---------------------------------------
 

@@ -104,7 +104,7 @@ module read_path_tb;
   logic [2:0]   m_axis_tdest;
   logic         close_inc;
   logic         packet_inc;
-  logic [1:0]   reset_lost_add;
+  logic [2:0]   reset_lost_add;
   logic         busy;
   logic         stream_open;
 

@@ -144,8 +144,8 @@ are margins, assumptions and known weaknesses.
 - The sign-off bench brings only `RESET_LOST` and `NOSLOT_ERR` over 0xFFFF;
   the four long runs of `make flags-long`, in CI, take every counter over
   0xFFFF from the ports, outside the sign-off bench and its gate-level runs.
-  `RESET_LOST`'s first overflow by +3 at 0xFFFE and by +2 or +3 at 0xFFFF is
-  not run, and the long runs use seed 1 only.
+  `RESET_LOST`'s first overflow by +3 at 0xFFFE or 0xFFFF, and by +4 at
+  0xFFFC to 0xFFFF, is not run, and the long runs use seed 1 only.
 - Gating the SRAMs' clocks while a macro is idle would save up to about 35 mW
   at 1 GHz by the SRAM view, which charges its clock pin on every edge; it
   needs an RTL change and was not made.
