@@ -96,6 +96,10 @@ standard-cell area without macros (20,365 um2 of macros in every run).
                   bars, hand-off,
                   DRC seeds 1 to 9,
                   from a clean clone
+   r24   0e164b2  release 2.1 layout  +34.8 [13]  0       +15.2        1 track [12]    0      11,552
+                  at 1 GHz, sign-off
+                  at both grades
+                  with record
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout
@@ -133,3 +137,5 @@ over the touched nets; the 1.4 layout under it has 0 tracks (r18).
 
 [12] Over the adjusted capacity at one gcell edge, with free tracks;
 listed as open, and detailed routing ended with 0 violations.
+
+[13] At 1 GHz (1.000 ns); the same layout has +145.8 ps at 900 MHz.

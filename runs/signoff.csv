@@ -4,19 +4,19 @@ sourwood_xse,bench_coef_per_kcycle,15848
 sourwood_xse,bench_fill_latency_cycles,20
 sourwood_xse,bench_luma_heavy_coef_per_kcycle,12929
 sourwood_xse,bench_uneven_coef_per_kcycle,13609
-sourwood_xse,cell_area_um2,11535.2
+sourwood_xse,cell_area_um2,11552.5
 sourwood_xse,core_area_um2,52636.5
 sourwood_xse,die_area_um2,54678.4
-sourwood_xse,excepted_endpoints,1880
+sourwood_xse,excepted_endpoints,1882
 sourwood_xse,exceptions,6
-sourwood_xse,hold_slack_ns,0.013778
+sourwood_xse,hold_slack_ns,0.015242
 sourwood_xse,max_delays_ns,11.111
 sourwood_xse,period_ns,1.111
-sourwood_xse,power_mw,113.075
-sourwood_xse,setup_slack_ns,0.14241
-sourwood_xse,synth_cells,51018
-sourwood_xse,timed_endpoints,80546
-sourwood_xse,wire_length_um,638540
+sourwood_xse,power_mw,111.614
+sourwood_xse,setup_slack_ns,0.145824
+sourwood_xse,synth_cells,51050
+sourwood_xse,timed_endpoints,80550
+sourwood_xse,wire_length_um,634897
 sourwood_xse-1v1,bench_beat_interval_cycles,1
 sourwood_xse-1v1,bench_coef_per_kcycle,15848
 sourwood_xse-1v1,bench_fill_latency_cycles,20
@@ -58,16 +58,16 @@ sourwood_xse_1ghz,bench_coef_per_kcycle,15848
 sourwood_xse_1ghz,bench_fill_latency_cycles,20
 sourwood_xse_1ghz,bench_luma_heavy_coef_per_kcycle,12929
 sourwood_xse_1ghz,bench_uneven_coef_per_kcycle,13609
-sourwood_xse_1ghz,cell_area_um2,11535.2
+sourwood_xse_1ghz,cell_area_um2,11552.5
 sourwood_xse_1ghz,core_area_um2,52636.5
 sourwood_xse_1ghz,die_area_um2,54678.4
-sourwood_xse_1ghz,excepted_endpoints,1880
+sourwood_xse_1ghz,excepted_endpoints,1882
 sourwood_xse_1ghz,exceptions,6
-sourwood_xse_1ghz,hold_slack_ns,0.013778
+sourwood_xse_1ghz,hold_slack_ns,0.015242
 sourwood_xse_1ghz,max_delays_ns,11
 sourwood_xse_1ghz,period_ns,1
-sourwood_xse_1ghz,power_mw,120.116
-sourwood_xse_1ghz,setup_slack_ns,0.03141
-sourwood_xse_1ghz,synth_cells,51018
-sourwood_xse_1ghz,timed_endpoints,80546
-sourwood_xse_1ghz,wire_length_um,638540
+sourwood_xse_1ghz,power_mw,118.49
+sourwood_xse_1ghz,setup_slack_ns,0.034824
+sourwood_xse_1ghz,synth_cells,51050
+sourwood_xse_1ghz,timed_endpoints,80550
+sourwood_xse_1ghz,wire_length_um,634897
