@@ -54,11 +54,18 @@ outline, macros, modes and port budgets, and the registers of release 1.5.
 The one layout and GDS are signed off in two speed grades: ``clk`` at 1 GHz
 with ``axil_clk`` at 500 MHz, and ``clk`` at 900 MHz with ``axil_clk`` at
 450 MHz. The LEF, the Liberty views, the netlist and the SPEF serve both
-grades, and the hand-off has one SDC for each mode and grade. The views,
-timing and spare cells given below are those of release 2.0 (run record
-r22). Against release 1.5 the spare cells are new and all unused, the counter
-flags are ordinary flip-flops in the scan chains, and the clock trees are
-longer (section 3).
+grades, and the hand-off has one SDC for each mode and grade. Against
+release 1.5 the spare cells are new and all unused, and the counter flags
+are ordinary flip-flops in the scan chains.
+
+Release 2.1 mends two faults of the 2.0 RTL and is laid out again, with the
+same pins, outline, macros, modes, port budgets and flow. A packet during
+which a slot-table write takes effect no longer primes its entry, and
+``RESET_LOST`` counts up to four packets lost to one ``rst_n``
+(Sourwood-XSE specification, sections 5.2 and 6.2).
+The views, timing and spare cells given below are those of release 2.1
+(run record r24). Its clock trees are shorter than those of 2.0, which
+moves the interface timing of the views (section 4).
 
 The withdrawn ``fakeram7_256x256`` appears in none of these files. The flow
 removes it from the macro set before synthesis, an own check fails any
@@ -101,20 +108,20 @@ The block's own trees are built for hold (specification, section 6.4). The
 SRAM clock pins are reached 40 ps ahead of the registers at SS, and the
 ``axil_clk`` tree is delayed at its root until its mean arrival matches that of
 ``clk``. Both offsets lie inside the block, so the chip balances the two clocks
-at the block's pins only, as above. The insertion delays of release 2.0, from
+at the block's pins only, as above. The insertion delays of release 2.1, from
 each clock pin to the register and SRAM clock pins, are given below. The
 chip's tree must allow for them when it balances the block against its
 neighbours. They do not depend on the grade.
 
-.. table:: Clock insertion of release 2.0 (ps)
+.. table:: Clock insertion of release 2.1 (ps)
 
    ======  =====================  =================  ===============  =======================
    Corner  ``clk``, most (sinks)  ``clk`` registers  SRAM lead        ``axil_clk`` against
                                   mean                                ``clk``
    ======  =====================  =================  ===============  =======================
-   SS      356.5                  343.1              42.7 to 54.5     +20.9
-   TT      278.5                  266.1              32.7 to 43.0     +13.5
-   FF      237.9                  224.6              27.8 to 37.0     +8.4
+   SS      274.3                  260.7              34.5 to 47.3     +18.9
+   TT      207.0                  195.9              26.1 to 35.3     +18.9
+   FF      171.6                  161.4              20.1 to 28.8     +18.0
    ======  =====================  =================  ===============  =======================
 
 Both resets are asynchronous and active low. Each passes through its own
@@ -139,27 +146,27 @@ clock-to-output delay. The figures include the block's own insertion delay,
 so the hold requirement at the inputs is large. Data at an input must stay
 stable for that long after the edge reaches the block's clock pin, and a chip
 whose tree reaches the block early must pad its inputs. The figures are those
-of the release 2.0 views (run record r22), which serve both grades.
+of the release 2.1 views (run record r24), which serve both grades.
 
 .. table:: Interface timing of the views (ps)
 
    ==================  ======  ========  ========  ==========  ==========
    Interface           Corner  Setup     Hold      Output min  Output max
    ==================  ======  ========  ========  ==========  ==========
-   link inputs         SS      86.3      227.5     -           -
-   link inputs         FF      2.1       160.2     -           -
-   coef_ready          SS      -         -         569.3       663.3
-   coef_ready          FF      -         -         335.1       406.2
-   stream outputs      SS      -         -         424.2       553.7
-   stream outputs      FF      -         -         265.9       344.6
-   m_axis_tready       SS      -10.6     224.6     -           -
-   m_axis_tready       FF      -34.0     163.6     -           -
-   register inputs     SS      -105.3    268.2     -           -
-   register inputs     FF      -91.7     178.2     -           -
-   register outputs    SS      -         -         468.1       633.2
-   register outputs    FF      -         -         282.6       373.8
-   irq                 SS      -         -         452.2       472.8
-   irq                 FF      -         -         278.4       287.6
+   link inputs         SS      252.2     144.3     -           -
+   link inputs         FF      96.5      100.6     -           -
+   coef_ready          SS      -         -         428.7       547.4
+   coef_ready          FF      -         -         255.9       323.2
+   stream outputs      SS      -         -         329.7       433.9
+   stream outputs      FF      -         -         197.4       267.5
+   m_axis_tready       SS      75.0      150.4     -           -
+   m_axis_tready       FF      23.9      101.9     -           -
+   register inputs     SS      -27.9     185.0     -           -
+   register inputs     FF      -49.1     129.1     -           -
+   register outputs    SS      -         -         386.4       537.6
+   register outputs    FF      -         -         231.0       300.2
+   irq                 SS      -         -         367.9       385.5
+   irq                 FF      -         -         224.7       234.4
    ==================  ======  ========  ========  ==========  ==========
 
 The views are the same at both grades, and the grade sets only the period
@@ -173,29 +180,32 @@ clock-to-output of an output.
    ==================  ==========  ==========
    Interface           1 GHz       900 MHz
    ==================  ==========  ==========
-   link inputs         913.7       1,024.7
-   ``coef_ready``      336.7       447.7
-   stream outputs      446.3       557.3
-   ``m_axis_tready``   1,010.6     1,121.6
-   register inputs     2,105.3     2,327.3
-   register outputs    1,366.8     1,588.8
-   ``irq``             1,527.2     1,749.2
+   link inputs         747.8       858.8
+   ``coef_ready``      452.6       563.6
+   stream outputs      566.1       677.1
+   ``m_axis_tready``   925.0       1,036.0
+   register inputs     2,027.9     2,249.9
+   register outputs    1,462.4     1,684.4
+   ``irq``             1,614.5     1,836.5
    ==================  ==========  ==========
 
-Against the 1.5 views (those of 1.4), the 2.0 views ask for 147 ps less
-setup at the link inputs and deliver the stream outputs up to 63 ps later at
-SS, because the 2.0 trees are longer (mean ``clk`` register arrival at SS 343 ps
-against 277 ps, 1,539 leaves against 1,009) and the capture registers of the inputs stand closer
-to their pins. A chip that balances its tree to the block's clock pins must
-pad the AXI4-Lite and link inputs for the hold figures above.
+Against the 2.0 views, the 2.1 views ask for 166 ps more setup at the link
+inputs and deliver the stream outputs up to 120 ps earlier at SS. The 2.1
+trees are shorter (mean ``clk`` register arrival at SS 261 ps against
+343 ps, 952 leaves against 1,539), and two hold buffers stand ahead of the
+link's ready register (``coef_side`` to ``coef_ready``). The link inputs
+meet their budget at 1 GHz: data 450 ps after the registers' mean clock
+arrival of 261 ps is taken with 36 ps to spare at SS. A chip
+that balances its tree to the block's clock pins must pad the AXI4-Lite
+and link inputs for the hold figures above.
 
 The Liberty views model the functional mode, in which ``scan_en`` and
 ``test_mode`` are held at 0 and have no arcs. Scan shift at the chip is timed
 on the netlist and SPEF with the shift SDC.
 
 The block's own timing against its budgets is met in both modes at every
-corner and at both grades (run record r22), with a worst setup slack at SS of
-+31.4 ps at 1 GHz and +142.4 ps at 900 MHz, and a worst hold slack of +13.8 ps
+corner and at both grades (run record r24), with a worst setup slack at SS of
++34.8 ps at 1 GHz and +145.8 ps at 900 MHz, and a worst hold slack of +15.2 ps
 at FF in both modes.
 
 5 Hold margin for flat timing
@@ -205,9 +215,9 @@ A chip's flat timing reads hold inside an ASAP7 block 4 to 6 ps worse than the
 block alone. The flow therefore repairs hold on the routed block to 17 ps at
 FF on its own extraction: 13 ps for sign-off and 4 ps for what sign-off
 reads below the flow on pairs launched behind a clock gate. The block signs
-off with +13.8 ps at FF in both modes (run record r22), which does not
-depend on the grade. At least 10 ps of that is left for the chip's flat
-timing and its own clock uncertainty.
+off with +15.2 ps at FF in both modes (run record r24), which does not
+depend on the grade. After the 4 to 6 ps that flat timing takes, 9 to 11 ps
+are left for the chip's own clock uncertainty.
 
 6 Programming
 =============
@@ -258,8 +268,8 @@ paths are listed in the Sourwood-XSE measurements document.
 8 Power and IR drop
 ===================
 
-The block's power at the sustained workload at TT is 120.1 mW at 1 GHz and
-113.1 mW at 900 MHz (run record r22), within the release's goals of 121.0
+The block's power at the sustained workload at TT is 118.5 mW at 1 GHz and
+111.6 mW at 900 MHz (run record r24), within the release's goals of 121.0
 and 113.3 mW. The 16 SRAM macros take 93.3 mW of it at 1 GHz: what their
 typical views give, plus 3 mW added for each macro, the figure of the
 specification (section 10). The macros have a typical timing and power view only, so these
@@ -271,8 +281,8 @@ analysis assumes VDD and VSS bumps each at a 50 um pitch, VSS offset by half a
 pitch in both directions, on 16 um pads centred on the die, each bump feeding
 the M9 straps of its net across its pad (specification, section 10). The
 requirements give no bump plan, so chip integration must confirm it; a coarser
-plan needs the drop checked again. With it, the worst static drop at 1 GHz is 2.74%, against 3% per rail
-(run record r22, estimates on the typical-only SRAM model). The 3% limit of the specification is
+plan needs the drop checked again. With it, the worst static drop at 1 GHz is 2.73%, against 3% per rail
+(run record r24, estimates on the typical-only SRAM model). The 3% limit of the specification is
 the block's whole budget; where the chip adds its own drop above the block, the
 two must be shared out so that their sum stays within the chip's limit.
 
@@ -295,12 +305,12 @@ synchronizers, so the resets act straight from their pins in test; it must be
    Chain  Scan in         Scan out         Clock      Length    Output
    =====  ==============  ===============  =========  ========  ==========
    0-5    ``scan_in[i]``  ``scan_out[i]``  clk        2,640     as shifted
-   6      ``scan_in[6]``  ``scan_out[6]``  clk        2,637     inverted
+   6      ``scan_in[6]``  ``scan_out[6]``  clk        2,638     as shifted
    7      ``scan_in[7]``  ``scan_out[7]``  axil_clk   377       inverted
    =====  ==============  ===============  =========  ========  ==========
 
 Scan reaches every flip-flop of the design and no more, the five counter
-flags among them (18,854 scan flip-flops in release 2.0). The spare
+flags among them (18,855 scan flip-flops in release 2.1). The spare
 flip-flops of section 10 are outside the chains. The SRAM arrays are not tested
 by scan, and the block has no memory self-test; the SRAMs' address, data and
 control inputs are observed only through functional patterns. The reset
@@ -354,9 +364,9 @@ A change in the metal layers uses the spares as follows:
 
 Release 1.5 took 32 cells from seven groups of the 1.4 layout for the
 counter flags, by the steps above (Sourwood-XSE specification, section
-12.1), and changed the masks M1 to M7 and V1 to V6 only. Release 2.0 is a
-new layout, so its 79 groups stand at new places, every group is whole, and
-every site lies within 22.8 um of a group.
+12.1), and changed the masks M1 to M7 and V1 to V6 only. Releases 2.0 and
+2.1 are new layouts, so their 79 groups stand at new places, every group is
+whole, and in release 2.1 every site lies within 22.8 um of a group.
 
 11 Not checked
 ==============
@@ -373,4 +383,5 @@ estimates.
 - The block's timing views are not checked against flat timing of the chip,
   which does not exist here. Section 5 gives the margin left for it.
 - The steps of section 10 were tried once, by release 1.5 on the 1.4 layout,
-  near the register bank. The groups of release 2.0 have not been used.
+  near the register bank. The groups of releases 2.0 and 2.1 have not been
+  used.

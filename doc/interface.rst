@@ -370,5 +370,8 @@ Each release of the block is listed below with its change to the interface.
    2.0      384d1da  no change to the registers; a new layout signed off with
                      ``clk`` at 1 GHz and ``axil_clk`` at 500 MHz, and at
                      900 MHz and 450 MHz
+   2.1      v2.1     ``RESET_LOST`` adds up to 4 for one ``rst_n`` (section
+                     4.2); a packet during which a slot-table write takes
+                     effect primes no entry (section 4.3); new layout
    =======  =======  ==========================================================
 

@@ -170,7 +170,16 @@ placement of the changed netlist; the cause inside the tree builder was not
 traced. The shorter trees lower the SRAM lead and the spread of the sinks,
 and the hold ECO needed 655 cells against 732, leaving 1,752 hold buffers.
 Synthesis took more LVT and SLVT cells on the same constraints, within the
-28% bar.
+28% bar. The SRAM lead at FF comes to 20.1 ps against the clock plan's
+least of 20 ps.
+
+The shorter trees move the views' interface timing
+(build/sourwood_xse/reports/lib_interfaces.txt). At SS the link inputs ask
+252.2 ps of setup at the block's clock pin against 86.3 ps, and the stream
+outputs come at 433.9 ps at the latest against 553.7 ps. The link inputs
+still meet their 450 ps budget, counted from the registers' mean clock
+arrival of 261 ps, with 36 ps to spare at 1 GHz. The integration notes give
+the new figures.
 
 5 Pictures
 ==========
@@ -186,5 +195,6 @@ trees and runs/congestion.png the route guides' usage, all of this run.
   reads +15.2 ps where the flow reads +16.9 ps.
 - The DRC check covered 116 of the die's 580 windows in this run.
 - The cause of the shorter clock trees was not traced (section 4).
+- The SRAM lead at FF is 0.1 ps over its bar (section 4).
 - No chip-level flat timing was run. The drop rests on the assumed bump plan,
   and every power and SRAM figure on the typical-only view.
