@@ -36,7 +36,7 @@ R88 came from a review of release 2.0, a new layout of the 1.5 function
 signed off at 1 GHz and at 900 MHz (specification sections 6.1 and 12), by a
 reviewer who had no part in the change and was given the requirements, the
 specification and the plan of the change with the candidate layouts. R78 to
-R81 are faults, and R82 to R88 are cases found correct.
+R81 are faults, and R82 to R88 are cases found correct. Findings R89 to R100 came from a review of release 2.1, the mend of the primed flags after a slot-table write and of the ``RESET_LOST`` count (specification sections 5.2, 6.2 and 12), by a reviewer who had no part in the change, working concrete cases through the RTL, the specification and the interface document and simulating them with benches outside the testbench. R89 to R93 are faults of the documents, R94 and R95 are cases that no test takes, and R96 to R100 are cases found correct.
 
 The table below gives each finding with its failing case, its severity, the fix
 or the reason for none, and the test or run that covers it. Test names are runs
@@ -674,4 +674,167 @@ of the top-level testbench; run names are records in runs/.
          um2 against 11,600 in the core of
          1.4. Shift is timed at 10 ns in
          both grades.
+   R89   ``axil_rst_n`` after an odd number   low       None in the RTL, since section     review run: primed-flag
+         of slot-table writes since the last            5.2 lets the RTL clear the flags   bench with ``axil_rst_n``
+         register reset. The write toggle's             in the reset's first cycle.        pulses, seeds 1 to 8
+         ``clk`` copy is reset one ``clk``              Section 5.2 now says that such a
+         edge before the toggle, so                     packet may be coded with or
+         ``slot_table_written`` pulses. A               without prediction. The model
+         first beat that leaves the link                differs at that edge (README).
+         register at the second ``clk`` edge
+         after the synchronized reset is
+         asserted takes its old entry, valid
+         and primed, and is coded without
+         prediction (15 cases, while 22
+         after an even number were
+         predicted). Section 5.2 says that
+         the flags never show across
+         ``axil_rst_n``, and the locked
+         model keeps them.
+   R90   A write that clears ``CTRL.enable``  low       Open: section 6.3 is to say that   review run:
+         takes effect at edge 741, and a                ``pred_enable`` and the slot       ``CTRL.enable`` sweep, 16
+         first beat is accepted at 741. The             entry are taken before the         offsets each way
+         beat was committed on the old                  leaving edge, and ``enable`` as
+         value, leaves the link register at             interface section 2 gives it.
+         742 and starts, although section
+         6.3 says that ``CTRL`` is sampled
+         when the first beat leaves the link
+         register. Interface section 2 gives
+         the RTL's outcome, also for a write
+         that sets ``enable`` at the
+         accepting edge (one cycle with
+         ``coef_ready`` low, start at the
+         next edge).
+   R91   Section 6.2 (``RESET_LOST`` counts   low       Both now say that the core holds   test ``core_reset``
+         it, at most four) and interface                at most four such packets and      (held_half, held_noslot)
+         section 4.2 (counts up to four                 that each of them is counted.
+         packets lost to one ``rst_n``) read
+         like the cap of 2.0 moved from
+         three to four. The RTL has no cap.
+         The add is ``packets_lost[2:0]``,
+         and four is the most that the core
+         can hold (a released packet in the
+         output path, one in each half and a
+         first beat in the link register),
+         which held_half reaches.
+   R92   The interface's revision table ends  low       A 2.1 row in interface section 5,  none needed
+         at 2.0, although 2.1 changes what              and 2.1 in sections 1 and 6 of
+         software sees. ``RESET_LOST`` can              the integration notes.
+         add 4 at one ``rst_n``, and after a
+         slot-table write during a packet
+         the next packet of that entry is
+         coded without prediction. The
+         integration notes list releases up
+         to 2.0 in section 1 and say nothing
+         of it in section 6.
+   R93   The README's ``make hand-mutants``   low       The README gives 35 mutants of     test ``workload``, figure
+         row gives thirty-two hand mutants              the counter and priming logic,     uneven_coef_per_kcycle
+         of the counter logic. There are 35,            integration section 7 gives the
+         and 34 and 35 act on the primed                measured 5.8, and run record r24
+         flags. Section 12 cites run record             is in runs/.
+         r24, which runs/ does not hold. The
+         uneven load's chroma is 5.8 bits a
+         coefficient in the measurements and
+         5.9 in section 8.2 and integration
+         section 7, and the bench prints
+         5.80 to 5.87. Its 13,609 and the
+         luma-heavy 12,929 equal the bench's
+         figures.
+   R94   No test of the top-level testbench   low       None, since only a test could be   review run: primed-flag
+         puts a slot-table write within a               added and the testbench is         bench against each
+         few ``clk`` edges of a packet's                locked. A bench that sweeps the    mutant, seeds 1 to 3
+         first or last beat.                            write edge against the first and
+         ``stale_prediction`` writes two                last beats kills all four (29 to
+         beats into a 128-beat packet, and              322 mismatches in 4,000 packets).
+         the model takes a write when its
+         response is seen. Four mutants of
+         the input stage pass all 12
+         sign-off runs: a last beat that
+         leaves in the write's pulse cycle
+         primes, a start in the pulse cycle
+         is marked stale, a one-beat packet
+         after an earlier write never
+         primes, and a start in the pulse
+         cycle cannot prime. Only
+         ``stale_prediction`` kills hand
+         mutant 34.
+   R95   No run adds 4 to ``RESET_LOST`` at   low       None, since only a test could be   review run: register-bank
+         0xFFFC to 0xFFFF or to a saturated             added (the README lists the        bench, 374 checks
+         count. An add of 4 occurs only in              overflows that are not run). A
+         held_half and held_noslot, at small            bench of the register bank kills
+         counts. A flag missed on an add of             both mutants.
+         4, and a count that wraps on an add
+         of 4 instead of saturating, each
+         pass ``registers``, ``core_reset``
+         and overflow_reset_lost.
+   R96   The primed flag against the edge W   none      Worked and correct.                review run: primed-flag
+         of a slot-table write, the edge L                                                 bench, seeds 1 to 8 (W at
+         of the packet's first beat and E of                                               L - 1 1,997 times, at L
+         its last: W at L - 2, L - 1 and L                                                 1,906, at E - 1 2,012, at
+         (one beat and longer), between L                                                  E 1,171)
+         and E, at E - 1 (last beat in the
+         pulse cycle), E, E + 1 and E + 2,
+         with a first beat held and between
+         packets, with strobes 0, 1, 2, 4
+         and F. A packet is predicted
+         exactly when the previous packet of
+         its entry sampled it valid and left
+         whole, and no write with a strobe
+         took effect at an edge from that
+         packet's L to this packet's L - 1.
+         In 47,526 packets none differs, and
+         ``slot_table_written`` is high
+         exactly in the cycle after W.
+   R97   Packets of an invalid entry (5,373)  none      Worked and correct.                review run: primed-flag
+         never prime. The 21,769 packets                                                   bench; test
+         that follow one of the same entry,                                                ``stale_prediction``
+         through the write-back wait, are
+         predicted as the rule gives. A
+         stale packet is followed 798 times
+         by an unpredicted packet of its
+         entry and then by a predicted one,
+         as section 5.2 and line N + 3 of
+         ``stale_prediction`` give.
+         ``rst_n`` pulses clear every flag.
+   R98   ``RESET_LOST`` adds of 0 to 4 at     none      Worked and correct.                tests ``core_reset`` and
+         one ``rst_n``. The 3-bit add                                                      ``registers``; review
+         reaches the counter, and                                                          run: register-bank bench
+         ``core_reset`` loses 0, 1 and 4
+         packets (measured equal to counted
+         in 20 seeds) and ``registers`` 1 to
+         3. From each count 0xFFF8 to
+         0xFFFF, each add of 0 to 4 and a
+         second add set the flag exactly
+         when the sum passes 0xFFFF, and the
+         count stays at 0xFFFF. A read at
+         the setting edge returns the count
+         before it (down to 0xFFFC), and a
+         clear that meets an add of 4 gives
+         4 with the flag 0. Interface
+         sections 4.1 to 4.3 and section 6.2
+         agree with this.
+   R99   The 2.0 RTL fails ``core_reset``     none      Worked and correct.                sign-off bench runs on
+         (held_half reads 0x1c, expected                                                   each; ``make unit``
+         0x1d) and ``stale_prediction``
+         (line N + 2 predicted), and gives
+         the same 15,848 and 13,609 in
+         ``workload``. Hand mutants 33
+         (``core_reset``), 34
+         (``stale_prediction``) and 35 (8 of
+         12 runs) are killed. ``make unit``
+         passes with the read-path bench's
+         3-bit bus.
+   R100  A search of the documents, the       none      Worked and correct.                review run: primed-flag
+         README and the RTL for three,                                                     bench
+         0xFFFD, 0 to 3 and saturat finds no
+         sentence of the old behaviour, and
+         section 12 names it as the one
+         replaced. Section 5.2 states the
+         priming rule and interface section
+         4.3 refers to it. Interface section
+         2 gives the edge whose values a
+         first beat takes, and in 47,526
+         starts outside the edge of R89 the
+         sampled entry equals the table
+         before that edge.
    ====  ===================================  ========  =================================  =========================

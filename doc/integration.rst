@@ -61,8 +61,8 @@ are ordinary flip-flops in the scan chains.
 Release 2.1 mends two faults of the 2.0 RTL and is laid out again, with the
 same pins, outline, macros, modes, port budgets and flow. A packet during
 which a slot-table write takes effect no longer primes its entry, and
-``RESET_LOST`` counts up to four packets lost to one ``rst_n``
-(Sourwood-XSE specification, sections 5.2 and 6.2).
+``RESET_LOST`` counts every packet lost to one ``rst_n``, of which there
+can be four (Sourwood-XSE specification, sections 5.2 and 6.2).
 The views, timing and spare cells given below are those of release 2.1
 (run record r24). Its clock trees are shorter than those of 2.0, which
 moves the interface timing of the views (section 4).
@@ -250,13 +250,18 @@ read 0, and ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` do not change.
 Software that masks the counters to 16 bits runs unchanged. The interface
 document (section 4.2) gives the exact rules.
 
+From release 2.1, one ``rst_n`` can add 4 to ``RESET_LOST``. A slot-table
+write that takes effect while a packet is taken keeps that packet from
+priming its entry, so the entry's next packet is coded without prediction
+and the one after it is predicted again (interface section 4.3).
+
 7 Rate
 ======
 
 Four lanes take 16 coefficients a cycle. Two 8Kp60 4:4:4 streams need 13.27 a
 cycle. The testbench's sustained workload measures 15,848 coefficients a
 thousand cycles at 7.8 coded bits a coefficient with dense signs, and an
-uneven mix of 11.9, 5.9 and 5.9 bits a coefficient 13,609. The rate condition
+uneven mix of 11.9, 5.8 and 5.8 bits a coefficient 13,609. The rate condition
 holds packet by packet: a packet whose coded size exceeds about 9.5 bits a
 coefficient stalls the link while it drains, even when the stream's average is
 lower (Sourwood-XSE specification, section 8.2). A luma-heavy load of about

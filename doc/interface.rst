@@ -228,8 +228,8 @@ counter that has lost counts from one that has exactly its value. The rules
 are these:
 
 - At each ``clk`` edge a counter adds the increment of the cycle that ends at
-  that edge: 0 or 1, or 0 to 4 for ``RESET_LOST``, which counts up to four
-  packets lost to one ``rst_n``. The sum is taken from 0
+  that edge: 0 or 1, or 0 to 4 for ``RESET_LOST``, which counts every packet
+  lost to one ``rst_n`` (the core holds at most four). The sum is taken from 0
   in the cycle in which the counter is cleared, and from the counter's value in
   every other cycle.
 - The flag is set at the edge at which that sum is more than 0xFFFF: an error

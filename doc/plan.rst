@@ -355,8 +355,10 @@ store positions of the groups that the link took for the packet hold
 unspecified counts; its entry is then not primed, so no packet predicts from
 them. ``axil_rst_n`` returns every slot-table entry to invalid, so no
 packet predicts after it until the table is written again, and that write
-clears every primed flag. The flags' values across ``axil_rst_n`` therefore
-never show, and the RTL may clear them in its first cycle.
+clears every primed flag. The RTL may clear the flags in the first cycle of
+``axil_rst_n``, so a packet whose first beat leaves the link register while
+its entry still reads valid may be coded with or without prediction. The
+packet's header says which, so the stream decodes either way.
 
 6 Clocks, resets and modes
 ==========================
@@ -432,7 +434,10 @@ outcome given in the table below.
                        ``m_axis_tlast`` beat taken) nor aborted by a framing
                        violation (a packet whose violating beat was
                        accepted by that edge counts as aborted), is lost,
-                       and ``RESET_LOST`` counts it, at most four. The
+                       and ``RESET_LOST`` counts it. The core holds at
+                       most four such packets (one whose tail waits in the
+                       output path, one in each half and a first beat in
+                       the link register), so one ``rst_n`` adds 0 to 4. The
                        count is exact: a first beat still in
                        the link register or the skid head counts, a
                        last beat taken inside the stream when
@@ -978,8 +983,8 @@ mended, and the same ports, pins, outline, macros, modes, port budgets,
 flow and clock plan. A packet during which a slot-table write takes effect
 no longer primes its entry (section 5.2), so the next packet of a moved
 entry is coded without prediction instead of against another line's counts.
-``RESET_LOST`` counts up to four packets lost to one ``rst_n`` (section
-6.2) instead of saturating at three. Neither change lies on a path that
+``RESET_LOST`` counts every packet lost to one ``rst_n``, of which there
+can be four (section 6.2), instead of saturating at three. Neither change lies on a path that
 limits either grade. The block is laid out again from the sources rather
 than changed in the metal layers, which keeps every spare group whole for a
 later change. Run record r24 gives the layout and its figures at both

@@ -23,9 +23,9 @@ and 450 MHz (signoff/sourwood_xse_1ghz.toml and signoff/sourwood_xse.toml).
   its entry, so the next packet of a moved entry is coded without
   prediction instead of against another line's counts (specification
   section 5.2).
-- `RESET_LOST` counts every packet lost to one `rst_n`, up to four, where
-  it had saturated at three (specification section 6.2, interface section
-  4.2).
+- `RESET_LOST` counts every packet lost to one `rst_n`, of which the core
+  can hold four, where it had saturated at three (specification section
+  6.2, interface section 4.2).
 
 The testbench, model, unit benches and limits are the locked ones. The run
 r24 (`make signoff SIGNOFF_FLAGS=--record`, commit 0e164b2) built the
@@ -65,15 +65,17 @@ Release 1.0 is tag `v1.0`, commit 0b799f8 (release run r11), release 1.1 is
 tag `v1.1`, commit 96eee2a (r13), release 1.2 is tag `v1.2`, commit 0554e8c
 (r15), release 1.3 is tag `v1.3`, commit 98d94af (r17), release 1.4 is tag
 `v1.4`, commit b6fbf9b (r19), and release 1.5 is tag `v1.5`, commit 6f4e12d
-(r21). Release 2.0 is tag `v2.0`, commit 384d1da (r23). Each is built
+(r21). Release 2.0 is tag `v2.0`, commit 384d1da (r23), and release 2.1
+is tag `v2.1` (r25). Each is built
 from its own commit: `make release-build RELEASE=1.0`
-(or `1.1` to `1.5`, `2.0`) clones this repository into build/release_1v0 and so
+(or `1.1` to `1.5`, `2.0`, `2.1`) clones this repository into build/release_1v0 and so
 on, checks out the release commit, runs that commit's `make signoff` and
 `make handoff`, and compares the hand-off files with the release's sums
-(releases/). `RELEASE_TARGET="gds views"` (1.0 to 1.4) or
+(releases/). `RELEASE_TARGET="gds views"` (1.0 to 1.4, 2.0) or
 `RELEASE_TARGET=eco-layout` (1.5) builds only the layout and views before
-the hand-off. The old commits' own sign-off fails its lock check against
-today's locked testbench, so a rebuild is judged by its sums. With the
+the hand-off. The sign-off of 1.0 to 2.0 at their own commits fails its
+lock check against today's locked testbench, so a rebuild is judged by its
+sums. With the
 release run of 2.0 (run record r23), `make release-build RELEASE=1.4` and
 `RELEASE=1.5`, each with its layout-only target, rebuilt those layouts and
 hand-offs equal to their sums in all 13 files each.
@@ -103,7 +105,9 @@ the locked testbench, model, unit benches and limits; the specification
 and interface text of both rules; one layout of the mended sources signed
 off at 1 GHz and at 900 MHz, timing in both modes at every corner, hold at
 least 13 ps at FF, power under both bars, clock plan bars at both grades;
-DRC, LVS, crossings and equivalence.
+DRC, LVS, crossings and equivalence; a review of the change by concrete
+cases (design review R89 to R100), whose document faults R89 and R91 to R93
+are fixed.
 
 Open items follow. The first two miss a target of the release; the rest
 are margins, assumptions and known weaknesses.
@@ -137,11 +141,26 @@ are margins, assumptions and known weaknesses.
 - The sign FIFO's 184 gated trees span the FIFO (380 clock buffers in 2.1,
   886 in 2.0, 243 in 1.5); they are clocked only when a word is written.
   They were not changed.
+- No test of the locked testbench puts a slot-table write within a few
+  edges of a packet's first or last beat. Four mutants of the priming logic
+  pass every sign-off run, and a review bench outside the project kills
+  them (design review R94).
+- The locked model keeps the primed flags across `axil_rst_n`, while the
+  RTL may clear them in the reset's first cycle. A packet whose first beat
+  leaves the link register at that edge after an odd number of slot-table
+  writes is coded without prediction where the model predicts it. Both
+  streams decode, and no test reaches that edge (design review R89).
+- Specification section 6.3 says that `CTRL` is sampled when a packet's
+  first beat leaves the link register, but `CTRL.enable` is taken at the
+  edge that accepts the beat, as interface section 2 gives it (design
+  review R90). The sentence is not yet corrected.
 - The sign-off bench brings only `RESET_LOST` and `NOSLOT_ERR` over 0xFFFF;
   the four long runs of `make flags-long`, in CI, take every counter over
   0xFFFF from the ports, outside the sign-off bench and its gate-level runs.
   `RESET_LOST`'s first overflow by +3 at 0xFFFE or 0xFFFF, and by +4 at
-  0xFFFC to 0xFFFF, is not run, and the long runs use seed 1 only.
+  0xFFFC to 0xFFFF, is not run, and the long runs use seed 1 only. A flag
+  missed on an add of 4, or a count that wraps on it, passes every run
+  (design review R95).
 - Gating the SRAMs' clocks while a macro is idle would save up to about 35 mW
   at 1 GHz by the SRAM view, which charges its clock pin on every edge; it
   needs an RTL change and was not made.
