@@ -13,6 +13,7 @@
 #   make release-build RELEASE=1.4   commit b6fbf9b, about 30 minutes
 #   make release-build RELEASE=1.5   commit 6f4e12d, about 70 minutes
 #   make release-build RELEASE=2.0   commit 384d1da, about 75 minutes
+#   make release-build RELEASE=2.1   commit 06a9221, about 65 minutes
 #
 # Release  Clone               Hand-off in the clone  Record  Sums
 # 1.0      build/release_1v0   build/handoff          r11     releases/1v0.sha256
@@ -22,14 +23,15 @@
 # 1.4      build/release_1v4   build/handoff          r19     releases/1v4.sha256
 # 1.5      build/release_1v5   build/handoff_1v5      r21     releases/1v5.sha256
 # 2.0      build/release_2v0   build/handoff          r23     releases/2v0.sha256
+# 2.1      build/release_2v1   build/handoff          r25     releases/2v1.sha256
 #
 # The runs r11 and r13 signed off with the release bars, which
 # RELEASE_SIGNOFF_FLAGS=--release repeats.
 #
 # A release's own sign-off compares its testbench with the locked one of
-# today, which from release 2.0 on holds the counter flags, so the sign-off
-# of 1.0 to 1.5 fails its lock check in a rebuild. The rebuild goes on to the
-# hand-off, and the hand-off sums decide.
+# today, which from release 2.1 on holds the mended reset and priming tests,
+# so the sign-off of 1.0 to 2.0 fails its lock check in a rebuild. The
+# rebuild goes on to the hand-off, and the hand-off sums decide.
 #
 # Three hand-off files of those releases are not byte-stable. The GDS merge
 # wrote its time of writing into every library and structure record of the
@@ -50,6 +52,7 @@ RELEASE_COMMIT_1.3    := 98d94af6b5001c802822877076875d60888f797f
 RELEASE_COMMIT_1.4    := b6fbf9bac419646d9941e9dfbc253d37a629f782
 RELEASE_COMMIT_1.5    := 6f4e12d4f3bcb1cb67df4e171a65922c49af0f2e
 RELEASE_COMMIT_2.0    := 384d1dadfc9ac28653bd46c1ea5112c5ec5642e7
+RELEASE_COMMIT_2.1    := 06a922145633a2526b85bf698fdcfcac991ed566
 RELEASE_RECORD_1.0    := r11
 RELEASE_RECORD_1.1    := r13
 RELEASE_RECORD_1.2    := r15
@@ -57,6 +60,7 @@ RELEASE_RECORD_1.3    := r17
 RELEASE_RECORD_1.4    := r19
 RELEASE_RECORD_1.5    := r21
 RELEASE_RECORD_2.0    := r23
+RELEASE_RECORD_2.1    := r25
 RELEASE_HANDOFF_1.0   := build/handoff
 RELEASE_HANDOFF_1.1   := build/handoff_1v1
 RELEASE_HANDOFF_1.2   := build/handoff
@@ -64,9 +68,10 @@ RELEASE_HANDOFF_1.3   := build/handoff
 RELEASE_HANDOFF_1.4   := build/handoff
 RELEASE_HANDOFF_1.5   := build/handoff_1v5
 RELEASE_HANDOFF_2.0   := build/handoff
+RELEASE_HANDOFF_2.1   := build/handoff
 RELEASE_SIGNOFF_FLAGS ?=
 # The commit's target that builds the layout before its hand-off: its whole
-# sign-off, or only the layout and views (gds views for 1.0 to 1.4,
+# sign-off, or only the layout and views (gds views for 1.0 to 1.4 and 2.0,
 # eco-layout for 1.5), which skips the sign-off runs.
 RELEASE_TARGET        ?= signoff
 
@@ -89,7 +94,7 @@ RELEASE_UNSET = $(sort MAKELEVEL $(foreach name,$(filter-out SHELL MAKEFLAGS MFL
 RELEASE_MAKE  = env -u MAKEFLAGS -u MFLAGS $(addprefix -u ,$(RELEASE_UNSET)) make --no-print-directory -C $(RELEASE_CLONE)
 
 release-build:
-	@[[ -n "$(RELEASE_COMMIT_$(RELEASE))" ]] || { echo "release-build: give RELEASE=1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 2.0"; exit 1; }
+	@[[ -n "$(RELEASE_COMMIT_$(RELEASE))" ]] || { echo "release-build: give RELEASE=1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 2.0 or 2.1"; exit 1; }
 	rm -rf $(RELEASE_CLONE)
 	git clone --quiet --no-checkout $(CURDIR) $(RELEASE_CLONE)
 	git -C $(RELEASE_CLONE) checkout --quiet --detach $(RELEASE_COMMIT_$(RELEASE))

@@ -181,13 +181,25 @@ still meet their 450 ps budget, counted from the registers' mean clock
 arrival of 261 ps, with 36 ps to spare at 1 GHz. The integration notes give
 the new figures.
 
-5 Pictures
+5 Other runs
+============
+
+``make hand-mutants`` ran beside this run on the same sources, in two
+processes to finish sooner: the first took the control and mutants 1 to
+22 and was stopped once 22 was killed, and the second took the control and
+mutants 21 to 35 from a copy of their patches. All 35 were killed, among
+them mutants 33 to 35 of the mended logic, by ``core_reset``,
+``stale_prediction`` and ``workload`` (runs/r24/hand_mutants.txt).
+``make paths`` ran at both grades (runs/r24/paths_1ghz.txt and
+runs/r24/paths_900mhz.txt).
+
+6 Pictures
 ==========
 
 runs/routed.png shows the routed layout, runs/clock_tree.png the clock
 trees and runs/congestion.png the route guides' usage, all of this run.
 
-6 Open and not checked
+7 Open and not checked
 ======================
 
 - Global-route overflow: 1 track, listed in signoff/pending.

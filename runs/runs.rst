@@ -100,6 +100,12 @@ standard-cell area without macros (20,365 um2 of macros in every run).
                   at 1 GHz, sign-off
                   at both grades
                   with record
+   r25   06a9221  release 2.1: sign-  +34.8 [13]  0       +15.2        1 track [12]    0      11,552
+                  off at both grades
+                  with the release
+                  bars, hand-off,
+                  DRC seeds 1 to 9,
+                  from a clean clone
    ====  =======  ==================  ==========  ======  ===========  ==============  =====  ==========
 
 [1] Synthesis estimate with wires by fan-out, before any repair; not a layout

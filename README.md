@@ -33,7 +33,16 @@ layout from the sources and signed it off at both grades with every own
 check and planted fault: SIGNOFF PASS for `sourwood_xse_1ghz` and for
 `sourwood_xse`. The change slows neither grade: the worst setup slack rose
 at both, and the throughput and fill latency are those of 2.0. The run
-record is runs/r24_layout_2v1.rst. Release 2.1 is tag `v2.1`.
+record is runs/r24_layout_2v1.rst.
+
+Release 2.1 is tag `v2.1`, commit 06a9221. Its release run r25 rebuilt it
+from a clean checkout of that commit with `make signoff
+SIGNOFF_FLAGS=--release`, `make handoff` and `make drc-seeds`: SIGNOFF PASS
+at both grades under the release bars, with the lock and the record check
+passing, every own check and planted fault passing, and the GDS equal to
+r24's byte for byte, and the DRC check passing at each of the seeds 1 to 9
+on that GDS. Its hand-off sums are releases/2v1.sha256
+(runs/r25_release_2v1.rst).
 
 ### Targets
 
@@ -55,9 +64,10 @@ rest on their typical-only view and are estimates.
 | Spare cells | every site within 25 um of a whole group | 79 whole groups, 22.8 um | 79 whole groups, 22.8 um | same layout | met |
 | LEF outline and pins | equal to 1.0's (563 pins) | equal | equal | same layout | met |
 | Throughput a 1,000 cycles | at least 13,271 | 15,848 uniform, 13,609 uneven, 12,929 luma-heavy | the same, the same bench | the same | missed when one component's packets exceed about 9.5 bits a coefficient (luma-heavy load) |
-| DRC, LVS | clean | clean, DRC at seeds 1 to 9 | 0 violations on the sampled windows, LVS clean | same GDS | met on the samples |
+| DRC, LVS | clean, DRC at seeds 1 to 9 | clean, DRC at seeds 1 to 9 | 0 violations on the sampled windows of r24 and of seeds 1 to 9 (r25), LVS clean | same GDS | met on the samples |
 | Function | the locked testbench passes on RTL and netlists | met | bench 16 of 16, gatesim, coverage, mutants, equivalence pass | the same | met |
 | Fill latency, read path | exactly 20 cycles; pointer update 1 cycle; read to port 4 cycles | 20 | 20; unit benches pass | | met |
+| Hand mutants, seed table | all killed; seeds 1 to 64 pass | 32 of 32, 0 of 768 | 35 of 35 killed (r24), 0 of 768 runs fail (r25) | | met |
 
 ### Releases 1.0 to 2.0
 
@@ -66,7 +76,7 @@ tag `v1.1`, commit 96eee2a (r13), release 1.2 is tag `v1.2`, commit 0554e8c
 (r15), release 1.3 is tag `v1.3`, commit 98d94af (r17), release 1.4 is tag
 `v1.4`, commit b6fbf9b (r19), and release 1.5 is tag `v1.5`, commit 6f4e12d
 (r21). Release 2.0 is tag `v2.0`, commit 384d1da (r23), and release 2.1
-is tag `v2.1` (r25). Each is built
+is tag `v2.1`, commit 06a9221 (r25). Each is built
 from its own commit: `make release-build RELEASE=1.0`
 (or `1.1` to `1.5`, `2.0`, `2.1`) clones this repository into build/release_1v0 and so
 on, checks out the release commit, runs that commit's `make signoff` and
@@ -179,7 +189,8 @@ are margins, assumptions and known weaknesses.
 
 Not run or not applicable: the antenna check is not applicable because the
 kit's technology LEF has no antenna rules, so it finds nothing by
-construction. `make seeds-event` was not run for release 2.1. No chip-level
+construction. `make seeds-event` was not run for release 2.1, and no earlier
+release was rebuilt by `make release-build` with it. No chip-level
 flat timing was run. The SRAM macros have a typical view only, so every
 figure that touches them (SRAM paths, power, drop) is an estimate.
 
@@ -198,9 +209,9 @@ reset simulation, the fixed-path unit benches and the mutant proof with their
 planted faults, and the flow through placement with its own checks
 (floorplan, scan, spare cells, the two grades' files), equivalence and the
 early sign-off; the own checks include the four long overflow runs of `make
-flags-long`. On a clean clone with an empty home folder it took 14.8
-minutes on commit 6c414e5 alone on the machine, and 17.4 and 18.0 minutes on
-commits 384d1da and 69064a7 beside other runs.
+flags-long`. On a clean clone with an empty home folder it took 22.0
+minutes on commit 06a9221 beside other runs, and 14.8 minutes on commit
+6c414e5 alone on the machine.
 
 The main targets are listed below.
 
