@@ -37,9 +37,9 @@ signed off at 1 GHz and at 900 MHz (specification sections 6.1 and 12), by a
 reviewer who had no part in the change and was given the requirements, the
 specification and the plan of the change with the candidate layouts. R78 to
 R81 are faults, and R82 to R88 are cases found correct. Findings R89 to R100
-came from a review of release 2.1, the mend of the primed flags after a slot-
-table write and of the ``RESET_LOST`` count (specification sections 5.2, 6.2
-and 12), by a reviewer who had no part in the change, working concrete cases
+came from a review of release 2.1, the mend of the primed flags after a
+slot-table write and of the ``RESET_LOST`` count (specification sections 5.2,
+6.2 and 12), by a reviewer who had no part in the change, working concrete cases
 through the RTL, the specification and the interface document and simulating
 them with benches outside the testbench. R89 to R93 are faults of the
 documents, R94 and R95 are cases that no test takes, and R96 to R100 are cases
