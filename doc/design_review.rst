@@ -698,14 +698,14 @@ of the top-level testbench; run names are records in runs/.
          the flags never show across
          ``axil_rst_n``, and the locked
          model keeps them.
-   R90   A write that clears ``CTRL.enable``  low       Open: section 6.3 is to say that   review run:
-         takes effect at edge 741, and a                ``pred_enable`` and the slot       ``CTRL.enable`` sweep, 16
-         first beat is accepted at 741. The             entry are taken before the         offsets each way
-         beat was committed on the old                  leaving edge, and ``enable`` as
-         value, leaves the link register at             interface section 2 gives it.
+   R90   A write that clears ``CTRL.enable``  low       Section 6.3 now says that a        review run:
+         takes effect at edge 741, and a                packet takes ``CTRL`` and its      ``CTRL.enable`` sweep, 16
+         first beat is accepted at 741. The             slot-table entry with its first    offsets each way
+         beat was committed on the old                  beat, at the edges that interface
+         value, leaves the link register at             section 2 gives.
          742 and starts, although section
-         6.3 says that ``CTRL`` is sampled
-         when the first beat leaves the link
+         6.3 said that ``CTRL`` was sampled
+         when the first beat left the link
          register. Interface section 2 gives
          the RTL's outcome, also for a write
          that sets ``enable`` at the

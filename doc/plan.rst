@@ -470,8 +470,8 @@ defined value after power-up.
 6.3 Mode changes
 ----------------
 
-``CTRL`` and the packet's slot-table entry are sampled when the packet's first
-beat leaves the link register. Clearing ``CTRL.enable`` stops acceptance
+A packet takes ``CTRL`` and its slot-table entry with its first beat, at the
+edges that interface section 2 gives. Clearing ``CTRL.enable`` stops acceptance
 after at most one beat of the next packet, which is held until ``enable`` is set
 again. A packet that has started always finishes with the modes it sampled.
 

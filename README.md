@@ -116,8 +116,8 @@ and interface text of both rules; one layout of the mended sources signed
 off at 1 GHz and at 900 MHz, timing in both modes at every corner, hold at
 least 13 ps at FF, power under both bars, clock plan bars at both grades;
 DRC, LVS, crossings and equivalence; a review of the change by concrete
-cases (design review R89 to R100), whose document faults R89 and R91 to R93
-are fixed.
+cases (design review R89 to R100), whose document faults R89 to R93 are
+fixed.
 
 Open items follow. The first two miss a target of the release; the rest
 are margins, assumptions and known weaknesses.
@@ -160,10 +160,6 @@ are margins, assumptions and known weaknesses.
   leaves the link register at that edge after an odd number of slot-table
   writes is coded without prediction where the model predicts it. Both
   streams decode, and no test reaches that edge (design review R89).
-- Specification section 6.3 says that `CTRL` is sampled when a packet's
-  first beat leaves the link register, but `CTRL.enable` is taken at the
-  edge that accepts the beat, as interface section 2 gives it (design
-  review R90). The sentence is not yet corrected.
 - The sign-off bench brings only `RESET_LOST` and `NOSLOT_ERR` over 0xFFFF;
   the four long runs of `make flags-long`, in CI, take every counter over
   0xFFFF from the ports, outside the sign-off bench and its gate-level runs.
