@@ -263,7 +263,9 @@ A write to it is ignored and answers OKAY.
 counter within two ``axil_clk`` cycles.
 
 The ``STATUS`` bits are given below. Each bit follows its event within two
-``clk`` edges, and a read returns the bits at its performing edge.
+``clk`` edges, except that an aborted packet holds busy until the third ``clk``
+edge after the edge that takes its violating beat, and a read returns the bits
+at its performing edge.
 
 .. table:: STATUS bits
 
